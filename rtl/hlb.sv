@@ -1,0 +1,198 @@
+// ============================================================================
+// hlb.sv : header prefetch-and-lock buffer, top level
+// ============================================================================
+
+module hlb
+  import hlb_pkg::*;
+(
+  // Clocks and resets
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           reg_clk,
+  input  logic           reg_rst_n,
+
+  // Header ingress
+  input  logic           hdr_in_valid,
+  output logic           hdr_in_ready,
+  input  logic [255:0]   hdr_in_data,
+  input  logic           hdr_in_last,
+
+  // Write-back
+  output logic           hdr_out_valid,
+  input  logic           hdr_out_ready,
+  output logic [255:0]   hdr_out_data,
+  output logic           hdr_out_last,
+
+  // Pass-through
+  input  logic [511:0]   pt_in_data,
+  input  logic [31:0]    pt_in_side,
+  output logic [511:0]   pt_out_data,
+  output logic [31:0]    pt_out_side,
+
+  // Core port 0
+  input  logic           core0_req_valid,
+  output logic           core0_req_ready,
+  input  logic [2:0]     core0_req_op,
+  input  logic [2:0]     core0_req_thread,
+  input  logic [7:0]     core0_req_slot,
+  input  logic [2:0]     core0_req_chunk,
+  input  logic [9:0]     core0_req_bucket,
+  input  logic [7:0]     core0_req_ticket,
+  input  logic [127:0]   core0_req_data,
+  output logic           core0_rsp_valid,
+  output logic [2:0]     core0_rsp_thread,
+  output logic           core0_rsp_empty,
+  output logic [7:0]     core0_rsp_slot,
+  output logic [127:0]   core0_rsp_data,
+  output logic           core0_grant_valid,
+  output logic [2:0]     core0_grant_thread,
+  output logic           core0_grant_retry,
+
+  // Core port 1
+  input  logic           core1_req_valid,
+  output logic           core1_req_ready,
+  input  logic [2:0]     core1_req_op,
+  input  logic [2:0]     core1_req_thread,
+  input  logic [7:0]     core1_req_slot,
+  input  logic [2:0]     core1_req_chunk,
+  input  logic [9:0]     core1_req_bucket,
+  input  logic [7:0]     core1_req_ticket,
+  input  logic [127:0]   core1_req_data,
+  output logic           core1_rsp_valid,
+  output logic [2:0]     core1_rsp_thread,
+  output logic           core1_rsp_empty,
+  output logic [7:0]     core1_rsp_slot,
+  output logic [127:0]   core1_rsp_data,
+  output logic           core1_grant_valid,
+  output logic [2:0]     core1_grant_thread,
+  output logic           core1_grant_retry,
+
+  // Core port 2
+  input  logic           core2_req_valid,
+  output logic           core2_req_ready,
+  input  logic [2:0]     core2_req_op,
+  input  logic [2:0]     core2_req_thread,
+  input  logic [7:0]     core2_req_slot,
+  input  logic [2:0]     core2_req_chunk,
+  input  logic [9:0]     core2_req_bucket,
+  input  logic [7:0]     core2_req_ticket,
+  input  logic [127:0]   core2_req_data,
+  output logic           core2_rsp_valid,
+  output logic [2:0]     core2_rsp_thread,
+  output logic           core2_rsp_empty,
+  output logic [7:0]     core2_rsp_slot,
+  output logic [127:0]   core2_rsp_data,
+  output logic           core2_grant_valid,
+  output logic [2:0]     core2_grant_thread,
+  output logic           core2_grant_retry,
+
+  // Core port 3
+  input  logic           core3_req_valid,
+  output logic           core3_req_ready,
+  input  logic [2:0]     core3_req_op,
+  input  logic [2:0]     core3_req_thread,
+  input  logic [7:0]     core3_req_slot,
+  input  logic [2:0]     core3_req_chunk,
+  input  logic [9:0]     core3_req_bucket,
+  input  logic [7:0]     core3_req_ticket,
+  input  logic [127:0]   core3_req_data,
+  output logic           core3_rsp_valid,
+  output logic [2:0]     core3_rsp_thread,
+  output logic           core3_rsp_empty,
+  output logic [7:0]     core3_rsp_slot,
+  output logic [127:0]   core3_rsp_data,
+  output logic           core3_grant_valid,
+  output logic [2:0]     core3_grant_thread,
+  output logic           core3_grant_retry,
+
+  // Core port 4
+  input  logic           core4_req_valid,
+  output logic           core4_req_ready,
+  input  logic [2:0]     core4_req_op,
+  input  logic [2:0]     core4_req_thread,
+  input  logic [7:0]     core4_req_slot,
+  input  logic [2:0]     core4_req_chunk,
+  input  logic [9:0]     core4_req_bucket,
+  input  logic [7:0]     core4_req_ticket,
+  input  logic [127:0]   core4_req_data,
+  output logic           core4_rsp_valid,
+  output logic [2:0]     core4_rsp_thread,
+  output logic           core4_rsp_empty,
+  output logic [7:0]     core4_rsp_slot,
+  output logic [127:0]   core4_rsp_data,
+  output logic           core4_grant_valid,
+  output logic [2:0]     core4_grant_thread,
+  output logic           core4_grant_retry,
+
+  // Core port 5
+  input  logic           core5_req_valid,
+  output logic           core5_req_ready,
+  input  logic [2:0]     core5_req_op,
+  input  logic [2:0]     core5_req_thread,
+  input  logic [7:0]     core5_req_slot,
+  input  logic [2:0]     core5_req_chunk,
+  input  logic [9:0]     core5_req_bucket,
+  input  logic [7:0]     core5_req_ticket,
+  input  logic [127:0]   core5_req_data,
+  output logic           core5_rsp_valid,
+  output logic [2:0]     core5_rsp_thread,
+  output logic           core5_rsp_empty,
+  output logic [7:0]     core5_rsp_slot,
+  output logic [127:0]   core5_rsp_data,
+  output logic           core5_grant_valid,
+  output logic [2:0]     core5_grant_thread,
+  output logic           core5_grant_retry,
+
+  // Core port 6
+  input  logic           core6_req_valid,
+  output logic           core6_req_ready,
+  input  logic [2:0]     core6_req_op,
+  input  logic [2:0]     core6_req_thread,
+  input  logic [7:0]     core6_req_slot,
+  input  logic [2:0]     core6_req_chunk,
+  input  logic [9:0]     core6_req_bucket,
+  input  logic [7:0]     core6_req_ticket,
+  input  logic [127:0]   core6_req_data,
+  output logic           core6_rsp_valid,
+  output logic [2:0]     core6_rsp_thread,
+  output logic           core6_rsp_empty,
+  output logic [7:0]     core6_rsp_slot,
+  output logic [127:0]   core6_rsp_data,
+  output logic           core6_grant_valid,
+  output logic [2:0]     core6_grant_thread,
+  output logic           core6_grant_retry,
+
+  // Core port 7
+  input  logic           core7_req_valid,
+  output logic           core7_req_ready,
+  input  logic [2:0]     core7_req_op,
+  input  logic [2:0]     core7_req_thread,
+  input  logic [7:0]     core7_req_slot,
+  input  logic [2:0]     core7_req_chunk,
+  input  logic [9:0]     core7_req_bucket,
+  input  logic [7:0]     core7_req_ticket,
+  input  logic [127:0]   core7_req_data,
+  output logic           core7_rsp_valid,
+  output logic [2:0]     core7_rsp_thread,
+  output logic           core7_rsp_empty,
+  output logic [7:0]     core7_rsp_slot,
+  output logic [127:0]   core7_rsp_data,
+  output logic           core7_grant_valid,
+  output logic [2:0]     core7_grant_thread,
+  output logic           core7_grant_retry,
+
+  // Register port
+  input  logic           reg_req,
+  output logic           reg_ack,
+  input  logic           reg_write,
+  input  logic [5:0]     reg_addr,
+  input  logic [31:0]    reg_wdata,
+  output logic [31:0]    reg_rdata,
+
+  // Scan
+  input  logic           scan_en,
+  input  logic [15:0]    scan_in,
+  output logic [15:0]    scan_out
+);
+
+endmodule
