@@ -1,0 +1,499 @@
+=============
+HLB Interface
+=============
+
+1 Overview
+==========
+
+The header prefetch-and-lock buffer (HLB) stores packet headers from the
+parser, hands them to the threads of eight core ports in arrival order, lets
+the threads read and modify them, serializes work on a flow with a ticket lock,
+and writes the headers back in arrival order. A 544-bit pass-through bus
+crosses the block without a logical connection to the rest.
+
+This document defines what is seen at the ports and registers. All ports
+except the register port and ``reg_rst_n`` belong to the core clock ``clk``.
+The register port belongs to ``reg_clk``, which is asynchronous to ``clk``.
+Every output except ``scan_out`` is driven from a flop.
+
+A transfer takes place at a rising clock edge at which valid (or
+``reg_req``) and ready (or ``reg_ack``) are both high. Cycles are counted in
+the clock of the interface. The cycle in which a port holds valid and ready
+high together is the accepting cycle, cycle 0. An event in cycle k is visible
+at the outputs during the k-th cycle after cycle 0.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and scan
+---------------------------
+
+The following table lists the clock, reset and scan ports.
+
+=============== ===== ===== ========= =====================================================
+Port            Dir   Width Clock     Meaning
+=============== ===== ===== ========= =====================================================
+``clk``         in    1               Core clock, 850 MHz
+``rst_n``       in    1     async     Core reset, active low
+``reg_clk``     in    1               Register port clock, 100 MHz
+``reg_rst_n``   in    1     async     Register domain reset, active low
+``scan_en``     in    1     clk       Scan shift enable, 0 in functional operation
+``scan_in``     in    16    see text  Scan chain inputs
+``scan_out``    out   16    see text  Scan chain outputs
+=============== ===== ===== ========= =====================================================
+
+Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``reg_clk``. In
+functional operation ``scan_out`` carries no meaning.
+
+2.2 Header ingress
+------------------
+
+The parser delivers headers on the ingress stream, whose ports the following
+table lists.
+
+================= ===== ===== ===== ==================================================
+Port              Dir   Width Clock Meaning
+================= ===== ===== ===== ==================================================
+``hdr_in_valid``  in    1     clk   Beat offered
+``hdr_in_ready``  out   1     clk   Beat can be taken
+``hdr_in_data``   in    256   clk   Beat data, 32 header bytes
+``hdr_in_last``   in    1     clk   Last beat of a header, set on beat 3 only
+================= ===== ===== ===== ==================================================
+
+2.3 Write-back
+--------------
+
+Finished headers leave on the write-back stream, whose ports the following
+table lists.
+
+================== ===== ===== ===== ==================================================
+Port               Dir   Width Clock Meaning
+================== ===== ===== ===== ==================================================
+``hdr_out_valid``  out   1     clk   Beat offered
+``hdr_out_ready``  in    1     clk   Beat taken by the receiver
+``hdr_out_data``   out   256   clk   Beat data, 32 header bytes
+``hdr_out_last``   out   1     clk   Last beat of a header, set on beat 3
+================== ===== ===== ===== ==================================================
+
+2.4 Pass-through
+----------------
+
+The pass-through bus has no handshake. Its ports are listed in the following
+table.
+
+================ ===== ===== ===== ==================================================
+Port             Dir   Width Clock Meaning
+================ ===== ===== ===== ==================================================
+``pt_in_data``   in    512   clk   Payload from the packet buffer
+``pt_in_side``   in    32    clk   Sideband, no meaning inside the block
+``pt_out_data``  out   512   clk   ``pt_in_data`` of two cycles earlier
+``pt_out_side``  out   32    clk   ``pt_in_side`` of two cycles earlier
+================ ===== ===== ===== ==================================================
+
+2.5 Core ports
+--------------
+
+The block has eight core ports, N = 0 to 7. Each port has a request channel
+with a handshake and a response and a grant channel without one. The
+following table lists the ports of core port N.
+
+========================= ===== ===== ===== ================================================
+Port                      Dir   Width Clock Meaning
+========================= ===== ===== ===== ================================================
+``coreN_req_valid``       in    1     clk   Request offered
+``coreN_req_ready``       out   1     clk   Request can be taken
+``coreN_req_op``          in    3     clk   Operation code (section 4.2)
+``coreN_req_thread``      in    3     clk   Thread of the port, 0 to 7
+``coreN_req_slot``        in    8     clk   Slot, 0 to 255
+``coreN_req_chunk``       in    3     clk   Chunk of the slot, 0 to 7
+``coreN_req_bucket``      in    10    clk   Flow bucket, 0 to 1,023
+``coreN_req_ticket``      in    8     clk   Ticket
+``coreN_req_data``        in    128   clk   Chunk data for WRITE
+``coreN_rsp_valid``       out   1     clk   Response present, one cycle
+``coreN_rsp_thread``      out   3     clk   Thread of the request answered
+``coreN_rsp_empty``       out   1     clk   FETCH found no header
+``coreN_rsp_slot``        out   8     clk   Slot read or handed out
+``coreN_rsp_data``        out   128   clk   Chunk or descriptor
+``coreN_grant_valid``     out   1     clk   Lock granted, one cycle
+``coreN_grant_thread``    out   3     clk   Thread that holds the lock now
+``coreN_grant_retry``     out   1     clk   Reserved, always 0
+========================= ===== ===== ===== ================================================
+
+2.6 Register port
+-----------------
+
+The register port is a request/acknowledge port on ``reg_clk``. Its ports
+are listed in the following table.
+
+=============== ===== ===== ========= ================================================
+Port            Dir   Width Clock     Meaning
+=============== ===== ===== ========= ================================================
+``reg_req``     in    1     reg_clk   Transfer requested
+``reg_ack``     out   1     reg_clk   Transfer complete, one cycle
+``reg_write``   in    1     reg_clk   1 for a write, 0 for a read
+``reg_addr``    in    6     reg_clk   Word address
+``reg_wdata``   in    32    reg_clk   Write data
+``reg_rdata``   out   32    reg_clk   Read data, valid in the ``reg_ack`` cycle
+=============== ===== ===== ========= ================================================
+
+3 Header streams
+================
+
+3.1 Handshake
+-------------
+
+Both streams use valid and ready. A beat is transferred at each rising edge
+of ``clk`` at which both are high. The block places no other rule on its
+inputs, so ``hdr_in_valid`` may fall before its beat is taken. On the
+write-back stream the block holds ``hdr_out_valid``, ``hdr_out_data`` and
+``hdr_out_last`` stable from the cycle in which valid rises until the beat is
+taken. The only exception is the core reset (section 6.1). The ready of
+either stream may be low in any cycle, also inside a frame, and beats of a
+frame may have gaps between them.
+
+3.2 Beats and bytes
+-------------------
+
+A header has 128 bytes and is carried in four beats. Beat b (0 to 3) carries
+header bytes 32b to 32b+31, with the lower-numbered byte in the lower bits
+(byte 32b in ``data[7:0]``). The block stores a header as eight chunks of 16
+bytes. Chunk c holds bytes 16c to 16c+15, and beat b carries chunk 2b in
+``data[127:0]`` and chunk 2b+1 in ``data[255:128]``. The following table gives
+the fields that the block interprets.
+
+=============== ================= ================ ==================================================
+Field           Header bytes      Chunk 7 bits     Meaning
+=============== ================= ================ ==================================================
+Descriptor      112 to 127        127:0            Chunk 7, returned by FETCH
+Bucket          112 to 113        9:0              Flow bucket of the header
+Ticket          127               127:120          Written by the block; the parser leaves it zero
+=============== ================= ================ ==================================================
+
+Byte 127 is beat 3 ``data[255:248]``. The block replaces it with the ticket
+drawn for the header, whatever the parser sent there. All other bytes are
+stored as received.
+
+3.3 Ingress frames
+------------------
+
+A well-formed frame has four beats, and ``hdr_in_last`` is set on beat 3 and
+on no other beat. When beat 3 is taken, the header is stored in the next slot
+of the ring, and a ticket is drawn for its bucket. Tickets of a bucket count
+up from 0 by one per header, modulo 256.
+
+The block takes a frame only when a slot is free. It holds ``hdr_in_ready``
+low at the start of a frame while all 256 slots are occupied, during the core reset and the init
+sweep (section 6.1), and while CONTROL bit 0 is set.
+
+A malformed frame is discarded and counted once in FRAMES_DROPPED. It takes
+no slot and draws no ticket. The block accepts the beats of a discarded frame
+at the normal rate. Two cases are possible:
+
+* ``hdr_in_last`` on beat 0, 1 or 2 ends the frame at that beat, and the next
+  beat is beat 0 of a new frame.
+* Beat 3 without ``hdr_in_last`` starts a discard that runs up to and including
+  the next beat with ``hdr_in_last`` set. The next beat is beat 0 of a new
+  frame. STATUS bit 13 is set during the discard.
+
+3.4 Write-back frames
+---------------------
+
+Headers are written back in the order in which they were stored. A header is
+sent when its thread has marked it done and every earlier header has been
+sent. The frame has the format of section 3.2 with ``hdr_out_last`` on beat 3.
+It carries the stored header with the ticket in byte 127 and with every WRITE
+that is ordered before its DONE (section 7). The slot is freed when the last
+of its chunks has been read for write-back. CONTROL bit 1 holds
+``hdr_out_valid`` low from the next frame boundary on.
+
+4 Core port operations
+======================
+
+4.1 Requests
+----------------
+
+A port takes at most one request per cycle. Requests of one port are served
+in acceptance order. A request is passed on to its bank or unit only after
+every earlier request of the same port has been granted by the bank or unit
+that serves it. The
+response and grant channels cannot be stalled. A response and a grant may be
+valid in the same cycle on one port. Fields that an operation does not use
+are ignored.
+
+A slot is handed out by FETCH. It stays handed out until its header is
+written back (retired).
+
+4.2 Operations
+--------------
+
+The following table gives each operation with its code, the fields used and
+its result.
+
+=========== ====== ======================== ============================================================
+Operation   Code   Fields used              Result
+=========== ====== ======================== ============================================================
+READ        0      thread, slot, chunk      Response with the chunk
+WRITE       1      thread, slot, chunk,     None; the chunk is replaced
+                   data
+FETCH       2      thread                   Response with the next header in arrival order, or empty
+LOCK        3      thread, bucket, ticket   Grant once now-serving of the bucket equals the ticket
+UNLOCK      4      thread, bucket, ticket   None; now-serving advances by one if it equals the ticket
+DONE        5      thread, slot             None; the slot may be written back
+(none)      6, 7   none                     None; counted in OP_DROPPED
+=========== ====== ======================== ============================================================
+
+READ returns the chunk as stored, chunk 7 with the ticket in byte 127.
+
+WRITE is posted and replaces the whole chunk.
+
+FETCH hands out the oldest stored header that has not been handed out. A
+header becomes visible to FETCH only after its chunk 7, ticket included, has
+been written to its bank. FETCH carries no limit on its latency.
+
+LOCK is granted as soon as the now-serving counter of the bucket equals the
+ticket, at once if it already does. Otherwise the thread waits in the waiter
+table, which has one entry for each port and thread (64 entries), until an
+UNLOCK of the bucket advances now-serving to its ticket. The table never
+fills, so a LOCK is never refused. A thread may have one LOCK waiting.
+
+UNLOCK compares the ticket with now-serving of the bucket. If they are equal,
+now-serving advances by one, modulo 256, and the thread waiting for the new
+value, if any, is granted. Otherwise the UNLOCK is dropped and counted in
+UNLOCK_DROPPED. The thread field is carried but not checked.
+
+DONE is held at the port until every WRITE that the port accepted before it
+has been granted by its bank. It then marks the slot done if the slot is
+handed out and not yet retired. Any other DONE is dropped and counted in
+DONE_DROPPED. A second DONE of a slot that is already marked and not yet
+retired has no effect and is not counted.
+
+4.3 Responses and grants
+------------------------
+
+The following table gives the response fields of READ and FETCH.
+
+============ ================ ================= ================= ======================
+Request      ``rsp_thread``   ``rsp_empty``     ``rsp_slot``      ``rsp_data``
+============ ================ ================= ================= ======================
+READ         As requested     0                 As requested      Chunk
+FETCH        As requested     0                 Slot handed out   Descriptor (chunk 7)
+FETCH        As requested     1                 0                 0
+============ ================ ================= ================= ======================
+
+Responses of a port come in the order of its READ and FETCH requests. A grant
+appears on the port that issued the LOCK, with that LOCK's thread in
+``grant_thread``. At most one of the eight ``coreN_grant_valid`` outputs is
+high in any cycle. ``coreN_grant_retry`` is reserved and always 0.
+
+4.4 Latency limits
+------------------
+
+The following table gives the limits that hold without contention, that is,
+when no earlier request of the port is waiting and no other request meets the
+one measured at its bank or at the lock unit. The limit k means that the
+response or grant is visible in cycle k or earlier. Under contention the wait
+for the bank or the lock unit adds to these figures.
+
+========================================================== ========= =========
+Path                                                       Limit     Planned
+========================================================== ========= =========
+READ accepted to ``rsp_valid``                             6 cycles  5 cycles
+UNLOCK accepted to the grant of the waiter it releases     5 cycles  4 cycles
+LOCK accepted to its grant, when granted at once           5 cycles  4 cycles
+========================================================== ========= =========
+
+4.5 Lock usage rule
+-------------------
+
+Every fetched header must take its lock exactly once before DONE: the thread
+sends LOCK with the bucket and ticket of the descriptor that FETCH returned,
+waits for the grant, and sends UNLOCK with the same bucket and ticket. This
+applies also to a header that needs no flow state, because its ticket was
+drawn at arrival, and now-serving cannot pass a ticket that is never locked
+and unlocked. A skipped ticket stops its bucket, and in-order write-back then
+stops the block within 256 headers. Because the ring holds at most 256
+headers, the tickets of one bucket in the ring never repeat while the rule
+is kept.
+
+The rule also requires that a thread sends no WRITE to a slot after its DONE
+and has at most one LOCK waiting.
+
+5 Register port
+===============
+
+5.1 Protocol
+------------
+
+All signals of the register port are sampled at rising edges of ``reg_clk``.
+The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` and holds all four stable until it sees ``reg_ack``. ``reg_ack``
+is high for one cycle, and for a read ``reg_rdata`` is valid in that cycle.
+The requester lowers ``reg_req`` in the cycle after ``reg_ack`` and keeps it low
+for at least one cycle before the next transfer. While both domains are out
+of reset, ``reg_ack`` comes within 16 ``reg_clk`` cycles after the first cycle
+of ``reg_req``, back-to-back transfers included.
+
+A read returns the register's value at one ``clk`` edge during the transfer.
+A write takes effect at one ``clk`` edge (``reg_clk`` edge for SCRATCH)
+before ``reg_ack``. Reads have no side effects, so a repeated transfer is
+harmless.
+
+5.2 Register map
+----------------
+
+Registers are 32 bits wide at word addresses. Counters wrap at 2\ :sup:`32`
+and are cleared by the core reset. Writes to read-only registers and to
+unused addresses are ignored, and unused addresses read 0. The following
+table gives the register map.
+
+======== ================== ====== ========== ======================================================
+Address  Name               Access Reset      Content
+======== ================== ====== ========== ======================================================
+0x00     ID                 RO     0x484C4201 Block identifier
+0x01     STATUS             RO     0          Bit 0 init done, bit 1 ring full, bits 12:4 ring
+                                              occupancy (0 to 256), bit 13 ingress discarding
+0x02     CONTROL            RW     0          Bit 0 ingress pause, bit 1 write-back pause
+0x03     HEADERS_IN         RO     0          Headers stored
+0x04     HEADERS_OUT        RO     0          Headers written back
+0x05     FRAMES_DROPPED     RO     0          Malformed frames discarded
+0x06     DONE_DROPPED       RO     0          DONE requests dropped
+0x07     UNLOCK_DROPPED     RO     0          UNLOCK requests dropped, ticket mismatch
+0x08     LOCK_DROPPED       RO     0          LOCK requests dropped, thread already waiting
+0x09     OP_DROPPED         RO     0          Requests with op code 6 or 7
+0x0A     SCRATCH            RW     0          Scratch register, ``reg_clk`` domain
+======== ================== ====== ========== ======================================================
+
+STATUS, CONTROL and the counters sit in the ``clk`` domain and are reset by
+``rst_n``. SCRATCH sits in the ``reg_clk`` domain and is reset by
+``reg_rst_n``. Unused STATUS and CONTROL bits read 0. Ring occupancy counts
+the slots that hold a stored header and have not been freed. HEADERS_IN
+counts when beat 3 of a well-formed frame is taken and HEADERS_OUT when beat 3
+of a write-back frame is taken. DONE_DROPPED and OP_DROPPED can advance by up
+to eight in one cycle.
+
+6 Resets
+========
+
+6.1 Core reset
+--------------
+
+``rst_n`` is asynchronous at the pin and is applied synchronously inside the
+block. Within three ``clk`` cycles after a ``clk`` edge at which ``rst_n`` is
+low, ``hdr_in_ready``, every ``coreN_req_ready``, ``hdr_out_valid``, every
+``coreN_rsp_valid`` and every ``coreN_grant_valid`` are low, and they stay low
+during the reset. A transfer taken before then is lost with the rest of the
+core state. A write-back frame in progress is abandoned, so the receiver must
+clear its partial frame on the same reset.
+
+The core reset clears the slot ring, the done marks, the waiter table, the
+lock pipeline, a partial ingress frame, CONTROL, STATUS and the counters.
+When the reset ends, an init sweep writes zero to every next-ticket and
+now-serving counter in 128 cycles. ``hdr_in_ready`` and ``coreN_req_ready``
+stay low until the sweep has finished, at least 130 and at most 136 ``clk``
+cycles after the first ``clk`` edge at which ``rst_n`` is high. STATUS bit 0
+is 0 during the sweep.
+
+The register domain keeps its state. A register transfer in flight, or one
+that starts during the core reset, gets no ``reg_ack`` until the core reset
+has ended and then completes. A write to CONTROL acknowledged before the core
+reset ended may have been cleared by it. The pass-through bus is not reset
+and keeps running.
+
+6.2 Register reset
+------------------
+
+``reg_rst_n`` is asynchronous at the pin and is applied synchronously in the
+``reg_clk`` domain. It clears SCRATCH and the register port. A transfer in
+flight is abandoned without ``reg_ack``, and a write may or may not have taken
+effect. ``reg_req`` is ignored during the reset. If it is high in the first
+cycle after the reset ends, a new transfer starts. The core domain keeps
+running, and CONTROL and the counters keep their values.
+
+6.3 Minimum lengths
+-------------------
+
+The following table gives the minimum length of each reset. Both clocks must
+run during either reset. The two resets may overlap in any way, and both
+must be applied after power-up.
+
+=============== ============== ================================================
+Reset           Minimum low    Clocks
+=============== ============== ================================================
+``rst_n``       40 ns          ``clk`` and ``reg_clk`` running
+``reg_rst_n``   40 ns          ``clk`` and ``reg_clk`` running
+=============== ============== ================================================
+
+7 Requests that meet
+====================
+
+The following table gives the outcome wherever requests can meet on one
+address or resource. Where the order is free, the testbench must accept
+every listed outcome. "Two ports in one cycle" means two requests that reach
+the bank or lock unit in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - READ and READ of one chunk, two ports in one cycle
+     - Both responses carry the stored chunk. The order at the bank is free.
+   * - READ and WRITE of one chunk, two ports in one cycle
+     - The order is free. The READ returns either the whole old or the whole
+       new chunk.
+   * - WRITE and WRITE of one chunk, two ports in one cycle
+     - The order is free. The chunk then holds one of the two values, whole.
+   * - WRITE then READ of one chunk from one port
+     - The READ returns the written value.
+   * - WRITE then DONE of one slot from one port
+     - The write-back carries the WRITE.
+   * - DONE then WRITE of one slot from one port
+     - Not allowed. The WRITE may miss the write-back and may change the next
+       header stored in the slot.
+   * - WRITE on one port and DONE of the same slot on another port
+     - Ordered only if, before the DONE is accepted, the writing port has
+       given a response or grant for a request it accepted after the WRITE.
+       Otherwise the write-back carries the old or the new chunk, and the
+       WRITE may change the next header stored in the slot.
+   * - READ or WRITE of a slot that is not handed out
+     - The READ returns undefined data. The WRITE is performed, and the
+       header content of that slot is undefined until it is next stored.
+   * - FETCH from several ports in one cycle
+     - Each FETCH takes the next header in arrival order, in an order among
+       the ports that is free. No header is handed out twice. A FETCH that
+       finds no header left gets ``rsp_empty`` = 1.
+   * - LOCK and UNLOCK of one bucket in back-to-back cycles
+     - The result equals processing them one at a time in the order the lock
+       unit takes them. A LOCK taken after an UNLOCK sees the advanced
+       now-serving and is granted at once if its ticket matches.
+   * - LOCK and UNLOCK, two ports in one cycle
+     - The lock unit takes the UNLOCK first. Several LOCKs, or several
+       UNLOCKs, in one cycle are taken in round-robin order, which is free.
+   * - LOCK or UNLOCK of two buckets in one counter row (same bucket bits
+       9:3) in back-to-back cycles
+     - Each bucket's result equals processing one at a time. The counter of
+       the other bucket is unchanged.
+   * - Two UNLOCKs of one bucket whose tickets follow each other
+     - Only the holder may send UNLOCK, so this breaks the rule of
+       section 4.5. Each UNLOCK whose ticket differs from now-serving when the
+       lock unit takes it is dropped and counted, so the result depends on
+       the free order.
+   * - Second LOCK from a thread that is waiting
+     - Dropped and counted in LOCK_DROPPED. The waiting LOCK is unchanged.
+   * - UNLOCK with a ticket other than now-serving
+     - Dropped and counted in UNLOCK_DROPPED. Now-serving and the waiters are
+       unchanged.
+   * - LOCK with a ticket that now-serving has already passed
+     - The thread waits until now-serving wraps around to the ticket. The rule
+       of section 4.5 excludes this.
+   * - DONE for a slot that is not handed out, or already retired
+     - Dropped and counted in DONE_DROPPED.
+   * - Op code 6 or 7
+     - Accepted in order, no effect, no response, counted in OP_DROPPED.
+   * - Malformed ingress frame
+     - Discarded and counted as section 3.3 states.
+   * - Register access during the core reset
+     - No ``reg_ack`` until the core reset ends, then completed (section 6.1).
+   * - Register access during the register reset
+     - Ignored, and a transfer in flight is abandoned (section 6.2).
