@@ -1,0 +1,721 @@
+=================
+HLB Specification
+=================
+
+1 Design overview
+=================
+
+1.1 Function
+------------
+
+The header prefetch-and-lock buffer (HLB) sits between the parser of a
+processing cluster and the eight core ports of its 64 threads. Headers of 128
+bytes, a 112-byte prefix followed by a 16-byte descriptor, arrive on a 256-bit
+stream. Each header is stored in one of 256 slots, draws a ticket for its flow
+bucket, and is handed to a thread in arrival order. Threads read and modify
+the header through a crossbar and serialize work on a flow with a ticket lock,
+which grants each bucket's lock in ticket order. When its thread marks it
+done, the header leaves on a second 256-bit stream, in arrival order and with
+its modifications. A 544-bit pass-through bus from the packet buffer to the
+egress traffic manager crosses the block through two register stages and has
+no logical connection to the rest.
+
+The sustained rate is one header in and one header out every four cycles of
+the 850 MHz core clock. Ports, protocols and registers are defined in HLB
+Interface.
+
+1.2 Data flow
+-------------
+
+A header flows through the block as follows:
+
+1. The dispatcher takes the four beats of a frame and writes chunk 2b and
+   2b+1 of beat b into banks 2b and 2b+1 at the address of the slot.
+2. Before chunk 7 is written, the dispatcher reads the next-ticket counter of
+   the bucket (descriptor bits 9:0), writes the drawn ticket into descriptor
+   byte 15 and increments the counter.
+3. Once chunk 7 is stored, FETCH from any port hands the slot out and returns
+   the descriptor, so the thread learns bucket and ticket without another
+   read.
+4. The thread reads and writes chunks, takes the lock of its bucket, releases
+   it and sends DONE.
+5. The release unit writes the headers back in slot order as their done marks
+   arrive, reading two banks per beat, and frees each slot after its last
+   read.
+
+1.3 Implementation
+------------------
+
+The block is implemented flat as one level, ``hlb``, on ASAP7 with signals on
+M1 to M7 and power on M8 and M9. It holds about 50,000 standard cells
+(estimate until the first synthesis) and ten SRAM macros. A split into
+partitions would cut the crossbar in two and gains nothing at this size, so
+the block is not partitioned.
+
+2 Units and pipelines
+=====================
+
+2.1 Units
+---------
+
+Each unit is one module in one file under ``rtl/``, and every instance exists
+at full size from the first synthesis. The following table lists the units in
+order of design risk.
+
+============================== ================= ========= =========================================================
+Unit                           Module            Instances Function
+============================== ================= ========= =========================================================
+Lock unit                      ``hlb_lock``      1         Lock arbiter, now-serving counters, lock pipeline, grants
+Waiter table                   ``hlb_waiters``   1         One entry per port and thread, match on release
+Crossbar bank side             ``hlb_bank``      8         Bank arbiter, final write mux, bank register, SRAM
+Crossbar port side             ``hlb_port``      8         Request skid buffer, op decode, write count, outputs
+Crossbar buses                 ``hlb_xbar_band`` 2         Write premux and read return buses of a band
+Dispatcher                     ``hlb_ingress``   1         Ingress stream, slot ring, ticket draw, FETCH
+Release unit                   ``hlb_egress``    1         Done marks, in-order write-back, output buffer
+Register block                 ``hlb_regs``      1         Register port, handshake to ``clk``, registers
+Pass-through                   ``hlb_passthru``  1         Two register stages of 512 data and 32 sideband bits
+============================== ================= ========= =========================================================
+
+The wrappers ``hlb_bank_ram`` and ``hlb_counter_ram`` hold the macros,
+``hlb_clock_gate`` the clock gate cell, ``hlb_sync`` the two-flop synchronizer
+and ``hlb_reset_sync`` the reset synchronizer. The sizes are fixed in
+``rtl/hlb_pkg.sv``: 256 slots, 8 banks, 8 ports, 8 threads per port, 1,024
+buckets, 8-bit tickets and 64 waiter entries.
+
+2.2 Slot ring
+-------------
+
+Three pointers run over the 256 slots: write (next slot to fill), dispatch
+(next slot for FETCH) and retire (next slot to write back). Because slots are
+freed in arrival order, allocation follows the ring and no free list is
+needed. A slot is occupied from the start of its frame until the last of its
+eight write-back reads has been granted at its bank. Ingress stops at the
+start of a frame when 256 slots are occupied.
+
+The done marks are a bitmap of 256 flops. DONE sets a mark only for a slot
+between retire and dispatch, that is, handed out and not yet retired. This
+keeps a stale DONE, for example one sent before a core reset, from releasing a
+slot that holds an unprocessed header or from moving retire past dispatch.
+
+The dispatcher counts beats against ``hdr_in_last`` and discards malformed
+frames without allocating a slot or drawing a ticket. The same check
+realigns the stream when a core reset falls inside a frame of the parser.
+
+2.3 Core ports
+--------------
+
+A port registers each request, keeps a two-entry skid buffer so that its ready
+output can be a flop, and presents one request at a time to the bank, lock
+unit, dispatcher or release unit that serves it. A request goes out only
+after the previous one has been granted, so requests of a port are served in
+acceptance order.
+
+WRITE is posted. Each port counts the WRITEs it has accepted that no bank has
+yet granted, and holds a DONE at its head until the count is zero. A WRITE
+granted at a bank is ahead of the egress read of that chunk, which can only be
+granted after the DONE, so every WRITE accepted before a DONE of the same slot
+on the same port is in the write-back.
+
+2.4 Crossbar and bank arbitration
+---------------------------------
+
+The crossbar is distributed along the two bands of the floorplan (section
+11). Each band carries, for each of its four ports, one 128-bit write bus and
+one 128-bit read return bus running east-west. For each bank the band premuxes
+the write data of its ports to 128 bits, and the bank's channel makes the final
+choice between the north and south premux. The dispatcher's beat joins the
+north premux, and the release unit takes its beat from the read data in the
+south band.
+
+Each bank has one arbiter with the following fixed order:
+
+1. Egress, because it frees the slots that ingress needs.
+2. Ingress.
+3. The eight ports, in round-robin order.
+
+2.5 Read pipeline
+-----------------
+
+The following table gives the stages of a READ without contention. Edge E(k)
+ends cycle k-1, and cycle 0 is the accepting cycle.
+
+======= =================================================================
+Edge    Stage
+======= =================================================================
+E1      Port request register
+cycle 1 Bank arbiter grants, premux selects, wires to the channel
+E2      Bank register at the SRAM pins
+E3      SRAM samples address and enable
+cycle 3 Read data at ``rd_out``, wires to the band
+E4      Return register in the band
+E5      Port response register, data visible in cycle 5
+======= =================================================================
+
+2.6 Lock pipeline
+-----------------
+
+The lock pipeline takes one LOCK or UNLOCK per cycle, in arbiter order. The
+following table gives its stages.
+
+======= =================================================================
+Edge    Stage
+======= =================================================================
+E1      Port request register
+cycle 1 Lock arbiter picks UNLOCK before LOCK, then round robin
+E2      Now-serving macro samples the arbiter output as its read address
+cycle 2 Read data, forwarding merge, increment and compare, waiter match
+E3      Match register
+cycle 3 Pick of the granted thread, wires to the port
+E4      Port grant register, grant visible in cycle 4
+======= =================================================================
+
+Cycle 2 is the tightest cycle of the block. The following table gives its
+planned allowance at the SS corner (estimates, no run yet).
+
+============================================== ===========
+Item                                           Allowance
+============================================== ===========
+Macro clock to output, 218 ps with 10% derate  240 ps
+Forwarding merge per byte lane                 100 ps
+8-bit increment and ticket compare             150 ps
+Bucket and ticket match over 64 entries        250 ps
+Wires from the macro to the waiter table       150 ps
+Setup and uncertainty (35 ps)                  80 ps
+**Total of 1,176 ps used**                     **970 ps**
+============================================== ===========
+
+3 Memories
+==========
+
+The ten macros are the kit's. Each sits behind a project wrapper, and the
+project writes its own simulation models, because the kit's bank model ORs
+successive writes and its register-file model has the wrong ports. The
+following table gives each memory.
+
+=============================== ====================== ===== ============ ======================================
+Instance                        Macro                  Count Size (um)    Use
+=============================== ====================== ===== ============ ======================================
+``u_bank[0..7].u_ram``          ``fakeram_256x128``    8     16.72 x 84.0 Chunk c of every slot in bank c
+``u_ingress.u_next_ticket``     ``fakeregfile_128x64`` 1     8.36 x 33.6  1,024 next-ticket counters, 8 per row
+``u_lock.u_now_serving``        ``fakeregfile_128x64`` 1     8.36 x 33.6  1,024 now-serving counters, 8 per row
+=============================== ====================== ===== ============ ======================================
+
+The counter of bucket k sits in row k[9:3], byte lane k[2:0]. A write uses the
+bit mask to touch one lane. The register-file macro's read of a row written on
+the same edge is undefined, so the lock pipeline compares rows and forwards
+the lane in flight, and the project's model returns X for the whole row in
+that case.
+
+Ticket draws are at least four cycles apart, so the next-ticket macro never
+reads a row on the edge that writes it and needs no forwarding.
+
+Both counter macros hold random data at power-up. After the core reset an
+init sweep writes zero to all 128 rows of both in 128 cycles, and ingress and
+the core ports stay closed until it ends.
+
+The macros have typical views only. They carry a 10% derate at every corner,
+and every figure that rests on their timing or power is an estimate. Their
+clock to output is 218 ps, and setup and hold are 50 ps each.
+
+4 Lock protocol
+===============
+
+4.1 Ticket lock
+---------------
+
+Each bucket has a next-ticket counter, read and advanced by the dispatcher
+when a header arrives, and a now-serving counter, read and advanced by the
+lock unit. Both are 8 bits wide and wrap at 256. A LOCK whose ticket equals
+now-serving is granted at once. Any other LOCK is stored in the waiter table.
+An UNLOCK whose ticket equals now-serving increments it, writes it back and
+compares the new value against every valid waiter of the bucket. The one that
+matches is granted and its entry cleared. An UNLOCK with any other ticket is
+dropped and counted. This keeps a repeated UNLOCK from letting two threads
+hold one lock.
+
+Because the ring holds at most 256 headers and each header draws one ticket,
+the tickets of one bucket that are in the ring are all different. The usage
+rule of HLB Interface, section 4.5, ensures that now-serving passes each of
+them exactly once.
+
+4.2 Waiter table
+----------------
+
+The table has 64 flop entries {valid, bucket, ticket}, indexed by port and
+thread. A thread has at most one LOCK waiting, so the table cannot fill and
+no LOCK is refused or retried. The grant port and thread follow from the
+index. A second LOCK from a thread whose entry is valid is dropped and
+counted, which keeps a stale entry from granting a wrong thread a lap later.
+``coreN_grant_retry`` stays in the interface and is driven 0.
+
+An entry written in the same cycle as a release of its bucket is compared
+against the new value as well, so the write and the match do not miss each
+other.
+
+4.3 Forwarding
+--------------
+
+An operation in cycle 2 forwards from every later stage that holds the same
+row and has not yet written its value to the macro. On an equal bucket it takes the value in flight, and on another
+bucket of the same row it merges that lane into the row, which also avoids
+the undefined same-row read of the macro. A LOCK that meets an UNLOCK of its
+bucket in flight sees the advanced value.
+
+4.4 Arbitration
+---------------
+
+UNLOCK has priority over LOCK in the lock arbiter, and ports of equal kind
+are served in round-robin order. Each operation grants at most one thread, so
+at most one grant leaves the block per cycle.
+
+5 Lock protocol model
+=====================
+
+.. include:: lock_protocol.rst
+
+6 Latency and throughput budgets
+================================
+
+6.1 Latency
+-----------
+
+The latency limits are those of HLB Interface, section 4.4. The following
+table compares them with the pipelines of sections 2.5 and 2.6.
+
+================================================= ========= =========== =======
+Path                                              Limit     Planned     Spare
+================================================= ========= =========== =======
+READ accepted to response data                    6 cycles  5 cycles    1
+UNLOCK accepted to the grant it releases          5 cycles  4 cycles    1
+================================================= ========= =========== =======
+
+Each path has one cycle to spare, so the floorplan may add a register to
+either only by taking that cycle.
+
+6.2 Bank load
+-------------
+
+A bank is single-port and performs one access per cycle, so at the full rate
+it has four access cycles per header. The following table gives the planned
+load of one bank per header.
+
+============================================ =============== ===========
+Traffic                                      Cycles per bank Load
+============================================ =============== ===========
+Ingress, 4 beats of 2 chunks                 1               25%
+Egress, 4 beats of 2 chunks                  1               25%
+Core ports, supported traffic                1               25%
+**Total**                                    **3 of 4**      **75%**
+============================================ =============== ===========
+
+The streams take 2 of every 4 cycles of each bank. The supported core
+traffic at the full header rate is one access per bank per header on average:
+eight accesses per header, FETCH on bank 7 and seven READ or WRITE accesses
+spread over chunks 0 to 6. The workload run of the testbench applies exactly
+this traffic.
+
+Two core accesses per bank per header would raise the load to 4 of 4, and
+that cannot be sustained by any arbiter. A bank cycle that passes with no
+request at that bank is lost for good, and such cycles occur because each
+port presents only its oldest request and the ports do not spread their
+requests over the banks cycle by cycle. At full load there is no spare cycle
+to recover a lost one, so the backlog grows and the header rate falls below
+one per four cycles. At 75% each bank has one spare cycle per header for
+this. The heavy run of the testbench applies two accesses per bank per header
+and reports its figures for the record only.
+
+6.3 Stream phase
+----------------
+
+Ingress beat b and egress beat b use the same bank pair (2b, 2b+1). After one
+collision the later stream runs at least one cycle behind the other and uses
+a different pair in every cycle, so the collision does not repeat. Egress
+outranks ingress for the following reason. With the ring full, a slot is
+freed in the cycle that egress reads its last pair, and ingress starts its
+next frame in the cycle after, which is the cycle in which egress starts the
+next header. If ingress won that collision, egress would lose a cycle on every
+header and both streams would fall to one header in five cycles. With egress
+first, ingress falls one cycle behind once and both streams keep the full
+rate.
+
+6.4 Throughput figures
+----------------------
+
+The testbench prints the figures in the following table. Each is the number
+of cycles between the first and the last header of the steady window divided
+by the number of headers in between.
+
+=================================== ================ ===============================
+Figure                              Run              Requirement
+=================================== ================ ===============================
+``in_cycles_per_header``            workload         At most 4.0
+``out_cycles_per_header``           workload         At most 4.0
+``full_in_cycles_per_header``       ring_full        At most 4.0
+``full_out_cycles_per_header``      ring_full        At most 4.0
+``heavy_in_cycles_per_header``      heavy            Recorded, no requirement
+``heavy_out_cycles_per_header``     heavy            Recorded, no requirement
+=================================== ================ ===============================
+
+7 Clocks
+========
+
+7.1 Clock definitions
+---------------------
+
+The block has two clocks, asynchronous to each other. The following table
+gives their periods in both modes.
+
+=========== =========== ====================== ====================
+Clock       Port        Mode ``func``          Mode ``shift``
+=========== =========== ====================== ====================
+``clk``     ``clk``     1.176 ns (850 MHz)     10 ns
+``reg_clk`` ``reg_clk`` 10 ns (100 MHz)        10 ns
+=========== =========== ====================== ====================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates
+are 5% early and late on cells and nets and 10% on the macros. Setup and hold
+are signed off at SS (0.63 V, 100 C), and hold also at FF.
+
+7.2 Port budgets
+----------------
+
+Input and output delays count from the mean clock arrival at the port
+registers, so insertion delay does not enter them. The sign-off clocks check
+holds every register on a port path close to that mean (5% of the period or
+30 ps for this kit), so the tree must balance the edge registers tightly.
+The following table gives the external delay of each interface and the part
+of the period left inside the block after setup uncertainty.
+
+============================ ============ ============ =====================
+Interface                    Clock        External     Left inside
+============================ ============ ============ =====================
+Core ports                   ``clk``      590 ps       551 ps
+Header streams               ``clk``      470 ps       671 ps
+Pass-through                 ``clk``      640 ps       501 ps
+Register port                ``reg_clk``  4 ns         5.965 ns
+Scan, mode ``shift`` only    both         4 ns         5.965 ns
+============================ ============ ============ =====================
+
+Every port has a buffer at the pin. The constraints drive inputs with
+``BUFx2_ASAP7_75t_R`` and load outputs with 5 fF.
+
+7.3 Clock-domain crossings
+--------------------------
+
+Two things cross between the domains: the register handshake and the reset
+state. A register transfer uses a four-phase level handshake with an
+``hlb_sync`` in each direction. Address, write data and read data are held
+stable by the handshake while the level crosses, so they need no synchronizer
+of their own. Their paths carry a maximum delay of one core period (1.176 ns),
+which bounds their skew against the synchronized level. The synchronized core
+reset state crosses into ``reg_clk`` through one more ``hlb_sync``, so the
+register port can withhold its acknowledge.
+
+8 Resets
+========
+
+8.1 Synchronization
+-------------------
+
+The block has two resets, ``rst_n`` for the core domain and ``reg_rst_n`` for
+the register domain. Both are active low and asynchronous at the pins. Each
+passes through an ``hlb_reset_sync`` of two flops in its own domain and is
+then applied synchronously, because no ASAP7 scan flop has an asynchronous
+reset. Every clock gate opens while its domain is in reset, so one edge
+clears every flop behind it, pipelines included. The counter macros are not
+reset and are cleared by the init sweep instead.
+
+While the core domain is in reset, the ingress port and every core port hold
+ready low, and the write-back stream, responses and grants hold valid low.
+While either domain is in reset, the register port gives no acknowledge. No
+port therefore accepts a transfer while the logic behind it is in reset. The
+pass-through stages hold only data and have no reset.
+
+8.2 Minimum length
+------------------
+
+Each reset must be low for at least 40 ns, four ``reg_clk`` periods, with both
+clocks running. The length is set by the pulse that each synchronizer must
+catch, not by the latency through it. The following table derives the length
+that each reset needs for every clock, pipeline and handshake that it must
+clear.
+
+============== ================================================================ ==========
+Reset          Requirement                                                      Time
+============== ================================================================ ==========
+``rst_n``      Up to one ``clk`` period lost at the reset synchronizer          1.2 ns
+``rst_n``      Core reset state spans two ``reg_clk`` edges, one sampled clean  20 ns
+``rst_n``      One more ``reg_clk`` edge for the port to withhold acknowledge   10 ns
+``rst_n``      Sum                                                              31.2 ns
+``reg_rst_n``  Input spans two ``reg_clk`` edges, one sampled clean             20 ns
+``reg_rst_n``  One ``reg_clk`` edge in reset to clear the handshake             10 ns
+``reg_rst_n``  Sum                                                              30 ns
+============== ================================================================ ==========
+
+Both sums are rounded up to four ``reg_clk`` periods, which leaves about one
+period of margin. The core domain itself needs three ``clk`` edges (3.6 ns),
+because one edge of the synchronized reset clears every flop. When
+``reg_rst_n`` clears the request level, the core side sees it fall within
+three ``clk`` cycles and completes its half of the handshake alone, well
+inside the 40 ns.
+
+8.3 Reset of one domain alone
+-----------------------------
+
+A core reset alone clears the slot ring, done marks, waiter table, lock
+pipeline, a partial ingress frame, a partial write-back frame, CONTROL and the
+counters, and starts the init sweep when it ends. The register domain keeps
+SCRATCH and holds a transfer in flight without acknowledge until the core
+domain is out of reset. The core side then sees the request level again and
+performs the access.
+
+A register reset alone clears SCRATCH and the register port. The core domain
+keeps running with its CONTROL value. A transfer in flight is abandoned
+without acknowledge, and the core side returns its handshake to idle once it
+sees the request level fall.
+
+The outcome at the ports is given in HLB Interface, section 6.
+
+9 Modes, scan and clock gating
+==============================
+
+9.1 Modes
+---------
+
+The block has two modes. Mode ``func`` holds ``scan_en`` at 0. Mode ``shift``
+holds ``scan_en`` at 1 and ``rst_n`` and ``reg_rst_n`` at 1 by case analysis.
+Scan ports are timed in ``shift`` only. ``scan_out`` has a false path in
+``func`` because it carries no function there.
+
+9.2 Scan
+--------
+
+Every flop is a scan flop (SDFH or SDFL in R or L threshold), the
+pass-through stages and synchronizers included. Sixteen chains are stitched
+by location after the first global placement. Chains 0 to 14 hold the ``clk``
+domain with lengths balanced, and chain 15 holds the ``reg_clk`` domain, so no
+chain crosses clocks. No chain ends on the first stage of a synchronizer.
+ASAP7 scan flops have only a QN output, so a chain inverts at every flop and
+the scan shift simulation accounts for it. The RTL ties ``scan_out`` to 0 until
+the chains are stitched in layout.
+
+9.3 Clock gating
+----------------
+
+Clock gates are ``hlb_clock_gate`` instances around an ``ICGx*_ASAP7_75t_R``
+or ``_L`` cell, with the test enable tied to ``scan_en``. They gate the bank
+write registers, the port response data, the waiter entries, the egress
+buffer and the register file. Each gate's enable includes its domain's
+synchronized reset, because resets act through D and a closed gate would keep
+stale state through a reset.
+
+10 Restricted cell list
+=======================
+
+The block closes on the yield team's restricted list, which a script builds
+from the installed Liberty files at build time. It removes the following
+cells:
+
+* every cell of xp33 strength,
+* every AND-OR and OR-AND cell with two or more three-input terms (AO33,
+  AO331, AO332, AO333 and the AOI, OA and OAI forms alike),
+* every SLVT sequential cell, clock gates included.
+
+SLVT combinational cells stay, at most 32% of instances. Two results are
+reported from the routed database: the count of removed cells anywhere,
+clock tree, hold fixing and ECOs included, which must be zero, and the SLVT
+share.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is derived from the area at 46% utilization (cells, taps and
+macros over the core) and a 1.25:1 aspect with the long side east-west. The
+following table gives the planned derivation.
+
+============================================== =================
+Item                                           Area or size
+============================================== =================
+Standard cells, estimate for 50,000 cells      9,000 um2
+Banks, 8 x 16.72 x 84.0 um                     11,236 um2
+Counter macros, 2 x 8.36 x 33.6 um             562 um2
+Cells and macros                               20,800 um2
+Core at 46%                                    45,200 um2
+Core at 1.25:1                                 237 x 190 um
+============================================== =================
+
+The outline is fixed at RTL freeze from the measured area of the first
+synthesis, and joins the specification's limits then.
+
+11.2 Pins
+---------
+
+The following table gives the pins of each edge, the layers they use and the
+mean pitch over the edge with about 3.5 um kept free at each corner.
+
+======= ================================================ ======= ====== ==========
+Edge    Interfaces                                       Pins    Layers Mean pitch
+======= ================================================ ======= ====== ==========
+North   Core ports 0 to 3                                1,244   M5 M7  0.185 um
+South   Core ports 4 to 7, register port, clocks and     1,354   M5 M7  0.170 um
+        resets, scan
+West    Header ingress, pass-through in                  803     M4 M6  0.228 um
+East    Write-back, pass-through out                     803     M4 M6  0.228 um
+Total                                                    4,204
+======= ================================================ ======= ====== ==========
+
+A core port has 311 pins (164 request inputs, ready, 141 response and 5 grant
+outputs). The pins of an edge alternate between its two layers. Each layer
+then carries a pin every 0.3 um or more, also where the pass-through pins
+crowd beside the bank row. That is at least 6 tracks of M4 or M5 (0.048 um)
+and 4 tracks of M6 or M7 (0.064 um), which leaves room for pin access. Pins of each port are grouped in port order from west to east, or
+from south to north on the side edges. ``hdr_in`` pins sit on the west edge
+beside the north band and ``hdr_out`` pins on the east edge beside the south
+band. The pass-through pins sit beside the bank row.
+
+11.3 Bank row and channels
+--------------------------
+
+The eight banks form one row across the middle of the die, banks 0 to 7 from
+west to east. They are placed as four mirrored pairs, bank 2k in MY and bank
+2k+1 in R0, so that the M4 pins of both banks, on the macro's west edge in R0,
+face a shared channel of about 12 um. Each channel holds the bank registers,
+arbiters and final write muxes of its two banks. The row is therefore about
+4 x (16.72 + 12 + 16.72) = 182 um wide plus the gaps between pairs, and
+84 um tall. That leaves strips of about 25 um at each end of the row and,
+with a halo of about 3 um above and below it, bands of about 50 um.
+
+Each channel receives 128 premuxed write bits of each bank from each band and
+sends 128 read bits of each bank to each band, about 550 wires per half of
+the row. They run north-south on M5 and M7 over the banks and on M3, M5 and
+M7 in the channel, about 1,900 tracks over a pair (45 um wide) after power
+straps, so a half-row uses under a third of them.
+
+11.4 Bands and strips
+---------------------
+
+The space above and below the row forms the north and south bands, and the
+space beside it the west and east strips. The following table places the
+units.
+
+=============== =====================================================================
+Region          Contents
+=============== =====================================================================
+North band      Ports 0 to 3, north crossbar buses, pins on the north edge
+South band      Ports 4 to 7, south crossbar buses, lock unit, waiter table and
+                now-serving macro at the centre, register block at the east end
+West strip      Dispatcher, next-ticket macro, pass-through stage 1
+East strip      Release unit, pass-through stage 2
+=============== =====================================================================
+
+Each band carries 1,024 east-west crossbar wires, and the stream beat adds
+256 (ingress in the north band, egress in the south band). A band of 50 um
+holds about 1,040 M4 tracks and 640 M6 tracks after power straps, so the
+band's long wires take about 76% of its M4 and M6 tracks. This is the main
+routing risk of the floorplan. The congestion map at global placement decides
+the band heights and channel widths, and the track use of the row, of each
+band and of each channel is recorded per layer.
+
+11.5 Tracks over the bank row
+-----------------------------
+
+The bank obstructions end at M4. Over the row, M5 and M7 run north-south, and
+M6 is the only east-west signal layer. The following table gives the M6
+budget over the 84 um row.
+
+=============================================== ============
+Item                                            M6 tracks
+=============================================== ============
+84 um at 0.064 um pitch                         1,312
+Power strap pairs, about 20 at 12 tracks each   240
+Free                                            1,072
+Pass-through, stage 1 to stage 2                544
+Spare                                           528 (49%)
+=============================================== ============
+
+Only the pass-through crosses the row. It is driven from stage 1 in the west
+strip to stage 2 in the east strip without repeaters in the channels. The
+crossbar stays in the bands, so no crossbar or stream wire crosses the row.
+
+12 Power grid
+=============
+
+12.1 Structure
+--------------
+
+The following table gives the grid by layer.
+
+========= ============ ================================================
+Layer     Direction    Use
+========= ============ ================================================
+M1, M2    East-west    Rails on every cell row
+M5        North-south  Straps, also over the banks to their M4 supply straps
+M6        East-west    Straps in pairs, about every 4.3 um
+M8        East-west    Mesh
+M9        North-south  Mesh and the block's supply pins
+========= ============ ================================================
+
+M7 carries no power, so all its tracks serve the north-south signals and
+pins. M8 and M9 carry power only.
+
+12.2 IR drop budget
+-------------------
+
+Static drop must stay within 3% per rail, which is 18.9 mV at the SS supply
+of 0.63 V. This is the block's share of the chip's budget. The drop of the
+chip's grid down to the block's M9 pins is not part of it. The following
+table gives the planned split over the grid.
+
+=========================================== ============
+Part of the grid                            Share
+=========================================== ============
+M9 and M8 mesh                              1.0%
+Vias and straps on M6 and M5                1.0%
+Rails on M2 and M1 and their vias           1.0%
+=========================================== ============
+
+The analysis assumes 4 mW for each bank and 1.5 mW for each counter macro, 35
+mW for the ten macros. The cell power comes from the activity of the workload
+run and is an estimate while the macros have typical views only. The bank row
+carries 32 mW of the macro power on a quarter of the core area, so its M5
+straps are the densest of the grid.
+
+13 Sign-off names
+=================
+
+The level is ``hlb``, configured in ``signoff/hlb.toml``, which includes the
+locked ``signoff/hlb.limits.toml``. The modes are ``func`` and ``shift``, with
+constraints in ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
+following table gives the runs of the testbench.
+
+======================= ========================================================================
+Run                     Content
+======================= ========================================================================
+``test=workload``       Sustained supported traffic with 64 threads, throughput, activity
+``test=ring_full``      Write-back held off until the ring is full, then released
+``test=heavy``          Two core accesses per bank per header, for the record
+``test=ordering``       WRITE then DONE with bank 7 busy, FETCH while headers arrive, two
+                        ports on one chunk, FETCH from every port at once
+``test=lock``           Buckets of one counter row back to back, 64 threads on one bucket,
+                        LOCK and UNLOCK in flight, latency limits at every port
+``test=errors``         Stale DONE, repeated UNLOCK and LOCK, op codes 6 and 7, malformed
+                        frames
+``test=core_reset``     ``rst_n`` alone at the minimum length in mid-traffic
+``test=reg_reset``      ``reg_rst_n`` alone at the minimum length in each cycle of a transfer
+``test=both_reset``     Both resets together and overlapping
+``test=registers``      Register map, CONTROL pauses, counters
+``test=random``         Random mixed traffic, seeds 1 and 2
+======================= ========================================================================
+
+Every run checks the pass-through bit for bit, both latency limits at every
+port, the write-back contents and byte 127 against the reference model, the
+lock usage rule and that no control output is unknown after reset.
+
+The project's own scripts report under these keys in ``signoff/pending``:
+``restricted_cells``, ``slvt_share``, ``utilization``, ``scan_chains``,
+``flat_timing`` (not needed while the block is flat), ``pin_sides``,
+``latency_read`` and ``latency_lock``. A scan shift simulation through every
+chain and a four-state reset simulation complete the own checks.
