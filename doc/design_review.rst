@@ -1,0 +1,166 @@
+=================
+HLB Design Review
+=================
+
+1 Findings
+==========
+
+The plan of the block was reviewed before design work by working concrete
+cases through it. The first review gave findings R1 to R14, and a second
+review of the plan as fixed gave R15 to R19. A finding is serious when the
+block would lose data, deadlock or miss a target in normal operation or after
+a reset, and minor when a budget or statement was wrong without that effect.
+The following table gives each finding, the fix now in HLB Specification and
+HLB Interface or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A port posts a WRITE of chunk 7 and then DONE of the slot while bank 7
+       is busy. The DONE overtakes the WRITE, and the header leaves without it.
+     - Serious
+     - Each port counts its WRITEs not yet granted and holds DONE until the
+       count is zero. A slot is freed only after its last egress read.
+     - Bench run test=ordering
+   * - R2
+     - A core reset alone leaves valid waiter entries behind closed clock
+       gates, and a stale entry later grants a thread that never asked. The
+       register file has the same fault on ``reg_rst_n``.
+     - Serious
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - Bench runs test=core_reset and test=reg_reset, four-state reset
+       simulation (own script)
+   * - R3
+     - After a core reset a stale DONE marks slot 0, the next header in slot
+       0 leaves unprocessed, and retire passes dispatch.
+     - Serious
+     - DONE marks only a slot between retire and dispatch. Others are dropped
+       and counted.
+     - Bench runs test=errors and test=core_reset
+   * - R4
+     - A repeated UNLOCK lets two threads hold one lock. A repeated LOCK
+       leaves a stale waiter that grants a wrong thread a lap later.
+     - Serious
+     - UNLOCK advances now-serving only when its ticket matches. One entry per
+       port and thread, and a second LOCK is dropped. Both are counted.
+     - Murphi lock message model (make model), bench run test=errors
+   * - R5
+     - A core reset after two beats of a parser frame shifts every later
+       header by two beats. A wrong ``hdr_in_last`` does the same.
+     - Serious
+     - The beat count is checked against ``hdr_in_last``, and malformed frames
+       are discarded and counted, which realigns the stream.
+     - Bench runs test=core_reset and test=errors
+   * - R6
+     - The pass-through was gated on a sideband bit whose meaning is not
+       given, so a beat with that bit low was lost.
+     - Serious
+     - Both stages load every bit in every cycle.
+     - Pass-through check in every bench run
+   * - R7
+     - Below 64 waiter entries a full table answered LOCK with retry, which
+       can delay a grant past the release-to-grant limit.
+     - Serious
+     - Superseded by R18: 64 entries and no retry path.
+     - Bench run test=lock
+   * - R8
+     - UNLOCK of bucket 8 followed by an operation on bucket 9 reads counter
+       row 1 on the edge that writes it, which is undefined.
+     - Serious
+     - The lock pipeline forwards on an equal row and merges the lane in
+       flight. The macro model returns X for such a read.
+     - Murphi lock pipeline model, bench run test=lock
+   * - R9
+     - Pass-through and both streams over the bank row need 1,056 of about
+       1,072 free M6 tracks, and each pair channel had about 550 wires for 390
+       tracks.
+     - Serious
+     - The crossbar runs as per-port buses along the bands, the streams join
+       the bands, and only the pass-through crosses the row (544 tracks).
+     - Global-route congestion record in runs/
+   * - R10
+     - Every FETCH and descriptor access hits bank 7, which then needs 5 of 4
+       cycles per header.
+     - Minor
+     - FETCH returns the descriptor. Skewing chunks over banks was rejected
+       because it breaks the fixed stream phase. The budget was revised by
+       R15.
+     - Bench run test=workload
+   * - R11
+     - The plan gave 4 cycles for both latencies while listing 5 stages, so
+       the lock path had no spare cycle.
+     - Minor
+     - Read planned at 5 of 6 cycles. Lock at 4 of 5, with the macro sampling
+       the arbiter output and the grant register at the port.
+     - Latency assertions in every bench run, own scripts latency_read and
+       latency_lock
+   * - R12
+     - A FETCH right after a header's last beat reads chunk 7 before the
+       ticket is written, so the thread locks with a stale ticket.
+     - Minor
+     - A slot becomes visible to FETCH only after its chunk 7 is written.
+     - Bench run test=ordering
+   * - R13
+     - Pass-through stage 2 to ``pt_out`` leaves 501 ps, which looked too
+       little once clock insertion delay is counted.
+     - Minor
+     - None needed, because port budgets count from the mean clock arrival at
+       the registers. The port-register skew limit is stated instead.
+     - Signoff check clocks
+   * - R14
+     - Ticket insertion changes header byte 127 of every header on
+       write-back.
+     - Minor
+     - Kept, because byte 127 is the ticket field and the parser leaves it
+       zero. A 256 x 8 ticket FIFO (2,048 flops) was rejected. Stated in HLB
+       Integration Notes.
+     - Byte 127 check of the write-back in every bench run
+   * - R15
+     - Streams take 2 of 4 bank cycles per header and two core accesses per
+       bank per header take the other 2, a 100% load that no arbiter
+       sustains.
+     - Serious
+     - Supported core traffic is one access per bank per header, a 75% load.
+       Two accesses per bank are measured for the record only.
+     - Bench runs test=workload and test=heavy
+   * - R16
+     - With the ring full, ingress starts each frame in the cycle in which
+       egress starts the next header. Under ingress priority egress loses a
+       cycle on every header, and both streams fall to one header in 5
+       cycles.
+     - Serious
+     - Egress has priority over ingress at the banks, then the ports in
+       round-robin order.
+     - Bench run test=ring_full
+   * - R17
+     - A thread skips LOCK and UNLOCK for a header without flow state. Its
+       ticket is never served, its bucket stops, and in-order write-back
+       stops the block.
+     - Serious
+     - Every fetched header must LOCK, get its grant and UNLOCK exactly once
+       before DONE. The testbench's core model keeps and checks the rule.
+     - Lock usage check in every bench run, bench run test=workload
+   * - R18
+     - Below 64 entries a thread answered with retry is not in the table when
+       its turn comes, so its grant waits for its reissue, and the retry path
+       adds states that nothing else uses.
+     - Serious
+     - 64 entries indexed by port and thread, which never fill, and no retry
+       path. ``coreN_grant_retry`` is reserved and always 0.
+     - Bench run test=lock, Murphi lock pipeline model
+   * - R19
+     - A core reset inside a write-back frame leaves the receiver counting
+       beats of an abandoned header, so it joins the next header to it and
+       stays misaligned.
+     - Serious
+     - ``rst_n`` abandons the partial frame, and the receiver clears its beat
+       count and partial data on the same reset (HLB Integration Notes,
+       section 3).
+     - Bench run test=core_reset
