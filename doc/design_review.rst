@@ -62,8 +62,8 @@ HLB Interface or the reason for none, and the test or run that covers it.
      - The pass-through was gated on a sideband bit whose meaning is not
        given, so a beat with that bit low was lost.
      - Serious
-     - Both stages load every bit in every cycle.
-     - Pass-through check in every bench run
+     - Both stages load all bits in each cycle.
+     - Pass-through check in all bench runs
    * - R7
      - Below 64 waiter entries a full table answered LOCK with retry, which
        can delay a grant past the release-to-grant limit.
@@ -99,7 +99,7 @@ HLB Interface or the reason for none, and the test or run that covers it.
      - Minor
      - Read planned at 5 of 6 cycles. Lock at 4 of 5, with the macro sampling
        the arbiter output and the grant register at the port.
-     - Latency assertions in every bench run, own scripts latency_read and
+     - Latency assertions in all bench runs, own scripts latency_read and
        latency_lock
    * - R12
      - A FETCH right after a header's last beat reads chunk 7 before the
@@ -115,13 +115,13 @@ HLB Interface or the reason for none, and the test or run that covers it.
        the registers. The port-register skew limit is stated instead.
      - Signoff check clocks
    * - R14
-     - Ticket insertion changes header byte 127 of every header on
+     - Ticket insertion changes header byte 127 of each header on
        write-back.
      - Minor
      - Kept, because byte 127 is the ticket field and the parser leaves it
        zero. A 256 x 8 ticket FIFO (2,048 flops) was rejected. Stated in HLB
        Integration Notes.
-     - Byte 127 check of the write-back in every bench run
+     - Byte 127 check of the write-back in all bench runs
    * - R15
      - Streams take 2 of 4 bank cycles per header and two core accesses per
        bank per header take the other 2, a 100% load that no arbiter
@@ -133,7 +133,7 @@ HLB Interface or the reason for none, and the test or run that covers it.
    * - R16
      - With the ring full, ingress starts each frame in the cycle in which
        egress starts the next header. Under ingress priority egress loses a
-       cycle on every header, and both streams fall to one header in 5
+       cycle on each header, and both streams fall to one header in 5
        cycles.
      - Serious
      - Egress has priority over ingress at the banks, then the ports in
@@ -146,7 +146,7 @@ HLB Interface or the reason for none, and the test or run that covers it.
      - Serious
      - Every fetched header must LOCK, get its grant and UNLOCK exactly once
        before DONE. The testbench's core model keeps and checks the rule.
-     - Lock usage check in every bench run, bench run test=workload
+     - Lock usage check in all bench runs, bench run test=workload
    * - R18
      - Below 64 entries a thread answered with retry is not in the table when
        its turn comes, so its grant waits for its reissue, and the retry path

@@ -27,9 +27,9 @@ overlap, and each must meet the minimum length of HLB Interface, section 6.3,
 with both clocks running. Both must be applied after power-up, because the
 flops and the counter macros start with random contents.
 
-A core reset empties the slot ring and clears every lock. The parser, the
+A core reset empties the slot ring and clears all locks. The parser, the
 cores and the write-back receiver should therefore be reset with ``rst_n``.
-Core software must drop every slot and lock that it held and restart from
+Core software must drop the slots and locks that it held and restart from
 FETCH. A DONE or UNLOCK left over from before the reset is dropped and counted
 by the block. A parser that is not reset may leave a partial frame, which the
 block discards and counts once.
@@ -40,7 +40,7 @@ block discards and counts once.
 ``rst_n`` abandons a partial write-back frame. ``hdr_out_valid`` falls before
 the frame's last beat, and no later frame continues it. The receiver of the write-back stream must clear its beat count
 and its partial data on the same reset. Otherwise it takes the first beats of
-the next header as the rest of the abandoned one, and every later header is
+the next header as the rest of the abandoned one, and all later headers are
 misaligned.
 
 4 Ticket in header byte 127
@@ -66,7 +66,7 @@ A thread handles each header in the following order:
 4. Work on the flow state, then UNLOCK with the same bucket and ticket.
 5. DONE of the slot, from the port that sent the WRITEs.
 
-Steps 3 and 4 are required for every header, also one that needs no flow
+Steps 3 and 4 are required for each header, also one that needs no flow
 state, because a ticket that is never locked and unlocked stops its bucket
 and then, through in-order write-back, the whole block. The lock may be taken
 before step 2. A thread sends no request for the slot after its DONE and
@@ -144,7 +144,7 @@ database.
 ============
 
 The SRAM macros of the kit have typical views only. Their timing is derated
-by 10% at every corner, and their power is the assumed figure of section 8.
-Every figure in the block's documents and run records that rests on these
+by 10% at all corners, and their power is the assumed figure of section 8.
+Each figure in the block's documents and run records that rests on these
 views, including timing through the macros, the Liberty arcs that pass
 through them and the IR drop, is marked as an estimate.

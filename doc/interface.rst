@@ -166,7 +166,7 @@ Field           Header bytes      Chunk 7 bits     Meaning
 =============== ================= ================ ==================================================
 Descriptor      112 to 127        127:0            Chunk 7, returned by FETCH
 Bucket          112 to 113        9:0              Flow bucket of the header
-Ticket          127               127:120          Written by the block; the parser leaves it zero
+Ticket          127               127:120          Written by the block, left zero by the parser
 =============== ================= ================ ==================================================
 
 Byte 127 is beat 3 ``data[255:248]``. The block replaces it with the ticket
@@ -182,8 +182,8 @@ of the ring, and a ticket is drawn for its bucket. Tickets of a bucket count
 up from 0 by one per header, modulo 256.
 
 The block takes a frame only when a slot is free. It holds ``hdr_in_ready``
-low at the start of a frame while all 256 slots are occupied, during the core reset and the init
-sweep (section 6.1), and while CONTROL bit 0 is set.
+low at the start of a frame while all 256 slots are occupied, during the core
+reset and the init sweep (section 6.1), and while CONTROL bit 0 is set.
 
 A malformed frame is discarded and counted once in FRAMES_DROPPED. It takes
 no slot and draws no ticket. The block accepts the beats of a discarded frame
@@ -199,9 +199,9 @@ at the normal rate. Two cases are possible:
 ---------------------
 
 Headers are written back in the order in which they were stored. A header is
-sent when its thread has marked it done and every earlier header has been
+sent when its thread has marked it done and all earlier headers have been
 sent. The frame has the format of section 3.2 with ``hdr_out_last`` on beat 3.
-It carries the stored header with the ticket in byte 127 and with every WRITE
+It carries the stored header with the ticket in byte 127 and with each WRITE
 that is ordered before its DONE (section 7). The slot is freed when the last
 of its chunks has been read for write-back. CONTROL bit 1 holds
 ``hdr_out_valid`` low from the next frame boundary on.
@@ -210,15 +210,14 @@ of its chunks has been read for write-back. CONTROL bit 1 holds
 ======================
 
 4.1 Requests
-----------------
+------------
 
-A port takes at most one request per cycle. Requests of one port are served
-in acceptance order. A request is passed on to its bank or unit only after
-every earlier request of the same port has been granted by the bank or unit
-that serves it. The
-response and grant channels cannot be stalled. A response and a grant may be
-valid in the same cycle on one port. Fields that an operation does not use
-are ignored.
+A port takes at most one request per cycle. Requests of one port are served in
+acceptance order. A request is passed on to its bank or unit only after every
+earlier request of the same port has been granted by the bank or unit that
+serves it. The response and grant channels cannot be stalled. A response and a
+grant may be valid in the same cycle on one port. Fields that an operation
+does not use are ignored.
 
 A slot is handed out by FETCH. It stays handed out until its header is
 written back (retired).
@@ -233,13 +232,13 @@ its result.
 Operation   Code   Fields used              Result
 =========== ====== ======================== ============================================================
 READ        0      thread, slot, chunk      Response with the chunk
-WRITE       1      thread, slot, chunk,     None; the chunk is replaced
+WRITE       1      thread, slot, chunk,     None, the chunk is replaced
                    data
 FETCH       2      thread                   Response with the next header in arrival order, or empty
 LOCK        3      thread, bucket, ticket   Grant once now-serving of the bucket equals the ticket
-UNLOCK      4      thread, bucket, ticket   None; now-serving advances by one if it equals the ticket
-DONE        5      thread, slot             None; the slot may be written back
-(none)      6, 7   none                     None; counted in OP_DROPPED
+UNLOCK      4      thread, bucket, ticket   None, now-serving advances if it equals the ticket
+DONE        5      thread, slot             None, the slot may be written back
+(none)      6, 7   none                     None, counted in OP_DROPPED
 =========== ====== ======================== ============================================================
 
 READ returns the chunk as stored, chunk 7 with the ticket in byte 127.
@@ -379,16 +378,16 @@ to eight in one cycle.
 
 ``rst_n`` is asynchronous at the pin and is applied synchronously inside the
 block. Within three ``clk`` cycles after a ``clk`` edge at which ``rst_n`` is
-low, ``hdr_in_ready``, every ``coreN_req_ready``, ``hdr_out_valid``, every
-``coreN_rsp_valid`` and every ``coreN_grant_valid`` are low, and they stay low
+low, ``hdr_in_ready``, ``hdr_out_valid`` and all ``coreN_req_ready``,
+``coreN_rsp_valid`` and ``coreN_grant_valid`` outputs are low, and they stay low
 during the reset. A transfer taken before then is lost with the rest of the
 core state. A write-back frame in progress is abandoned, so the receiver must
 clear its partial frame on the same reset.
 
 The core reset clears the slot ring, the done marks, the waiter table, the
 lock pipeline, a partial ingress frame, CONTROL, STATUS and the counters.
-When the reset ends, an init sweep writes zero to every next-ticket and
-now-serving counter in 128 cycles. ``hdr_in_ready`` and ``coreN_req_ready``
+When the reset ends, an init sweep writes zero to all next-ticket and
+now-serving counters in 128 cycles. ``hdr_in_ready`` and ``coreN_req_ready``
 stay low until the sweep has finished, at least 130 and at most 136 ``clk``
 cycles after the first ``clk`` edge at which ``rst_n`` is high. STATUS bit 0
 is 0 during the sweep.
@@ -428,7 +427,7 @@ Reset           Minimum low    Clocks
 
 The following table gives the outcome wherever requests can meet on one
 address or resource. Where the order is free, the testbench must accept
-every listed outcome. "Two ports in one cycle" means two requests that reach
+each listed outcome. "Two ports in one cycle" means two requests that reach
 the bank or lock unit in the same cycle.
 
 .. list-table::

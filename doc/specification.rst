@@ -58,7 +58,7 @@ the block is not partitioned.
 2.1 Units
 ---------
 
-Each unit is one module in one file under ``rtl/``, and every instance exists
+Each unit is one module in one file under ``rtl/``, and each instance exists
 at full size from the first synthesis. The following table lists the units in
 order of design risk.
 
@@ -195,7 +195,7 @@ following table gives each memory.
 =============================== ====================== ===== ============ ======================================
 Instance                        Macro                  Count Size (um)    Use
 =============================== ====================== ===== ============ ======================================
-``u_bank[0..7].u_ram``          ``fakeram_256x128``    8     16.72 x 84.0 Chunk c of every slot in bank c
+``u_bank[0..7].u_ram``          ``fakeram_256x128``    8     16.72 x 84.0 Chunk c of each slot in bank c
 ``u_ingress.u_next_ticket``     ``fakeregfile_128x64`` 1     8.36 x 33.6  1,024 next-ticket counters, 8 per row
 ``u_lock.u_now_serving``        ``fakeregfile_128x64`` 1     8.36 x 33.6  1,024 now-serving counters, 8 per row
 =============================== ====================== ===== ============ ======================================
@@ -213,8 +213,8 @@ Both counter macros hold random data at power-up. After the core reset an
 init sweep writes zero to all 128 rows of both in 128 cycles, and ingress and
 the core ports stay closed until it ends.
 
-The macros have typical views only. They carry a 10% derate at every corner,
-and every figure that rests on their timing or power is an estimate. Their
+The macros have typical views only. They carry a 10% derate at all corners,
+and each figure that rests on their timing or power is an estimate. Their
 clock to output is 218 ps, and setup and hold are 50 ps each.
 
 4 Lock protocol
@@ -308,7 +308,7 @@ Core ports, supported traffic                1               25%
 **Total**                                    **3 of 4**      **75%**
 ============================================ =============== ===========
 
-The streams take 2 of every 4 cycles of each bank. The supported core
+The streams take 2 of each 4 cycles of each bank. The supported core
 traffic at the full header rate is one access per bank per header on average:
 eight accesses per header, FETCH on bank 7 and seven READ or WRITE accesses
 spread over chunks 0 to 6. The workload run of the testbench applies exactly
@@ -329,11 +329,11 @@ and reports its figures for the record only.
 
 Ingress beat b and egress beat b use the same bank pair (2b, 2b+1). After one
 collision the later stream runs at least one cycle behind the other and uses
-a different pair in every cycle, so the collision does not repeat. Egress
+a different pair in each cycle, so the collision does not repeat. Egress
 outranks ingress for the following reason. With the ring full, a slot is
 freed in the cycle that egress reads its last pair, and ingress starts its
 next frame in the cycle after, which is the cycle in which egress starts the
-next header. If ingress won that collision, egress would lose a cycle on every
+next header. If ingress won that collision, egress would lose a cycle on each
 header and both streams would fall to one header in five cycles. With egress
 first, ingress falls one cycle behind once and both streams keep the full
 rate.
@@ -396,7 +396,7 @@ Register port                ``reg_clk``  4 ns         5.965 ns
 Scan, mode ``shift`` only    both         4 ns         5.965 ns
 ============================ ============ ============ =====================
 
-Every port has a buffer at the pin. The constraints drive inputs with
+Each port has a buffer at the pin. The constraints drive inputs with
 ``BUFx2_ASAP7_75t_R`` and load outputs with 5 fF.
 
 7.3 Clock-domain crossings
@@ -422,10 +422,10 @@ the register domain. Both are active low and asynchronous at the pins. Each
 passes through an ``hlb_reset_sync`` of two flops in its own domain and is
 then applied synchronously, because no ASAP7 scan flop has an asynchronous
 reset. Every clock gate opens while its domain is in reset, so one edge
-clears every flop behind it, pipelines included. The counter macros are not
+clears all flops behind it, pipelines included. The counter macros are not
 reset and are cleared by the init sweep instead.
 
-While the core domain is in reset, the ingress port and every core port hold
+While the core domain is in reset, the ingress port and all core ports hold
 ready low, and the write-back stream, responses and grants hold valid low.
 While either domain is in reset, the register port gives no acknowledge. No
 port therefore accepts a transfer while the logic behind it is in reset. The
@@ -454,7 +454,7 @@ Reset          Requirement                                                      
 
 Both sums are rounded up to four ``reg_clk`` periods, which leaves about one
 period of margin. The core domain itself needs three ``clk`` edges (3.6 ns),
-because one edge of the synchronized reset clears every flop. When
+because one edge of the synchronized reset clears all flops. When
 ``reg_rst_n`` clears the request level, the core side sees it fall within
 three ``clk`` cycles and completes its half of the handshake alone, well
 inside the 40 ns.
@@ -495,7 +495,7 @@ pass-through stages and synchronizers included. Sixteen chains are stitched
 by location after the first global placement. Chains 0 to 14 hold the ``clk``
 domain with lengths balanced, and chain 15 holds the ``reg_clk`` domain, so no
 chain crosses clocks. No chain ends on the first stage of a synchronizer.
-ASAP7 scan flops have only a QN output, so a chain inverts at every flop and
+ASAP7 scan flops have only a QN output, so a chain inverts at each flop and
 the scan shift simulation accounts for it. The RTL ties ``scan_out`` to 0 until
 the chains are stitched in layout.
 
@@ -651,7 +651,7 @@ The following table gives the grid by layer.
 ========= ============ ================================================
 Layer     Direction    Use
 ========= ============ ================================================
-M1, M2    East-west    Rails on every cell row
+M1, M2    East-west    Rails on each cell row
 M5        North-south  Straps, also over the banks to their M4 supply straps
 M6        East-west    Straps in pairs, about every 4.3 um
 M8        East-west    Mesh
@@ -698,7 +698,7 @@ Run                     Content
 ``test=ring_full``      Write-back held off until the ring is full, then released
 ``test=heavy``          Two core accesses per bank per header, for the record
 ``test=ordering``       WRITE then DONE with bank 7 busy, FETCH while headers arrive, two
-                        ports on one chunk, FETCH from every port at once
+                        ports on one chunk, FETCH from all ports at once
 ``test=lock``           Buckets of one counter row back to back, 64 threads on one bucket,
                         LOCK and UNLOCK in flight, latency limits at every port
 ``test=errors``         Stale DONE, repeated UNLOCK and LOCK, op codes 6 and 7, malformed
@@ -710,8 +710,8 @@ Run                     Content
 ``test=random``         Random mixed traffic, seeds 1 and 2
 ======================= ========================================================================
 
-Every run checks the pass-through bit for bit, both latency limits at every
-port, the write-back contents and byte 127 against the reference model, the
+Each run checks the pass-through bit for bit, both latency limits at all
+ports, the write-back contents and byte 127 against the reference model, the
 lock usage rule and that no control output is unknown after reset.
 
 The project's own scripts report under these keys in ``signoff/pending``:
