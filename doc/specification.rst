@@ -338,6 +338,11 @@ header and both streams would fall to one header in five cycles. With egress
 first, ingress falls one cycle behind once and both streams keep the full
 rate.
 
+The bucket arrives in beat 3, so the ticket can only be read after beat 3 has
+been taken. The dispatcher delays the bank writes of all four beats by the
+same number of cycles as that read needs, so the four pairs are still written
+in consecutive cycles and the argument above holds.
+
 6.4 Throughput figures
 ----------------------
 
