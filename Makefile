@@ -1,0 +1,317 @@
+# ============================================================================
+# Makefile : HLB build, from RTL to GDS and hand-off views
+# ============================================================================
+
+# Each stage reruns only when the content of its inputs changed: scripts,
+# settings, constraints and the previous stage's database. Its key, a hash of
+# those inputs, is kept beside its outputs. File dates are not used.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+TOP     := hlb
+THREADS ?= 8
+SEED    ?= 1
+
+export THREADS
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+MACROS       := fakeram_256x128 fakeregfile_128x64
+
+# Slow corner, RVT, LVT and SLVT. The restricted list removes what may not be used.
+LIB_FILES       := $(sort $(wildcard $(foreach vt,RVT LVT SLVT, \
+                     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib \
+                     $(foreach group,INVBUF SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))
+MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+design_list = $(shell python3 -c 'import json; print(" ".join($(1)))' 2>/dev/null)
+
+RTL_FILES   := $(call design_list,json.load(open("design.json"))["files"])
+BENCH_FILES := $(call design_list,json.load(open("design.json"))["bench"]["files"])
+BENCH_TOP   := $(call design_list,[json.load(open("design.json"))["bench"]["top"]])
+SIM_MODELS  := $(wildcard sim/*.v sim/*.sv)
+
+SDC_FLOW  := constraints/flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Build folders
+# ----------------------------------------------------------------------------
+
+CELLS_DIR  := build/cells
+SYNTH_DIR  := build/synth
+FLOW_DIR   := build/flow
+BENCH_DIR  := build/bench
+EQUIV_DIR  := build/equiv
+ECO_DIR    := build/eco
+VIEWS_DIR  := build/handoff
+SIGNOFF    := signoff run signoff/hlb.toml
+
+DONT_USE  := $(CELLS_DIR)/dont_use.txt
+NETLIST   := $(SYNTH_DIR)/$(TOP).v
+CELL_LIST := $(firstword $(wildcard scripts/cell_list.*))
+PLAN_CHECK := $(firstword $(wildcard scripts/check_plan.*))
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+
+# run_keyed NAME, KEY_FILE, INPUTS, OUTPUTS, COMMAND: runs COMMAND unless
+# KEY_FILE holds the hash of INPUTS and every output is there. The key is
+# removed before the run, so a failed run is repeated next time.
+define run_keyed
+	@missing=$$(for input in $(3); do [ -f $$input ] || echo $$input; done); \
+	if [ -n "$$missing" ]; then echo "$(1): missing input:" $$missing; exit 1; fi; \
+	key=$$(sha256sum $(3) | sha256sum | cut -d' ' -f1); \
+	outputs_there=1; for output in $(4); do [ -e $$output ] || outputs_there=0; done; \
+	if [ $$outputs_there = 1 ] && [ -f $(2) ] && [ "$$(cat $(2))" = "$$key" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  mkdir -p $(dir $(2)); rm -f $(2); echo "$(1): running"; \
+	  ( $(5) ) && echo $$key > $(2); \
+	fi
+endef
+
+# run_script FILE ARGS: a project script, by its file name's suffix.
+run_script = case $(1) in *.py) python3 $(1) $(2) ;; *.tcl) tclsh $(1) $(2) ;; *) bash $(1) $(2) ;; esac
+
+.PHONY: cells synth floorplan place cts route finish eco handoff model bench \
+        equiv early plan ci signoff clean versions
+
+# ----------------------------------------------------------------------------
+# Restricted cell list
+# ----------------------------------------------------------------------------
+
+cells:
+	@[ -n "$(CELL_LIST)" ] || { echo "cells: no scripts/cell_list.* script"; exit 1; }
+	$(call run_keyed,cells,$(CELLS_DIR)/cells.key, \
+	  $(CELL_LIST) $(LIB_FILES) $(wildcard $(LIB_DIR)/*.lib $(LIB_DIR)/*.lib.gz), \
+	  $(DONT_USE), \
+	  $(call run_script,$(CELL_LIST)) > $(CELLS_DIR)/cell_list.log 2>&1 && [ -s $(DONT_USE) ])
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: cells
+	$(call run_keyed,synth,$(SYNTH_DIR)/synth.key, \
+	  tools/synth.tcl tools/tools.mk design.json $(RTL_FILES) $(SDC_FILES) $(DONT_USE) $(LIB_FILES) $(MACRO_LIB_FILES), \
+	  $(NETLIST) $(SYNTH_DIR)/stages, \
+	  export TOP="$(TOP)" SYNTH_DIR="$(SYNTH_DIR)" RTL_FILES="$(RTL_FILES)" \
+	         LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+	         DONT_USE_FILE="$(DONT_USE)" SDC_FLOW="$(SDC_FLOW)"; \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	  $(call synth_summary,$(SYNTH_DIR)))
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl eco.tcl)
+FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+
+export BUILD_DIR     := $(FLOW_DIR)
+export NETLIST
+export SDC_FLOW
+export DONT_USE_FILE := $(DONT_USE)
+export PLATFORM_DIR
+
+# flow_stage NAME, PREVIOUS_DATABASE, OUTPUTS
+flow_stage = $(call run_keyed,$(1),$(FLOW_DIR)/$(1).key, \
+  flow/$(1).tcl $(FLOW_HELPERS) tools/tools.mk $(SDC_FILES) $(DONT_USE) $(2), \
+  $(3), \
+  $(call pnr_script,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; })
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(NETLIST),$(FLOW_DIR)/2_floorplan.odb)
+
+place: floorplan
+	$(call flow_stage,place,$(FLOW_DIR)/2_floorplan.odb, \
+	  $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v)
+
+cts: place
+	$(call flow_stage,cts,$(FLOW_DIR)/3_place.odb,$(FLOW_DIR)/4_cts.odb)
+
+route: cts
+	$(call flow_stage,route,$(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/5_route.odb)
+
+# The GDS is merged from the final DEF and the kit's cell layouts. The
+# memories are abstracts without layout, so their empty cells are allowed.
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+finish: route
+	$(call flow_stage,finish,$(FLOW_DIR)/5_route.odb, \
+	  $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v)
+	$(call run_keyed,gds,$(FLOW_DIR)/gds.key, \
+	  $(FLOW_DIR)/6_final.def $(GDS_FILES) $(CELL_LEFS), \
+	  $(FLOW_DIR)/6_final.gds, \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_DIR) \
+	    > $(FLOW_DIR)/gds.log 2>&1 && \
+	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/6_final.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.gds \
+	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; })
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# An ECO runs on the final database. RTL changes stand as patches in eco/,
+# applied to a copy of the sources, which is synthesized again as ECO_NETLIST.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco: finish
+	$(call run_keyed,eco,$(FLOW_DIR)/eco.key, \
+	  flow/eco.tcl $(FLOW_HELPERS) tools/tools.mk tools/synth.tcl $(SDC_FILES) $(DONT_USE) \
+	  $(FLOW_DIR)/6_final.odb $(ECO_PATCHES) $(RTL_FILES), \
+	  $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def, \
+	  rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/src $(ECO_DIR)/synth && \
+	  tar cf - rtl tb sim design.json | tar xf - -C $(ECO_DIR)/src && \
+	  for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR)/src -p1 < $$patch || exit 1; done && \
+	  export TOP="$(TOP)" SYNTH_DIR="$(ECO_DIR)/synth" RTL_FILES="$(addprefix $(ECO_DIR)/src/,$(RTL_FILES))" \
+	         LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+	         DONT_USE_FILE="$(DONT_USE)" SDC_FLOW="$(SDC_FLOW)" ECO_NETLIST="$(ECO_DIR)/synth/$(TOP).v" && \
+	  $(SYNTH_RUN) > $(ECO_DIR)/synth.log 2>&1 && \
+	  $(call pnr_script,flow/eco.tcl,$(FLOW_DIR)/eco.log) > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/eco.log; exit 1; })
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist and SDC are copied. LEF, SPEF and the Liberty view of each
+# corner come from flow/handoff.tcl, one session per corner, because a session
+# with several corners mixes their clock-to-output times.
+handoff: finish
+	$(call run_keyed,handoff,$(VIEWS_DIR)/handoff.key, \
+	  flow/handoff.tcl $(FLOW_HELPERS) $(SDC_FILES) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v, \
+	  $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib, \
+	  rm -rf $(VIEWS_DIR)/sdc && mkdir -p $(VIEWS_DIR)/sdc && \
+	  cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds && \
+	  cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v && \
+	  cp $(wildcard constraints/*.sdc) $(VIEWS_DIR)/sdc/ && \
+	  for corner in ss ff; do \
+	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call pnr_script,flow/handoff.tcl,$(VIEWS_DIR)/handoff_$$corner.log) \
+	      > /dev/null 2>&1 || { tail -30 $(VIEWS_DIR)/handoff_$$corner.log; exit 1; }; \
+	  done)
+
+# ----------------------------------------------------------------------------
+# Model, testbench and checks
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+# One simulator run for each test that design.json lists.
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	@passed=0; failed=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | tr -c 'a-zA-Z0-9_\n' '_'); \
+	  if $(call sim_test,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$arguments) > $(BENCH_DIR)/$$name.log 2>&1; then \
+	    echo "PASS bench $$arguments"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL bench $$arguments (log $(BENCH_DIR)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Equivalence of the placed netlist with the RTL.
+equiv:
+	$(call run_keyed,equiv,$(EQUIV_DIR)/placed.key, \
+	  tools/equiv.sh tools/tools.mk $(RTL_FILES) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/synth.key, \
+	  $(EQUIV_DIR)/placed/report.json, \
+	  export TOP="$(TOP)" RTL_FILES="$(RTL_FILES)" LIB_FILES="$(LIB_FILES)" \
+	         MACRO_LIB_FILES="$(MACRO_LIB_FILES)" STAGES_DIR="$(SYNTH_DIR)/stages"; \
+	  $(EQUIV_RUN) $(FLOW_DIR)/3_place.v $(EQUIV_DIR)/placed > $(EQUIV_DIR)/placed.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/placed.log; exit 1; })
+
+# Constraints and taps of the placed design, before routing.
+early:
+	$(SIGNOFF) --early $(FLOW_DIR)/3_place.def --out build/signoff/ci_early
+
+# Floorplan and scan targets of the placed design.
+plan:
+	@[ -n "$(PLAN_CHECK)" ] || { echo "plan: no scripts/check_plan.* script"; exit 1; }
+	$(call run_script,$(PLAN_CHECK),$(FLOW_DIR)/3_place.def)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each check runs on its own, in this order. Those after place need the
+# placed design and fail without it.
+CI_CHECKS := function place equiv early plan
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+
+ci-place: place
+ci-equiv: equiv
+ci-early: early
+ci-plan: plan
+
+ci:
+	@passed=0; failed=0; placed=1; \
+	for check in $(CI_CHECKS); do \
+	  if [ $$check != function ] && [ $$check != place ] && [ $$placed = 0 ]; then \
+	    echo "FAIL $$check (no placed design)"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  echo "---- $$check"; \
+	  if $(MAKE) --no-print-directory ci-$$check; then \
+	    echo "PASS $$check"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$check"; failed=$$((failed + 1)); \
+	    [ $$check = place ] && placed=0; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+OWN_CHECKS := $(sort $(wildcard scripts/check_*.py scripts/check_*.tcl scripts/check_*.sh))
+
+signoff: finish
+	@passed=0; failed=0; \
+	if $(SIGNOFF); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	for check in $(OWN_CHECKS); do \
+	  echo "---- $$check"; \
+	  if $(call run_script,$$check,$(FLOW_DIR)/6_final.def); then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$check"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+versions:
+	@$(tool_versions)
+
+clean:
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(ECO_DIR) $(VIEWS_DIR)
