@@ -1,0 +1,100 @@
+# ============================================================================
+# checks.tcl : stop the flow on illegal macros, supplies, constraints
+# ============================================================================
+
+# Each macro lies inside the core, on the manufacturing grid, is fixed, and
+# overlaps no other macro.
+proc check_macros {} {
+  set block  [ord::get_db_block]
+  set grid   [[ord::get_db_tech] getManufacturingGrid]
+  set core   [$block getCoreArea]
+  set boxes  {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend faults "$name is not fixed"
+    }
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    if {$origin_x % $grid != 0 || $origin_y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name $x0 $y0 $x1 $y1]
+  }
+  if {[llength $boxes] == 0} {
+    lappend faults "the design has no macro"
+  }
+  foreach fault $faults {
+    puts "macro fault: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] illegal macro placements"
+  }
+  puts "macros: [llength $boxes] legal"
+}
+
+# Every supply pin of every instance is on VDD or VSS, and both nets pass the
+# grid check.
+proc check_supplies {} {
+  set block  [ord::get_db_block]
+  set faults 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {$faults < 20} {
+          puts "supply fault: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "$faults supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  puts "supplies: every supply pin connected"
+}
+
+# Every constraint matched an object, and every endpoint is constrained.
+# The constraint reader only warns on a pattern that matches nothing, so its
+# messages are counted.
+proc read_constraints {file} {
+  tee -variable messages [list read_sdc $file]
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|does nothing)} $messages]
+  if {$unmatched > 0} {
+    error "$unmatched constraints match nothing in $file"
+  }
+}
+
+proc check_constraints {} {
+  tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock}
+  set faults [regexp -all -line {^(Warning:|\[WARNING STA-[0-9]+\])} $messages]
+  if {$faults > 0} {
+    error "$faults constraint checks failed"
+  }
+  puts "constraints: every endpoint constrained"
+}

@@ -1,0 +1,55 @@
+# ============================================================================
+# power_grid.tcl : rails, straps, M8 and M9 mesh, macro hookup
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -pins M9 -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width \
+  -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width \
+  -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset $m6_strap_offset
+
+# Each M8 strap runs in the gap between two M6 pairs, so that the stacked
+# vias from M6 to M9 never land on an M8 strap of the other net.
+set m8_offset  [expr {$m6_strap_offset + ($m6_strap_pitch + $m6_strap_width + $m6_strap_spacing) / 2}]
+set m8_spacing [expr {$m6_strap_pitch - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width \
+  -spacing $m8_spacing -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width \
+  -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M7 carries no straps, so M6 reaches M9 through a stacked via wherever the
+# two cross. A cut pitch of 0.114 um keeps V6, V7 and V8 at the spacing that
+# the layout deck wants; the default arrays are too dense.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The macros' M4 supply straps join the core's M5 straps that cross them.
+define_pdn_grid -name macros -macro -cells $macro_cells \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,130 @@
+# ============================================================================
+# settings.tcl : layout flow settings by stage
+# ============================================================================
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ----------------------------------------------------------------------------
+# Inputs and outputs
+# ----------------------------------------------------------------------------
+
+set build_dir     [env_or BUILD_DIR     build/flow]
+set netlist       [env_or NETLIST       build/synth/hlb.v]
+set sdc_flow      [env_or SDC_FLOW      constraints/flow.sdc]
+set dont_use_file [env_or DONT_USE_FILE build/cells/dont_use.txt]
+set threads       [env_or THREADS       8]
+set top           hlb
+
+file mkdir $build_dir
+
+# ----------------------------------------------------------------------------
+# Platform, read in place
+# ----------------------------------------------------------------------------
+
+set platform_dir [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set lib_dir      $platform_dir/lib/NLDM
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours  {R L SL}
+set vt_names     {R RVT L LVT SL SLVT}
+set macro_cells  {fakeram_256x128 fakeregfile_128x64}
+set site         asap7sc7p5t
+set row_height   0.27
+set site_width   0.054
+
+# Corner name and Liberty tag; SS is the setup corner, FF the hold corner.
+set corners      {ss SS ff FF}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization 0.46
+set core_aspect      1.25
+set core_margin      2.16
+
+# Bank row: four mirrored pairs, pins facing a shared channel
+set bank_channel     12.0
+set macro_halo_x     2.0
+set macro_halo_y     3.0
+set macro_grid       2.16
+
+# A strip holds a counter macro, its halo and rows of 14 um for taps.
+set least_strip      24.0
+
+# Taps every 25 um in a checkerboard keep every cell within the kit's 30 um.
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# Pins alternate between the two layers of their edge.
+set pin_layers {
+  north {M5 M7}
+  south {M5 M7}
+  west  {M4 M6}
+  east  {M4 M6}
+}
+set pin_corner_keepout 3.5
+set pin_depth          0.24
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Offsets count from the core edge to the first strap's centre. The mesh
+# pitch must stay a multiple of the M6 pitch.
+set rail_width       0.018
+set m5_strap_width   0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch   5.4
+set m5_strap_offset  1.5
+set m6_strap_width   0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch   4.32
+set m6_strap_offset  1.5
+set mesh_width       1.6
+set mesh_spacing     1.6
+set mesh_pitch       21.6
+set mesh_offset      4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.62
+set scan_chains_clk   15
+set scan_clock        clk
+set scan_reg_clock    reg_clk
+set async_inputs      {rst_n reg_rst_n}
+set port_buffer       BUFx4_ASAP7_75t_R
+set max_fanout        24
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer   BUFx12_ASAP7_75t_R
+set cts_max_skew      20
+set clock_wire_layer  M5
+set hold_margin       15
+set setup_margin      0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
+                DECAPx10_ASAP7_75t_R}
