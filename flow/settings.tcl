@@ -52,6 +52,7 @@ set bank_channel     12.0
 set macro_halo_x     2.0
 set macro_halo_y     3.0
 set macro_grid       2.16
+set counter_pin_room 5.0
 
 # A strip holds a counter macro, its halo and rows of 14 um for taps.
 set least_strip      24.0
@@ -106,11 +107,11 @@ set max_fanout        24
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set cts_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_root_buffer   BUFx12_ASAP7_75t_R
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer   BUFx24_ASAP7_75t_L
 set cts_max_skew      20
 set clock_wire_layer  M5
-set hold_margin       15
+set hold_margin       5
 set setup_margin      0
 
 # ----------------------------------------------------------------------------
@@ -125,6 +126,10 @@ set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 # Finish
 # ----------------------------------------------------------------------------
 
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                DECAPx10_ASAP7_75t_R}
+# Each threshold flavour needs its own fill, to continue its implant.
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
