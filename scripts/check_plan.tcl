@@ -1,0 +1,676 @@
+# ============================================================================
+# check_plan.tcl : placed layout against the floorplan and scan plan
+# ============================================================================
+
+source [file join [file dirname [info script]] read_layout.tcl]
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+# The outline is fixed at 46%, and taps, buffers and the clock tree move the
+# placed figure, so two points either way are allowed.
+set utilization_target    46.0
+set utilization_tolerance 2.0
+
+set bank_master  fakeram_256x128
+set bank_count   8
+set top_signal   M7
+set supply_layer M9
+set chain_count  16
+set reg_chain    15
+
+set edge_layers  {N {M5 M7} S {M5 M7} W {M4 M6} E {M4 M6}}
+
+# Port name patterns, first match wins
+set port_sides {
+  {^(pt_in|hdr_in)_}                      W
+  {^(pt_out|hdr_out)_}                    E
+  {^core[0-3]_}                           N
+  {^core[4-7]_}                           S
+  {^(clk|rst_n|reg_clk|reg_rst_n)$}       S
+  {^reg_}                                 S
+  {^scan_}                                S
+}
+
+# Synchronizer first stages are found by name, as stage1 of an instance whose
+# name ends in sync.
+set sync_first_stage {(^|[./])[^./]*sync(\[[0-9]+\])?[./]stage1([[$]|$)}
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+set status 0
+
+proc report {name passed figure} {
+  if {$passed} {
+    puts "$name: PASS $figure"
+  } else {
+    puts "$name: FAIL $figure"
+    set ::status 1
+  }
+}
+
+proc verdict {name problems figure} {
+  set problems [lsort -unique $problems]
+  if {[llength $problems]} {
+    report $name 0 "[llength $problems] found: [first_few $problems]"
+  } else {
+    report $name 1 $figure
+  }
+}
+
+proc run_check {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    report $name 0 "cannot run: $message"
+  }
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc first_few {items} {
+  set shown [join [lrange $items 0 4] ", "]
+  if {[llength $items] > 5} {
+    append shown ", ..."
+  }
+  return $shown
+}
+
+proc port_base {name} {
+  regsub {\[[0-9]+\]$} $name {} base
+  return $base
+}
+
+proc port_interface {name} {
+  if {[regexp {^(core[0-7])_} $name -> interface]} {
+    return $interface
+  }
+  if {[regexp {^(hdr_in|hdr_out|pt_in|pt_out)_} $name -> interface]} {
+    return $interface
+  }
+  if {[regexp {^reg_(req|ack|write|addr|wdata|rdata)} $name]} {
+    return reg
+  }
+  return [port_base $name]
+}
+
+proc signal_terms {master direction} {
+  set names {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq $direction} {
+      lappend names [$mterm getName]
+    }
+  }
+  return $names
+}
+
+# Cell roles from their pins: a flop has CLK and Q or QN, a scan flop also
+# SI, a clock gate CLK and GCLK, a buffer or inverter one input and one output.
+proc cell_role {master} {
+  set key [$master getName]
+  if {[dict exists $::roles $key]} {
+    return [dict get $::roles $key]
+  }
+  set inputs [signal_terms $master INPUT]
+  set outputs [signal_terms $master OUTPUT]
+  set role logic
+  if {[$master isBlock]} {
+    set role macro
+  } elseif {"CLK" in $inputs && "GCLK" in $outputs} {
+    set role clock_gate
+  } elseif {"CLK" in $inputs && ("QN" in $outputs || "Q" in $outputs)} {
+    set role [expr {"SI" in $inputs ? "scan_flop" : "flop"}]
+  } elseif {[llength $inputs] == 1 && [llength $outputs] == 1} {
+    if {[regexp {^(INV|CKINV)} $key]} {
+      set role inverter
+    } elseif {[regexp {^(BUF|CKBUF|HB)} $key]} {
+      set role buffer
+    }
+  }
+  dict set ::roles $key $role
+  return $role
+}
+set roles [dict create]
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+if {[catch {read_layout} block]} {
+  foreach name {utilization macros keepouts pin_sides pin_order routing_layers scan_chains} {
+    puts "$name: FAIL cannot run: $block"
+  }
+  exit 1
+}
+set dbu  [$block getDbUnitsPerMicron]
+set tech [[$block getDataBase] getTech]
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+run_check utilization {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  if {$core_area <= 0} {
+    error "the core has no area"
+  }
+  set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  report utilization [expr {abs($percent - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; plan %.0f%% +- %.0f)" \
+      $percent $cell_area $macro_area $core_area $utilization_target $utilization_tolerance]
+}
+
+# ----------------------------------------------------------------------------
+# Macros: bank row, orientation and facing pins
+# ----------------------------------------------------------------------------
+
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master
+      && [regexp {u_bank\[([0-9]+)\]} [plain [$inst getName]] -> index]} {
+    dict set banks $index $inst
+  }
+}
+
+run_check macros {
+  set problems {}
+  set expected {}
+  for {set index 0} {$index < $bank_count} {incr index} {
+    lappend expected $index
+  }
+  if {[lsort -integer [dict keys $banks]] ne $expected} {
+    error "banks found: [lsort -integer [dict keys $banks]]"
+  }
+
+  set row_y {}
+  set west_to_east {}
+  dict for {index inst} $banks {
+    if {![$inst isPlaced]} {
+      lappend problems "bank $index not placed"
+      continue
+    }
+    set expected [expr {$index % 2 ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $expected} {
+      lappend problems "bank $index in [$inst getOrient], not $expected"
+    }
+    set box [$inst getBBox]
+    lappend row_y [$box yMin]
+    lappend west_to_east [list [$box xMin] $index]
+
+    # Pins face the pair's shared channel
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      incr pins
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$pins == 0} {
+      lappend problems "bank $index has no signal pin"
+    } elseif {($index % 2 == 0) != ($pin_x / $pins > $centre)} {
+      lappend problems "bank $index pins face away from its pair"
+    }
+  }
+
+  if {[llength [lsort -unique $row_y]] > 1} {
+    lappend problems "banks not in one row"
+  }
+  set order [lmap entry [lsort -integer -index 0 $west_to_east] {lindex $entry 1}]
+  if {$order ne [lsort -integer $order]} {
+    lappend problems "west to east order $order"
+  }
+
+  set channels {}
+  for {set index 0} {$index + 1 < $bank_count} {incr index 2} {
+    set west [[dict get $banks $index] getBBox]
+    set east [[dict get $banks [expr {$index + 1}]] getBBox]
+    lappend channels [format "%.1f" [microns [expr {[$east xMin] - [$west xMax]}]]]
+  }
+
+  verdict macros $problems \
+    "banks 0 to [expr {$bank_count - 1}] west to east in one row, even MY, odd R0, channels [join $channels {, }] um"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+run_check keepouts {
+  set zones {}
+  set problems {}
+  set widths {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set halo [$inst getHalo]
+    if {$halo eq "NULL" || $halo eq ""} {
+      lappend problems "[plain [$inst getName]] has no halo"
+      continue
+    }
+    set box [$inst getBBox]
+    lappend widths [microns [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]]
+    lappend zones [list [plain [$inst getName]] \
+      [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+  if {[llength $zones] + [llength $problems] == 0} {
+    error "no macro found"
+  }
+
+  set intruders 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach zone $zones {
+      lassign $zone macro x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        incr intruders
+        if {$intruders <= 5} {
+          lappend problems "[plain [$inst getName]] inside the halo of $macro"
+        }
+      }
+    }
+  }
+  if {$intruders > 5} {
+    lappend problems "[expr {$intruders - 5}] more cells inside halos"
+  }
+
+  verdict keepouts $problems \
+    "[llength $zones] macros with halos of [format %.2f [tcl::mathfunc::min {*}$widths]] um or more, no cell inside"
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides and layers
+# ----------------------------------------------------------------------------
+
+set edge_pins {N {} S {} W {} E {}}
+
+run_check pin_sides {
+  set problems {}
+  set checked 0
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [plain [$term getName]]
+    set expected ""
+    foreach {pattern side} $port_sides {
+      if {[regexp $pattern $name]} {
+        set expected $side
+        break
+      }
+    }
+    if {$expected eq ""} {
+      lappend problems "$name has no planned edge"
+      continue
+    }
+
+    set boxes {}
+    foreach bpin [$term getBPins] {
+      if {[$bpin getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+      }
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $boxes] == 0} {
+      lappend problems "$name not placed"
+      continue
+    }
+
+    foreach box $boxes {
+      set layer [[$box getTechLayer] getName]
+      set side ""
+      if {[$box yMax] >= [$die yMax]} {
+        set side N
+        set position [expr {([$box xMin] + [$box xMax]) / 2}]
+      } elseif {[$box yMin] <= [$die yMin]} {
+        set side S
+        set position [expr {([$box xMin] + [$box xMax]) / 2}]
+      } elseif {[$box xMin] <= [$die xMin]} {
+        set side W
+        set position [expr {([$box yMin] + [$box yMax]) / 2}]
+      } elseif {[$box xMax] >= [$die xMax]} {
+        set side E
+        set position [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {$side eq ""} {
+        lappend problems "$name off the die edge"
+      } elseif {$side ne $expected} {
+        lappend problems "$name on edge $side, planned $expected"
+      } elseif {$layer ni [dict get $edge_layers $side]} {
+        lappend problems "$name on $layer at edge $side"
+      } else {
+        dict lappend edge_pins $side [list $position $name]
+      }
+    }
+    incr checked
+  }
+  if {$checked == 0} {
+    error "no signal pin"
+  }
+
+  verdict pin_sides $problems \
+    "$checked signal pins on their planned edges and layers"
+}
+
+# ----------------------------------------------------------------------------
+# Pin order along each edge
+# ----------------------------------------------------------------------------
+
+run_check pin_order {
+  set problems {}
+  set ports 0
+  dict for {side pins} $edge_pins {
+    # North and south run west to east, west and east run south to north
+    set ordered [lsort -integer -index 0 $pins]
+    foreach level {port_base port_interface} {
+      set closed {}
+      set current ""
+      foreach pin $ordered {
+        set group [$level [lindex $pin 1]]
+        if {$group eq $current} {
+          continue
+        }
+        if {$group in $closed} {
+          lappend problems "$group split on edge $side"
+        }
+        if {$current ne ""} {
+          lappend closed $current
+        }
+        set current $group
+      }
+      if {$current ne ""} {
+        lappend closed $current
+      }
+      if {$level eq "port_base"} {
+        incr ports [llength [lsort -unique $closed]]
+      } else {
+        set cores [lsearch -all -inline -regexp $closed {^core[0-7]$}]
+        if {$cores ne [lsort $cores]} {
+          lappend problems "core ports on edge $side run [join $cores { }] from west to east"
+        }
+      }
+    }
+  }
+  if {$ports == 0} {
+    error "no placed pin to order"
+  }
+
+  verdict pin_order $problems \
+    "$ports ports grouped on their edges, core ports in index order west to east"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+run_check routing_layers {
+  set problems {}
+  set top_level [[$tech findLayer $top_signal] getRoutingLevel]
+
+  # Flow setting, from the database or the flow's variable
+  set settings {}
+  set block_top [$block getMaxRoutingLayer]
+  if {$block_top > 0} {
+    lappend settings "database top layer level $block_top"
+    if {$block_top != $top_level} {
+      lappend problems "database top routing level $block_top, plan $top_signal"
+    }
+  }
+  if {[info exists ::env(MAX_ROUTING_LAYER)]} {
+    lappend settings "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
+    if {$::env(MAX_ROUTING_LAYER) ne $top_signal} {
+      lappend problems "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), plan $top_signal"
+    }
+  }
+  if {[llength $settings] == 0} {
+    lappend problems "no top routing layer set in the database or MAX_ROUTING_LAYER"
+  }
+
+  # Pins
+  set supply_pins 0
+  foreach term [$block getBTerms] {
+    set supply [expr {[$term getSigType] in {POWER GROUND}}]
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$supply} {
+          incr supply_pins
+          if {[$layer getName] ne $supply_layer} {
+            lappend problems "supply pin [$term getName] on [$layer getName]"
+          }
+        } elseif {[$layer getRoutingLevel] > $top_level} {
+          lappend problems "signal pin [plain [$term getName]] on [$layer getName]"
+        }
+      }
+    }
+  }
+  if {$supply_pins == 0} {
+    lappend problems "no supply pin"
+  }
+
+  # Special wires and route guides
+  set upper_supply 0
+  foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set layer [$sbox getTechLayer]
+        if {$layer eq "NULL" || $layer eq ""} {
+          continue
+        }
+        if {[$layer getRoutingLevel] > $top_level} {
+          if {$supply} {
+            incr upper_supply
+          } else {
+            lappend problems "signal net [plain [$net getName]] wired on [$layer getName]"
+          }
+        }
+      }
+    }
+    if {!$supply} {
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+          lappend problems "signal net [plain [$net getName]] guided on [[$guide getLayer] getName]"
+          break
+        }
+      }
+    }
+  }
+
+  verdict routing_layers $problems \
+    "signals up to $top_signal ([join $settings {, }]), $supply_pins supply pins on $supply_layer, $upper_supply supply shapes above $top_signal; routed wires are left to sign-off"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Clock root of a net, through buffers, inverters and clock gates
+proc clock_root {net} {
+  if {[dict exists $::clock_roots $net]} {
+    return [dict get $::clock_roots $net]
+  }
+  set root "?"
+  foreach term [$net getBTerms] {
+    set root [plain [$term getName]]
+  }
+  if {$root eq "?"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && $driver ne ""} {
+      set inst [$driver getInst]
+      set role [cell_role [$inst getMaster]]
+      if {$role eq "clock_gate"} {
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+      } elseif {$role in {buffer inverter}} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set root [clock_root [$iterm getNet]]
+          }
+        }
+      } else {
+        set root "?[plain [$inst getName]]"
+      }
+    }
+  }
+  dict set ::clock_roots $net $root
+  return $root
+}
+set clock_roots [dict create]
+
+# Scan inputs and chain ends reached from a net through buffers and inverters
+proc scan_sinks {net} {
+  set sinks {}
+  foreach term [$net getBTerms] {
+    set name [plain [$term getName]]
+    if {[$term getIoType] eq "OUTPUT" && [regexp {^scan_out\[} $name]} {
+      lappend sinks [list port $name]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set role [cell_role [$inst getMaster]]
+    if {$role eq "scan_flop" && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend sinks [list flop $inst]
+    } elseif {$role in {buffer inverter}} {
+      set output [output_iterm $inst]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[scan_sinks [$output getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
+run_check scan_chains {
+  set problems {}
+
+  set scan_flops 0
+  set plain_flops {}
+  foreach inst [$block getInsts] {
+    set role [cell_role [$inst getMaster]]
+    if {$role eq "scan_flop"} {
+      incr scan_flops
+    } elseif {$role eq "flop"} {
+      lappend plain_flops [plain [$inst getName]]
+    }
+  }
+  if {[llength $plain_flops]} {
+    lappend problems "[llength $plain_flops] flops without scan ([first_few $plain_flops])"
+  }
+
+  set first_stages 0
+  foreach inst [$block getInsts] {
+    if {[regexp $sync_first_stage [plain [$inst getName]]]} {
+      incr first_stages
+    }
+  }
+  if {$first_stages == 0} {
+    lappend problems "no synchronizer first stage found by name"
+  }
+
+  set on_chains [dict create]
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set term [$block findBTerm "scan_in\[$chain\]"]
+    if {$term eq "NULL" || $term eq "" || [$term getNet] eq "NULL"} {
+      lappend problems "scan_in\[$chain\] missing or unconnected"
+      continue
+    }
+    set expected_root [expr {$chain == $reg_chain ? "reg_clk" : "clk"}]
+    set net [$term getNet]
+    set length 0
+    set last ""
+    while 1 {
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] != 1} {
+        lappend problems "chain $chain has [llength $sinks] scan loads on net [plain [$net getName]]"
+        break
+      }
+      lassign [lindex $sinks 0] kind target
+      if {$kind eq "port"} {
+        if {$target ne "scan_out\[$chain\]"} {
+          lappend problems "chain $chain ends at $target"
+        }
+        break
+      }
+      if {[dict exists $on_chains $target]} {
+        lappend problems "chain $chain meets [plain [$target getName]] again"
+        break
+      }
+      dict set on_chains $target $chain
+      incr length
+      set last [plain [$target getName]]
+      set root [clock_root [[$target findITerm CLK] getNet]]
+      if {$root ne $expected_root} {
+        lappend problems "chain $chain holds $last clocked from $root"
+      }
+      set output [output_iterm $target]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        lappend problems "chain $chain stops at $last"
+        break
+      }
+      set net [$output getNet]
+    }
+    lappend lengths $length
+    if {$last ne "" && [regexp $sync_first_stage $last]} {
+      lappend problems "chain $chain ends on synchronizer first stage $last"
+    }
+  }
+
+  set stitched [dict size $on_chains]
+  if {$stitched != $scan_flops} {
+    lappend problems "[expr {$scan_flops - $stitched}] of $scan_flops scan flops on no chain"
+  }
+
+  verdict scan_chains $problems \
+    "$chain_count chains, $stitched scan flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] a chain, 0 to [expr {$reg_chain - 1}] on clk and $reg_chain on reg_clk, none ends on one of $first_stages synchronizer first stages"
+}
+
+exit $status
