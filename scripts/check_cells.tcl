@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] read_layout.tcl]
+run_in_router [info script] {restricted_cells slvt_share}
 
 # SLVT limit of the specification, in percent of standard-cell instances
 set slvt_limit 32.0

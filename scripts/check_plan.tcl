@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] read_layout.tcl]
+run_in_router [info script] {utilization macros keepouts pin_sides pin_order routing_layers scan_chains}
 
 # ----------------------------------------------------------------------------
 # Plan

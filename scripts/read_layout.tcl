@@ -2,11 +2,34 @@
 # read_layout.tcl : load the layout or netlist named by CHECK_DESIGN
 # ============================================================================
 
-# A database is read as it is. A DEF or a netlist needs the kit's LEF, which
-# LEF_FILES can replace.
+# Started from a plain Tcl shell, a check runs itself again in the router
+# (PNR), with the design named by its first argument.
+proc run_in_router {script keys} {
+  if {[llength [info commands ord::get_db_block]]} {
+    return
+  }
+  if {[llength $::argv]} {
+    set ::env(CHECK_DESIGN) [lindex $::argv 0]
+  }
+  if {![info exists ::env(PNR)] || $::env(PNR) eq ""} {
+    foreach key $keys {
+      puts "$key: FAIL cannot run: the router command PNR is not set"
+    }
+    exit 1
+  }
+  set code [catch {exec {*}$::env(PNR) -exit $script >@ stdout 2>@ stderr}]
+  exit [expr {$code ? 1 : 0}]
+}
+
+# A database is read as it is, or taken as already open. A DEF or a netlist
+# needs the kit's LEF, which LEF_FILES can replace.
 proc read_layout {} {
   if {![info exists ::env(CHECK_DESIGN)] || $::env(CHECK_DESIGN) eq ""} {
-    error "CHECK_DESIGN is not set"
+    set block [ord::get_db_block]
+    if {$block ne "NULL" && $block ne ""} {
+      return $block
+    }
+    error "CHECK_DESIGN is not set and no design is open"
   }
   set design $::env(CHECK_DESIGN)
   if {![file readable $design]} {
