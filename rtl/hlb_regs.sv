@@ -193,11 +193,23 @@ module hlb_regs (
   end
 
   // Control register
-  always_ff @(posedge clk) begin
+  logic        control_clk;
+  logic        control_enable;
+
+  assign control_enable = reset | (access & request_write & (request_address == ADDR_CONTROL));
+
+  hlb_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       ingress_pause <= 1'b0;
       egress_pause  <= 1'b0;
-    end else if (access & request_write & (request_address == ADDR_CONTROL)) begin
+    end else begin
       ingress_pause <= request_data[0];
       egress_pause  <= request_data[1];
     end
