@@ -21,8 +21,8 @@ proc liberty_files {tag} {
 define_corners {*}[dict keys $corners]
 dict for {corner tag} $corners {
   foreach file [liberty_files $tag] {
-    # The platform ships two FF views of the RVT simple cells; take the older
-    # one, which matches the other groups.
+    # The FF view of the RVT simple cells lies there under two names, one a
+    # link to the other, so it is read once.
     if {[string match *SIMPLE_RVT_FF_nldm_250407* $file]} {
       continue
     }
