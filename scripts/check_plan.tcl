@@ -9,10 +9,10 @@ run_in_router [info script] {utilization macros keepouts pin_sides pin_order rou
 # Plan
 # ----------------------------------------------------------------------------
 
-# The outline is fixed at 46%, and taps, buffers and the clock tree move the
-# placed figure, so two points either way are allowed.
+# The outline is fixed at 46%. One point either way covers its rounding to
+# the macro grid.
 set utilization_target    46.0
-set utilization_tolerance 2.0
+set utilization_tolerance 1.0
 
 set bank_master  fakeram_256x128
 set bank_count   8
@@ -162,6 +162,27 @@ if {[catch {read_layout} block]} {
   }
   exit 1
 }
+# Flow settings, read in an interpreter of their own
+set settings_file flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  set settings_file $::env(FLOW_SETTINGS)
+}
+set settings_interp [interp create]
+set settings_error ""
+if {[catch {$settings_interp eval [list source $settings_file]} message]} {
+  set settings_error "flow settings $settings_file: $message"
+}
+
+proc setting {name} {
+  if {$::settings_error ne ""} {
+    error $::settings_error
+  }
+  if {![$::settings_interp eval [list info exists $name]]} {
+    error "flow settings have no $name"
+  }
+  return [$::settings_interp eval [list set $name]]
+}
+
 set dbu  [$block getDbUnitsPerMicron]
 set tech [[$block getDataBase] getTech]
 set die  [$block getDieArea]
@@ -173,16 +194,16 @@ set core [$block getCoreArea]
 
 run_check utilization {
   set cell_area 0.0
+  set tap_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-      continue
-    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } else {
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
@@ -190,10 +211,36 @@ run_check utilization {
   if {$core_area <= 0} {
     error "the core has no area"
   }
-  set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  report utilization [expr {abs($percent - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; plan %.0f%% +- %.0f)" \
-      $percent $cell_area $macro_area $core_area $utilization_target $utilization_tolerance]
+
+  # The outline is sized from the synthesized cells after the scan swap,
+  # before buffers and the clock tree are added, so the target is judged on
+  # the instances that the synthesized netlist names.
+  set handle [open [setting netlist]]
+  set text [read $handle]
+  close $handle
+  set synthesized [dict create]
+  foreach {line name} [regexp -all -line -inline {^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $text] {
+    dict set synthesized [plain $name] 1
+  }
+  set synthesized_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && [dict exists $synthesized [plain [$inst getName]]]} {
+      set synthesized_area [expr {$synthesized_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  if {$synthesized_area <= 0} {
+    error "no instance of [setting netlist] found in the layout"
+  }
+
+  set outline [expr {100.0 * ($synthesized_area + $tap_area + $macro_area) / $core_area}]
+  set placed [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  set planned [expr {100.0 * [setting core_utilization]}]
+  set passed [expr {abs($outline - $utilization_target) <= $utilization_tolerance
+                    && abs($planned - $utilization_target) < 0.05}]
+  report utilization $passed \
+    [format "%.1f%% at synthesis size, %.1f%% as placed (netlist cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2; setting %.1f%%, plan %.0f%% +- %.0f)" \
+      $outline $placed $synthesized_area $tap_area $macro_area $core_area $planned $utilization_target $utilization_tolerance]
 }
 
 # ----------------------------------------------------------------------------
@@ -278,23 +325,29 @@ run_check macros {
 run_check keepouts {
   set zones {}
   set problems {}
-  set widths {}
+  set halo_x [expr {round([setting macro_halo_x] * $dbu)}]
+  set halo_y [expr {round([setting macro_halo_y] * $dbu)}]
+  if {$halo_x <= 0 || $halo_y <= 0} {
+    lappend problems "macro halo setting [setting macro_halo_x] x [setting macro_halo_y] um"
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    set sides [list $halo_x $halo_y $halo_x $halo_y]
     set halo [$inst getHalo]
-    if {$halo eq "NULL" || $halo eq ""} {
-      lappend problems "[plain [$inst getName]] has no halo"
-      continue
+    if {$halo ne "NULL" && $halo ne ""} {
+      set sides [lmap width $sides own [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {
+        expr {max($width, $own)}
+      }]
     }
+    lassign $sides west south east north
     set box [$inst getBBox]
-    lappend widths [microns [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax])}]]
     lappend zones [list [plain [$inst getName]] \
-      [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      [expr {[$box xMin] - $west}] [expr {[$box yMin] - $south}] \
+      [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]]
   }
-  if {[llength $zones] + [llength $problems] == 0} {
+  if {[llength $zones] == 0} {
     error "no macro found"
   }
 
@@ -316,11 +369,11 @@ run_check keepouts {
     }
   }
   if {$intruders > 5} {
-    lappend problems "[expr {$intruders - 5}] more cells inside halos"
+    lappend problems "$intruders cells inside halos in all"
   }
 
   verdict keepouts $problems \
-    "[llength $zones] macros with halos of [format %.2f [tcl::mathfunc::min {*}$widths]] um or more, no cell inside"
+    "[llength $zones] macros, halos of [setting macro_halo_x] um east and west and [setting macro_halo_y] um north and south, no cell inside"
 }
 
 # ----------------------------------------------------------------------------
@@ -452,8 +505,15 @@ run_check routing_layers {
   set problems {}
   set top_level [[$tech findLayer $top_signal] getRoutingLevel]
 
-  # Flow setting, from the database or the flow's variable
+  # Flow settings, and the database where it holds a top layer
   set settings {}
+  foreach name {signal_layers clock_layers} {
+    set top [lindex [split [setting $name] -] end]
+    lappend settings "$name [setting $name]"
+    if {[[$tech findLayer $top] getRoutingLevel] > $top_level} {
+      lappend problems "$name [setting $name] reach above $top_signal"
+    }
+  }
   set block_top [$block getMaxRoutingLayer]
   if {$block_top > 0} {
     lappend settings "database top layer level $block_top"
@@ -466,9 +526,6 @@ run_check routing_layers {
     if {$::env(MAX_ROUTING_LAYER) ne $top_signal} {
       lappend problems "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), plan $top_signal"
     }
-  }
-  if {[llength $settings] == 0} {
-    lappend problems "no top routing layer set in the database or MAX_ROUTING_LAYER"
   }
 
   # Pins
@@ -614,6 +671,10 @@ run_check scan_chains {
   }
   if {$first_stages == 0} {
     lappend problems "no synchronizer first stage found by name"
+  }
+
+  if {[setting scan_chains_clk] + 1 != $chain_count} {
+    lappend problems "flow stitches [setting scan_chains_clk] clk chains, plan [expr {$chain_count - 1}]"
   }
 
   set on_chains [dict create]
