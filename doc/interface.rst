@@ -392,7 +392,11 @@ stay low until the sweep has finished, at least 130 and at most 136 ``clk``
 cycles after the first ``clk`` edge at which ``rst_n`` is high. STATUS bit 0
 is 0 during the sweep.
 
-The register domain keeps its state. A register transfer in flight, or one
+The register domain keeps its state. The core reset reaches the register
+port through a synchronizer, so ``reg_ack`` can still be given up to four
+``reg_clk`` cycles after the ``clk`` edge at which ``rst_n`` is first sampled
+low. Such an acknowledge belongs to an access that the core completed before
+its reset took effect. From then on, a register transfer in flight, or one
 that starts during the core reset, gets no ``reg_ack`` until the core reset
 has ended and then completes. A write to CONTROL acknowledged before the core
 reset ended may have been cleared by it. The pass-through bus is not reset
@@ -402,7 +406,9 @@ and keeps running.
 ------------------
 
 ``reg_rst_n`` is asynchronous at the pin and is applied synchronously in the
-``reg_clk`` domain. It clears SCRATCH and the register port. A transfer in
+``reg_clk`` domain. It clears SCRATCH and the register port. It takes effect two ``reg_clk`` cycles
+after the edge at which ``reg_rst_n`` is first sampled low, and a ``reg_ack``
+in those two cycles belongs to a completed access. From then on, a transfer in
 flight is abandoned without ``reg_ack``, and a write may or may not have taken
 effect. ``reg_req`` is ignored during the reset. If it is high in the first
 cycle after the reset ends, a new transfer starts. The core domain keeps
