@@ -98,3 +98,44 @@ proc check_constraints {} {
   }
   puts "constraints: every endpoint constrained"
 }
+
+# Spread of the clock arrival over the registers on port paths, for each
+# clock and corner, against the mean of those registers. Scan, clock and
+# reset ports are left out, since they reach every register, and so are the
+# clock gates.
+proc report_port_registers {} {
+  set ports [get_ports -quiet {hdr_* pt_* core* reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}]
+  set inputs  [get_ports -quiet $ports -filter "direction == input"]
+  set outputs [get_ports -quiet $ports -filter "direction == output"]
+  set registers [concat \
+    [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to $outputs -startpoints_only -only_cells]]
+  set names {}
+  foreach register $registers {
+    if {[string match SDF* [get_property $register ref_name]]} {
+      lappend names [get_full_name $register]
+    }
+  }
+  set arrivals [dict create]
+  foreach register [lsort -unique $names] {
+    set pin [get_pins -quiet "$register/CLK"]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    foreach corner [dict keys $::corners] {
+      tee -quiet -variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {[regexp {\((\S+) \^\) r ([0-9.-]+):([0-9.-]+)} $text -> clock early late]} {
+        dict lappend arrivals "$clock $corner" [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  dict for {key times} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst 0.0
+    foreach time $times {
+      set worst [expr {max($worst, abs($time - $mean))}]
+    }
+    puts [format "port registers  %-8s %-3s %5d registers  mean %6.1f ps  farthest %5.1f ps" \
+      {*}$key [llength $times] $mean $worst]
+  }
+}

@@ -104,6 +104,7 @@ check_supplies
 
 estimate_parasitics -placement
 report_clock_skew
+report_port_registers
 puts "setup at ss, hold at ss and ff:"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

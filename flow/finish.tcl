@@ -49,3 +49,13 @@ report_checks -path_delay max -corner ss -format full_clock_expanded \
 report_checks -path_delay min -corner ff -format full_clock_expanded -digits 1 \
   > $build_dir/6_final_hold.rpt
 report_design_area
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+
+# An estimate with the timer's default activity and the macros' own Liberty
+# power, fed over the M9 pins at the slow corner's supply.
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner ss
+}
