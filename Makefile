@@ -100,7 +100,8 @@ cells:
 	$(call run_keyed,cells,$(CELLS_DIR)/cells.key, \
 	  $(CELL_LIST) $(LIB_FILES) $(wildcard $(LIB_DIR)/*.lib $(LIB_DIR)/*.lib.gz), \
 	  $(DONT_USE), \
-	  $(call run_script,$(CELL_LIST)) > $(CELLS_DIR)/cell_list.log 2>&1 && [ -s $(DONT_USE) ])
+	  $(call run_script,$(CELL_LIST),--out $(CELLS_DIR)) > $(CELLS_DIR)/cell_list.log 2>&1 \
+	    || { tail -5 $(CELLS_DIR)/cell_list.log; exit 1; }; [ -s $(DONT_USE) ])
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -120,8 +121,10 @@ synth: cells
 # Layout stages
 # ----------------------------------------------------------------------------
 
+# Scripts that no stage sources are left out of the helpers, so that an edit
+# of them reruns no stage.
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl eco.tcl)
-FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS) flow/handoff.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
 
 export BUILD_DIR     := $(FLOW_DIR)
 export NETLIST
@@ -148,8 +151,9 @@ cts: place
 route: cts
 	$(call flow_stage,route,$(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/5_route.odb)
 
-# The GDS is merged from the final DEF and the kit's cell layouts. The
-# memories are abstracts without layout, so their empty cells are allowed.
+# The GDS is merged from the final DEF and the kit's cell layouts, then gets
+# its port pins as drawn metal and a picture. The memories are abstracts
+# without layout, so their empty cells are allowed.
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -159,15 +163,17 @@ finish: route
 	$(call flow_stage,finish,$(FLOW_DIR)/5_route.odb, \
 	  $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v)
 	$(call run_keyed,gds,$(FLOW_DIR)/gds.key, \
-	  $(FLOW_DIR)/6_final.def $(GDS_FILES) $(CELL_LEFS), \
-	  $(FLOW_DIR)/6_final.gds, \
+	  $(FLOW_DIR)/6_final.def flow/gds_finish.py $(GDS_FILES) $(CELL_LEFS), \
+	  $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png, \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_DIR) \
 	    > $(FLOW_DIR)/gds.log 2>&1 && \
 	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/6_final.def \
 	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.gds \
 	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; })
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/gds.log 2>&1 && \
+	  klayout -zz -rd gds=$(FLOW_DIR)/6_final.gds -rd png=$(FLOW_DIR)/6_final.png \
+	    -r flow/gds_finish.py >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; })
 
 # ----------------------------------------------------------------------------
 # ECO

@@ -20,6 +20,16 @@ source $constraints/budgets.sdc
 source $constraints/crossings.sdc
 
 # ----------------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------------
+
+# The layout times paths only from inputs that have a delay, so each reset
+# pin gets one of 0 on its own clock here. The bound of crossings.sdc then
+# applies from 0, as in sign-off, where the pins have no delay.
+set_input_delay 0 -clock clk     [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+
+# ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 
