@@ -57,8 +57,8 @@ for layer, colour in colours.items():
     node.source = f"{layer}/{DRAWN_DATATYPE}@1"
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = 0
-    node.transparent = False
+    node.dither_pattern = 1
+    node.transparent = True
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
