@@ -44,8 +44,10 @@ BENCH_FILES := $(call design_list,json.load(open("design.json"))["bench"]["files
 BENCH_TOP   := $(call design_list,[json.load(open("design.json"))["bench"]["top"]])
 SIM_MODELS  := $(wildcard sim/*.v sim/*.sv)
 
+# The flow constraints and the files that they source.
 SDC_FLOW  := constraints/flow.sdc
-SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+SDC_FILES := $(addprefix constraints/,flow.sdc clocks.sdc ports.sdc budgets.sdc crossings.sdc) \
+             /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
 # Build folders
@@ -109,7 +111,7 @@ cells:
 
 synth: cells
 	$(call run_keyed,synth,$(SYNTH_DIR)/synth.key, \
-	  tools/synth.tcl tools/tools.mk design.json $(RTL_FILES) $(SDC_FILES) $(DONT_USE) $(LIB_FILES) $(MACRO_LIB_FILES), \
+	  tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FILES) $(DONT_USE) $(LIB_FILES) $(MACRO_LIB_FILES), \
 	  $(NETLIST) $(SYNTH_DIR)/stages, \
 	  export TOP="$(TOP)" SYNTH_DIR="$(SYNTH_DIR)" RTL_FILES="$(RTL_FILES)" \
 	         LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
@@ -206,7 +208,7 @@ eco: finish
 # with several corners mixes their clock-to-output times.
 handoff: finish
 	$(call run_keyed,handoff,$(VIEWS_DIR)/handoff.key, \
-	  flow/handoff.tcl $(FLOW_HELPERS) $(SDC_FILES) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v, \
+	  flow/handoff.tcl $(FLOW_HELPERS) $(wildcard constraints/*.sdc) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v, \
 	  $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib, \
 	  rm -rf $(VIEWS_DIR)/sdc && mkdir -p $(VIEWS_DIR)/sdc && \
 	  cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds && \
@@ -224,10 +226,14 @@ handoff: finish
 model:
 	$(MAKE) -C model
 
-# One simulator run for each test that design.json lists.
+# One simulator run for each test that design.json lists. The kit's cell
+# models give the clock gate cell, as a library that only fills what the
+# sources leave out.
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 bench:
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) "-v $(CELL_MODELS)" > $(BENCH_DIR)/files.f
 	@passed=0; failed=0; \
 	while read -r arguments; do \
 	  name=$$(echo "$$arguments" | tr -c 'a-zA-Z0-9_\n' '_'); \
