@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.tcl : stop the flow on illegal macros, supplies, constraints
+# checks.tcl : flow checks and reports shared by the stages
 # ============================================================================
 
 # Each macro lies inside the core, on the manufacturing grid, is fixed, and
@@ -138,4 +138,64 @@ proc report_port_registers {} {
     puts [format "port registers  %-8s %-3s %5d registers  mean %6.1f ps  farthest %5.1f ps" \
       {*}$key [llength $times] $mean $worst]
   }
+}
+
+# Share of the global router's tracks in use over the bank row, each bank
+# channel and the two bands, per layer.
+proc report_track_use {file} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set grid  [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "the global route left no gcell grid"
+  }
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      lappend banks [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+  set first [[lindex $banks 0] getBBox]
+  set last  [[lindex $banks end] getBBox]
+  set core  [$block getCoreArea]
+  set regions [list \
+    "north band" [list [$core xMin] [$first yMax] [$core xMax] [$core yMax]] \
+    "bank row"   [list [$first xMin] [$first yMin] [$last xMax] [$first yMax]] \
+    "south band" [list [$core xMin] [$core yMin] [$core xMax] [$first yMin]]]
+  for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
+    set west [[lindex $banks [expr {2 * $pair}]] getBBox]
+    set east [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
+    lappend regions "channel $pair" [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+  }
+
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set handle [open $file w]
+  puts $handle [format "%-12s %-5s %8s %8s %6s" region layer used tracks share]
+  foreach {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    foreach layer_name {M2 M3 M4 M5 M6 M7} {
+      set layer [$tech findLayer $layer_name]
+      set used 0
+      set capacity 0
+      for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set x [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2}]
+        if {$x < $x0 || $x > $x1} {
+          continue
+        }
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+          set y [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2}]
+          if {$y < $y0 || $y > $y1} {
+            continue
+          }
+          set used     [expr {$used + [$grid getUsage $layer $i $j]}]
+          set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
+        }
+      }
+      set share [expr {$capacity > 0 ? 100.0 * $used / $capacity : 0.0}]
+      puts $handle [format "%-12s %-5s %8.0f %8.0f %5.1f%%" $name $layer_name $used $capacity $share]
+    }
+  }
+  close $handle
 }

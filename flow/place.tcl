@@ -73,3 +73,4 @@ write_verilog -remove_cells [list $tap_cell] $build_dir/3_place.v
 # The global route runs after the database is written, so that the clock
 # tree stage starts from placement alone.
 global_route -allow_congestion -congestion_report_file $build_dir/3_place_congestion.rpt
+report_track_use $build_dir/3_place_tracks.txt
