@@ -106,9 +106,11 @@ The models fix the following rules, which the RTL follows.
    operation in cycle 2 takes that row instead of the macro's read data when
    both rows are equal. The macro is written at the edge that ends cycle 2,
    so only the next operation can read a row on the edge that writes it, and
-   stage 3 is the only stage that needs forwarding.
+   stage 3 is the only stage that needs forwarding. The row compare is made
+   in cycle 1, against the operation then in cycle 2, and registered.
 6. The match register is taken at the edge that ends cycle 2 and the picked
-   entry turns holding at the edge that ends cycle 3. While the entry still
+   entry turns holding at the edge that ends cycle 3. The acceptance of the
+   UNLOCK is registered beside the match register and applied to the pick. While the entry still
    waits in cycle 3, no other release of its bucket can be accepted, because
    its thread is the next holder.
 7. Cycle 3 grants either the LOCK that was granted at once or the waiter that
