@@ -7,9 +7,11 @@ HLB Design Review
 
 The plan of the block was reviewed before design work by working concrete
 cases through it. The first review gave findings R1 to R14, and a second
-review of the plan as fixed gave R15 to R19. A finding is serious when the
-block would lose data, deadlock or miss a target in normal operation or after
-a reset, and minor when a budget or statement was wrong without that effect.
+review of the plan as fixed gave R15 to R19. R20 was found by the model
+checking of the lock protocol (HLB Specification, section 5). A finding is
+serious when the block would lose data, deadlock or miss a target in normal
+operation or after a reset, and minor when a budget or statement was wrong
+without that effect.
 The following table gives each finding, the fix now in HLB Specification and
 HLB Interface or the reason for none, and the test or run that covers it.
 
@@ -50,6 +52,7 @@ HLB Interface or the reason for none, and the test or run that covers it.
      - Serious
      - UNLOCK advances now-serving only when its ticket matches. One entry per
        port and thread, and a second LOCK is dropped. Both are counted.
+       Superseded by R20, which checks the holder.
      - Murphi lock message model (make model), bench run test=errors
    * - R5
      - A core reset after two beats of a parser frame shifts every later
@@ -164,3 +167,13 @@ HLB Interface or the reason for none, and the test or run that covers it.
        count and partial data on the same reset (HLB Integration Notes,
        section 3).
      - Bench run test=core_reset
+   * - R20
+     - A thread repeats a LOCK that is granted at once. The copy is granted
+       again, and the thread takes that grant for its next LOCK. A repeated
+       UNLOCK waits while now-serving wraps round to its ticket and is then
+       accepted, so the bucket's lock is released twice.
+     - Serious
+     - Each waiter entry is free, waiting or holding. A LOCK is taken only on
+       a free entry, and an UNLOCK is accepted only when its entry holds the
+       same bucket and ticket. Both are dropped and counted otherwise.
+     - Murphi lock message model (make model), bench run test=errors

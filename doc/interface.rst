@@ -236,7 +236,7 @@ WRITE       1      thread, slot, chunk,     None, the chunk is replaced
                    data
 FETCH       2      thread                   Response with the next header in arrival order, or empty
 LOCK        3      thread, bucket, ticket   Grant once now-serving of the bucket equals the ticket
-UNLOCK      4      thread, bucket, ticket   None, now-serving advances if it equals the ticket
+UNLOCK      4      thread, bucket, ticket   None, now-serving advances if the thread holds the lock
 DONE        5      thread, slot             None, the slot may be written back
 (none)      6, 7   none                     None, counted in OP_DROPPED
 =========== ====== ======================== ============================================================
@@ -249,16 +249,26 @@ FETCH hands out the oldest stored header that has not been handed out. A
 header becomes visible to FETCH only after its chunk 7, ticket included, has
 been written to its bank. FETCH carries no limit on its latency.
 
-LOCK is granted as soon as the now-serving counter of the bucket equals the
-ticket, at once if it already does. Otherwise the thread waits in the waiter
-table, which has one entry for each port and thread (64 entries), until an
-UNLOCK of the bucket advances now-serving to its ticket. The table never
-fills, so a LOCK is never refused. A thread may have one LOCK waiting.
+The lock unit keeps one waiter entry for each port and thread (64 entries).
+An entry is free, waiting or holding, and a waiting or holding entry records
+the bucket and ticket of its LOCK. Both LOCK and UNLOCK select the entry by
+the port and the thread field, so the thread field of both is checked.
 
-UNLOCK compares the ticket with now-serving of the bucket. If they are equal,
-now-serving advances by one, modulo 256, and the thread waiting for the new
-value, if any, is granted. Otherwise the UNLOCK is dropped and counted in
-UNLOCK_DROPPED. The thread field is carried but not checked.
+LOCK is taken only when the entry of its thread is free. It is granted at
+once if the now-serving counter of the bucket equals the ticket, and the entry
+becomes holding. Otherwise the entry waits until an UNLOCK of the bucket
+advances now-serving to the ticket, and the thread is then granted and
+becomes the holder. The table never fills, so a LOCK is never refused. A LOCK
+from a thread that waits or holds is dropped and counted in LOCK_DROPPED, and
+its entry is unchanged.
+
+UNLOCK is accepted only when the entry of its thread holds the same bucket
+and ticket. The holder's ticket always equals now-serving, so an accepted
+UNLOCK sets now-serving to the ticket plus one, modulo 256, frees the entry
+and grants the thread that waits for that ticket of the bucket, if any. Any
+other UNLOCK is dropped and counted in UNLOCK_DROPPED, and now-serving and
+the waiter table are unchanged. This holds also when the ticket equals
+now-serving.
 
 DONE is held at the port until every WRITE that the port accepted before it
 has been granted by its bank. It then marks the slot done if the slot is
@@ -304,9 +314,10 @@ LOCK accepted to its grant, when granted at once           5 cycles  4 cycles
 4.5 Lock usage rule
 -------------------
 
-Every fetched header must take its lock exactly once before DONE: the thread
-sends LOCK with the bucket and ticket of the descriptor that FETCH returned,
-waits for the grant, and sends UNLOCK with the same bucket and ticket. This
+Every fetched header must LOCK, receive its grant and UNLOCK exactly once
+before DONE. The thread sends LOCK with the bucket and ticket of the
+descriptor that FETCH returned, waits for the grant, and sends UNLOCK with
+the same bucket and ticket. This
 applies also to a header that needs no flow state, because its ticket was
 drawn at arrival, and now-serving cannot pass a ticket that is never locked
 and unlocked. A skipped ticket stops its bucket, and in-order write-back then
@@ -315,7 +326,8 @@ headers, the tickets of one bucket in the ring never repeat while the rule
 is kept.
 
 The rule also requires that a thread sends no WRITE to a slot after its DONE
-and has at most one LOCK waiting.
+and waits for or holds at most one lock at a time. A thread therefore sends
+the UNLOCK of one header before the LOCK of the next.
 
 5 Register port
 ===============
@@ -356,8 +368,10 @@ Address  Name               Access Reset      Content
 0x04     HEADERS_OUT        RO     0          Headers written back
 0x05     FRAMES_DROPPED     RO     0          Malformed frames discarded
 0x06     DONE_DROPPED       RO     0          DONE requests dropped
-0x07     UNLOCK_DROPPED     RO     0          UNLOCK requests dropped, ticket mismatch
-0x08     LOCK_DROPPED       RO     0          LOCK requests dropped, thread already waiting
+0x07     UNLOCK_DROPPED     RO     0          UNLOCK requests dropped, thread not holding that
+                                              bucket and ticket
+0x08     LOCK_DROPPED       RO     0          LOCK requests dropped, thread already waiting or
+                                              holding
 0x09     OP_DROPPED         RO     0          Requests with op code 6 or 7
 0x0A     SCRATCH            RW     0          Scratch register, ``reg_clk`` domain
 ======== ================== ====== ========== ======================================================
@@ -368,7 +382,8 @@ STATUS, CONTROL and the counters sit in the ``clk`` domain and are reset by
 the slots that hold a stored header and have not been freed. HEADERS_IN
 counts when beat 3 of a well-formed frame is taken and HEADERS_OUT when beat 3
 of a write-back frame is taken. DONE_DROPPED and OP_DROPPED can advance by up
-to eight in one cycle.
+to eight in one cycle. The lock unit takes one request per cycle, so
+UNLOCK_DROPPED and LOCK_DROPPED together advance by at most one per cycle.
 
 6 Resets
 ========
@@ -479,16 +494,25 @@ the bank or lock unit in the same cycle.
        9:3) in back-to-back cycles
      - Each bucket's result equals processing one at a time. The counter of
        the other bucket is unchanged.
-   * - Two UNLOCKs of one bucket whose tickets follow each other
-     - Only the holder may send UNLOCK, so this breaks the rule of
-       section 4.5. Each UNLOCK whose ticket differs from now-serving when the
-       lock unit takes it is dropped and counted, so the result depends on
-       the free order.
-   * - Second LOCK from a thread that is waiting
-     - Dropped and counted in LOCK_DROPPED. The waiting LOCK is unchanged.
-   * - UNLOCK with a ticket other than now-serving
-     - Dropped and counted in UNLOCK_DROPPED. Now-serving and the waiters are
-       unchanged.
+   * - LOCK from a thread that waits, or that holds a lock of any bucket
+     - Dropped and counted in LOCK_DROPPED. The entry of the thread is
+       unchanged, and the thread receives no second grant.
+   * - Repeated LOCK, the first granted at once
+     - The copy is dropped and counted in LOCK_DROPPED, because requests of a
+       port are served in order and the entry holds when the copy is taken.
+       The thread receives exactly one grant.
+   * - UNLOCK from a thread that does not hold the bucket with that ticket
+     - Dropped and counted in UNLOCK_DROPPED, also when the ticket equals
+       now-serving. Now-serving and the waiters are unchanged.
+   * - Repeated UNLOCK
+     - The first is accepted and frees the entry. The copy is dropped and
+       counted in UNLOCK_DROPPED, also after now-serving has wrapped round to
+       its ticket.
+   * - UNLOCK from a thread whose LOCK still waits
+     - This breaks the rule of section 4.5. The order against the release
+       that grants the thread is free. If the lock unit takes the UNLOCK
+       before the thread has become the holder, it is dropped and counted in
+       UNLOCK_DROPPED. Otherwise it is accepted as the release of the lock.
    * - LOCK with a ticket that now-serving has already passed
      - The thread waits until now-serving wraps around to the ticket. The rule
        of section 4.5 excludes this.

@@ -161,28 +161,49 @@ following table gives its stages.
 Edge    Stage
 ======= =================================================================
 E1      Port request register
-cycle 1 Lock arbiter picks UNLOCK before LOCK, then round robin
-E2      Now-serving macro samples the arbiter output as its read address
-cycle 2 Read data, forwarding merge, increment and compare, waiter match
-E3      Match register
-cycle 3 Pick of the granted thread, wires to the port
-E4      Port grant register, grant visible in cycle 4
+cycle 1 Lock arbiter picks UNLOCK before LOCK, then round robin, selects
+        the head, adds one to its ticket and compares its row with the
+        operation in cycle 2
+E2      Stage 2 register, now-serving macro samples the read address
+cycle 2 Row from the macro or from stage 3, lane select, check of the
+        entry of the port and thread, ticket compare of a LOCK, waiter
+        match against ticket + 1
+E3      Stage 3 register with the row, match register, entry written,
+        now-serving written by an accepted UNLOCK
+cycle 3 Grant of a LOCK granted at once, or pick of the woken waiter,
+        wires to the port
+E4      Port grant register, grant visible in cycle 4, picked entry holding
 ======= =================================================================
 
-Cycle 2 is the tightest cycle of the block. The following table gives its
-planned allowance at the SS corner (estimates, no run yet).
+Cycle 1 carries the arbiter and the head select, which drive the macro's read
+address. The increment and the 7-bit row compare start from the same head
+select and end at the stage 2 register. They sit in cycle 1 because neither
+needs the macro's read data, and in cycle 2 they would lie behind it.
 
-============================================== ===========
-Item                                           Allowance
-============================================== ===========
+Cycle 2 has three paths from E2 to E3. The read data path runs from the
+macro through the row and lane select to the ticket compare of a LOCK and on
+to the entry and stage 3 registers. The release path runs from the stage 2
+register through the entry select to the holder compare and on to the macro's
+write pins. The match path compares all 64 entries with the stage 2 bucket
+and ticket + 1. The following table gives the planned allowance of each path
+at the SS corner (estimates, no run yet).
+
+============================================== ========== ========== ==========
+Item                                           Read data  Release    Match
+============================================== ========== ========== ==========
 Macro clock to output, 218 ps with 10% derate  240 ps
-Forwarding merge per byte lane                 100 ps
-8-bit increment and ticket compare             150 ps
-Bucket and ticket match over 64 entries        250 ps
-Wires from the macro to the waiter table       150 ps
-Setup and uncertainty (35 ps)                  80 ps
-**Total of 1,176 ps used**                     **970 ps**
-============================================== ===========
+Stage 2 register clock to output                          60 ps      60 ps
+Wires from the macro to the lock unit          120 ps
+Row select and lane select                     120 ps
+Ticket compare, 8 bits                         120 ps
+Entry select over 64 entries                              220 ps
+Holder compare, 18 bits                                   140 ps
+Fan-out to 64 entries                          100 ps                150 ps
+Match compare, 18 bits per entry                                     140 ps
+Sweep select and wires to the macro                       150 ps
+Setup (macro 55 ps) and uncertainty (35 ps)    80 ps      90 ps      80 ps
+**Total of 1,176 ps used**                     **780 ps** **660 ps** **430 ps**
+============================================== ========== ========== ==========
 
 3 Memories
 ==========
@@ -203,8 +224,8 @@ Instance                        Macro                  Count Size (um)    Use
 The counter of bucket k sits in row k[9:3], byte lane k[2:0]. A write uses the
 bit mask to touch one lane. The register-file macro's read of a row written on
 the same edge is undefined, so the lock pipeline compares rows and forwards
-the lane in flight, and the project's model returns X for the whole row in
-that case.
+the row in flight (section 4.3), and the project's model returns X for the
+whole row in that case.
 
 Ticket draws are at least four cycles apart, so the next-ticket macro never
 reads a row on the edge that writes it and needs no forwarding.
@@ -225,13 +246,26 @@ clock to output is 218 ps, and setup and hold are 50 ps each.
 
 Each bucket has a next-ticket counter, read and advanced by the dispatcher
 when a header arrives, and a now-serving counter, read and advanced by the
-lock unit. Both are 8 bits wide and wrap at 256. A LOCK whose ticket equals
-now-serving is granted at once. Any other LOCK is stored in the waiter table.
-An UNLOCK whose ticket equals now-serving increments it, writes it back and
-compares the new value against every valid waiter of the bucket. The one that
-matches is granted and its entry cleared. An UNLOCK with any other ticket is
-dropped and counted. This keeps a repeated UNLOCK from letting two threads
-hold one lock.
+lock unit. Both are 8 bits wide and wrap at 256. Each thread has one entry in
+the waiter table, which is free, waiting or holding. The lock unit handles
+the requests as follows:
+
+* A LOCK is taken only when the entry of its port and thread is free. If its
+  ticket equals now-serving, it is granted at once and the entry becomes
+  holding. Otherwise the entry waits with the bucket and ticket.
+* An UNLOCK is accepted only when the entry of its port and thread holds the
+  same bucket and ticket. It writes ticket + 1 into the lane of its bucket,
+  frees the entry and wakes the entry that waits for ticket + 1 of the
+  bucket, which becomes holding and is granted.
+* Any other LOCK or UNLOCK is dropped, counted in LOCK_DROPPED or
+  UNLOCK_DROPPED, and changes no state.
+
+Both models of section 5 show that the holder's ticket always equals
+now-serving of its bucket. An accepted UNLOCK therefore takes the new value
+from its own ticket, and the macro's read data serves only the ticket
+compare of a LOCK. Because the entry records the holder, a repeated LOCK
+cannot be granted twice and a repeated UNLOCK cannot advance now-serving once
+it has wrapped round to the copy's ticket.
 
 Because the ring holds at most 256 headers and each header draws one ticket,
 the tickets of one bucket that are in the ring are all different. The usage
@@ -241,25 +275,49 @@ them exactly once.
 4.2 Waiter table
 ----------------
 
-The table has 64 flop entries {valid, bucket, ticket}, indexed by port and
-thread. A thread has at most one LOCK waiting, so the table cannot fill and
-no LOCK is refused or retried. The grant port and thread follow from the
-index. A second LOCK from a thread whose entry is valid is dropped and
-counted, which keeps a stale entry from granting a wrong thread a lap later.
-``coreN_grant_retry`` stays in the interface and is driven 0.
+The table has 64 flop entries indexed by port and thread. Each holds a valid
+bit, a holding bit, a bucket and a ticket. A thread waits for or holds at most
+one lock, so the table cannot fill and no LOCK is refused or retried. The
+grant port and thread follow from the index. ``coreN_grant_retry`` stays in
+the interface and is driven 0.
 
-An entry written in the same cycle as a release of its bucket is compared
-against the new value as well, so the write and the match do not miss each
-other.
+The following table gives the edge at which each event changes an entry.
+
+================================ ================ ===========
+Event                            Edge             New state
+================================ ================ ===========
+LOCK granted at once             E3 of the LOCK   Holding
+LOCK that waits                  E3 of the LOCK   Waiting
+UNLOCK accepted                  E3 of the UNLOCK Free
+Waiter picked by a release       E4 of the UNLOCK Holding
+Core reset                       During the reset Free
+================================ ================ ===========
+
+A LOCK writes its entry at the edge at which the next operation enters cycle
+2, so a release right behind a waiting LOCK compares against the new entry.
+The match register and the acceptance of the release are registered together
+at E3, and the pick in cycle 3 is made only for an accepted release. While
+the picked entry still waits in cycle 3, no UNLOCK of its bucket can be
+accepted, because no entry holds the bucket in that cycle. Tickets of a
+bucket are unique, so at most one entry matches. The pick still takes the
+lowest index, so that a forged ticket gives no more than one grant per cycle.
 
 4.3 Forwarding
 --------------
 
-An operation in cycle 2 forwards from every later stage that holds the same
-row and has not yet written its value to the macro. On an equal bucket it takes the value in flight, and on another
-bucket of the same row it merges that lane into the row, which also avoids
-the undefined same-row read of the macro. A LOCK that meets an UNLOCK of its
-bucket in flight sees the advanced value.
+An accepted UNLOCK writes the macro at the edge that ends its cycle 2. The
+operation right behind it samples its read address on that edge, and the
+macro's read of a row written on the same edge is undefined. Any later
+operation reads after the write. Stage 3 therefore holds the whole 64-bit row
+as it stands after its operation, and it is the only stage that is forwarded
+from.
+
+The row of the operation in cycle 1 is compared with the row of the
+operation in cycle 2, and the result is registered with stage 2. In cycle 2
+an operation with an equal row takes the stage 3 row instead of the macro's
+read data, whatever the operation in stage 3 was. A LOCK right behind an
+UNLOCK of its bucket sees the advanced value, and an operation on another
+bucket of the same row sees a defined row with its own lane unchanged.
 
 4.4 Arbitration
 ---------------
