@@ -70,7 +70,7 @@ Steps 3 and 4 are required for each header, also one that needs no flow
 state, because a ticket that is never locked and unlocked stops its bucket
 and then, through in-order write-back, the whole block. The lock may be taken
 before step 2. A thread sends no request for the slot after its DONE and
-never has more than one LOCK waiting. WRITEs to one slot from several ports
+waits for or holds at most one lock at a time. WRITEs to one slot from several ports
 are ordered against the DONE only as HLB Interface, section 7, states.
 
 6 Pins
