@@ -11,6 +11,9 @@ PNR   := laypnr
 SIM   := poppy
 EQUIV := eqcheck
 
+# The project's own check scripts start the tools by these names.
+export SYNTH PNR SIM EQUIV
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
