@@ -128,6 +128,7 @@ synth: cells
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl eco.tcl)
 FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS) flow/handoff.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
 
+export FLOW_HOME
 export BUILD_DIR     := $(FLOW_DIR)
 export NETLIST
 export SDC_FLOW
