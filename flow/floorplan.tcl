@@ -165,7 +165,7 @@ place_macro -macro_name [$next_ticket getName] \
 # banks 3 and 4.
 set south_band_y [expr {($core_y0 + $row_y0 - $macro_halo_y - $counter_height) / 2}]
 place_macro -macro_name [$now_serving getName] \
-  -location [list [snap [expr {($core_x0 + $core_x1) / 2 - $counter_width}] 0.432] \
+  -location [list [snap [expr {($core_x0 + $core_x1) / 2 - $counter_width}] $macro_x_grid] \
                   [snap $south_band_y $macro_grid]] \
   -orientation R0 -exact
 
@@ -176,45 +176,15 @@ foreach inst [$block getInsts] {
 }
 check_macros
 
-# The counter macros carry 210 pins at 0.16 um on their west edge, too close
-# for the router to reach past the rails' via stacks to the M5 straps in
-# front of them. The rows there are cut, so that the strip holds neither
-# cells nor rails and the pins' wires can fan out on M4.
-proc clear_rows {x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
-      continue
-    }
-    set site   [$row getSite]
-    set width  [$site getWidth]
-    set name   [$row getName]
-    set orient [$row getOrient]
-    set west_sites [expr {max(0, ($x0 - [$box xMin]) / $width)}]
-    set east_x     [expr {[$box xMin] + int(ceil(($x1 - [$box xMin]) / double($width))) * $width}]
-    set east_sites [expr {max(0, ([$box xMax] - $east_x) / $width)}]
-    odb::dbRow_destroy $row
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $width
-    }
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $width
-    }
-  }
-}
-
-# The only M5 track over the pins' own column is blocked too, so that the
-# router reaches each pin on M4 from the west rather than stacking vias on
-# neighbouring pins 0.16 um apart.
+# The counter macros carry 210 pins at 0.16 um on their west edge, and only
+# one M5 track lies over the pins' own column. Left open, the router stacked
+# vias there on neighbouring pins and left 446 violations, so that column is
+# blocked and each pin is reached on M4 from the west.
 set m5 [[ord::get_db_tech] findLayer M5]
 foreach inst [list $next_ticket $now_serving] {
   set box [$inst getBBox]
   odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] \
     [expr {[$box xMin] + round(0.1 * $dbu)}] [$box yMax]
-  clear_rows [expr {[$box xMin] - round(($macro_halo_x + $counter_pin_room) * $dbu)}] \
-             [expr {[$box yMin] - round($macro_halo_y * $dbu)}] \
-             [$box xMin] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
 }
 
 # ----------------------------------------------------------------------------

@@ -47,12 +47,13 @@ set core_utilization 0.46
 set core_aspect      1.25
 set core_margin      2.16
 
-# Bank row: four mirrored pairs, pins facing a shared channel
+# Bank row: four mirrored pairs, pins facing a shared channel. Macros sit on
+# a grid of rows and M4 tracks in y, and of sites and M5 tracks in x.
 set bank_channel     12.0
 set macro_halo_x     2.0
 set macro_halo_y     3.0
 set macro_grid       2.16
-set counter_pin_room 5.0
+set macro_x_grid     0.432
 
 # A strip holds a counter macro, its halo and rows of 14 um for taps.
 set least_strip      24.0
