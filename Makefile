@@ -91,7 +91,8 @@ endef
 run_script = case $(1) in *.py) python3 $(1) $(2) ;; *.tcl) tclsh $(1) $(2) ;; *) bash $(1) $(2) ;; esac
 
 .PHONY: cells synth floorplan place cts route finish eco handoff model bench \
-        equiv early plan ci signoff clean versions
+        equiv early plan ci ci-function ci-place ci-equiv ci-early ci-plan \
+        signoff clean versions
 
 # ----------------------------------------------------------------------------
 # Restricted cell list
