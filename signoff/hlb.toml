@@ -52,3 +52,28 @@ reason = "scan chains are stitched after the first global placement; scan_en is 
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_level", "u_regs.ack_level", "u_core_reset_sync.stage2"]
+reason = "request and acknowledge levels of the register handshake, and the core reset state seen by the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_write", "u_regs.request_address", "u_regs.request_data"]
+reason = "request word held stable by the register domain while its request level is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_read_data"]
+to     = ["u_regs.reg_rdata"]
+reason = "read word held stable by the core domain while its acknowledge level is high"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["core*_grant_retry"]
+reason = "the grant retry bit is reserved and always 0, because the waiter table has one entry per port and thread and never fills"
