@@ -432,6 +432,7 @@ module hlb
   logic [PORTS-1:0]       fetch_grant;
   logic                   fetch_empty;
   logic [7:0]             fetch_slot;
+  logic                   header_waiting;
 
   // Release unit
   logic [BANKS-1:0]       egress_bank_request;
@@ -507,6 +508,7 @@ module hlb
     .fetch_grant       (fetch_grant),
     .fetch_empty       (fetch_empty),
     .fetch_slot        (fetch_slot),
+    .header_waiting    (header_waiting),
     .lock_valid        (lock_valid),
     .lock_release      (lock_release),
     .lock_thread       (lock_thread),
@@ -632,6 +634,7 @@ module hlb
     .fetch_grant       (fetch_grant),
     .fetch_empty       (fetch_empty),
     .fetch_slot        (fetch_slot),
+    .header_waiting    (header_waiting),
     .header_in         (header_in),
     .frame_dropped     (frame_dropped),
     .discarding        (ingress_discarding),

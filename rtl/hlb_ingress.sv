@@ -32,6 +32,7 @@ module hlb_ingress
   output logic [7:0]     fetch_grant,
   output logic           fetch_empty,
   output logic [7:0]     fetch_slot,
+  output logic           header_waiting,
 
   // Status and events
   output logic           header_in,
@@ -346,7 +347,10 @@ module hlb_ingress
   // --------------------------------------------------------------------------
 
   // A port sees its grant one cycle late, so its request of that cycle is
-  // masked to avoid handing it a second slot.
+  // masked to avoid handing it a second slot. One slot is handed out per
+  // cycle, in round-robin order. With no header left, every waiting FETCH is
+  // answered empty at once, so that polling threads do not hold up their
+  // ports' other requests.
   logic [7:0]     fetch_candidates;
   logic [7:0]     fetch_masked;
   logic [7:0]     fetch_pick;
@@ -374,14 +378,18 @@ module hlb_ingress
       fetch_priority   <= '1;
       dispatch_pointer <= '0;
       slot_dispatched  <= 1'b0;
+      header_waiting   <= 1'b0;
     end else begin
-      fetch_grant     <= fetch_pick;
+      header_waiting  <= !ring_empty;
+      fetch_empty     <= ring_empty;
+      fetch_slot      <= ring_empty ? 8'd0 : dispatch_pointer[7:0];
       slot_dispatched <= |fetch_pick & !ring_empty;
-      if (|fetch_pick) begin
-        fetch_empty    <= ring_empty;
-        fetch_slot     <= ring_empty ? 8'd0 : dispatch_pointer[7:0];
-        fetch_priority <= below(fetch_pick);
-        if (!ring_empty) begin
+      if (ring_empty) begin
+        fetch_grant <= fetch_candidates;
+      end else begin
+        fetch_grant <= fetch_pick;
+        if (|fetch_pick) begin
+          fetch_priority   <= below(fetch_pick);
           dispatch_pointer <= dispatch_pointer + 9'd1;
         end
       end

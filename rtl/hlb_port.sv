@@ -48,6 +48,7 @@ module hlb_port
   input  logic           fetch_grant,
   input  logic           fetch_empty,
   input  logic [7:0]     fetch_slot,
+  input  logic           header_waiting,
 
   // Lock unit
   output logic           lock_valid,
@@ -145,6 +146,7 @@ module hlb_port
   logic           bank_granted;
   logic           fetch_answered;
   logic           fetch_convert;
+  logic           fetch_none;
 
   assign load_op    = skid_valid ? skid_op    : req_op;
   assign load_chunk = skid_valid ? skid_chunk : req_chunk;
@@ -189,12 +191,16 @@ module hlb_port
   // Head service, one request at a time
   // --------------------------------------------------------------------------
 
+  // A FETCH is answered empty at the head while the dispatcher holds no
+  // header, which keeps polling threads from holding up the port. A grant
+  // already on its way decides over the flag, or the slot would be lost.
   assign bank_granted   = |bank_grant;
   assign fetch_answered = head_valid & head_fetch & fetch_grant;
   assign fetch_convert  = fetch_answered & !fetch_empty;
+  assign fetch_none     = fetch_grant ? fetch_empty : !header_waiting;
 
   assign pop = head_valid & (((head_read | head_write) & bank_granted)
-                           | (head_fetch & fetch_grant & fetch_empty)
+                           | (head_fetch & fetch_none)
                            | (head_lock & lock_ready)
                            | head_done
                            | head_drop);
@@ -206,7 +212,7 @@ module hlb_port
   assign bank_write_data = head_data;
 
   // Dispatcher
-  assign fetch_request = head_valid & head_fetch;
+  assign fetch_request = head_valid & head_fetch & header_waiting;
 
   // Lock unit
   assign lock_valid   = head_valid & head_lock;
@@ -255,7 +261,7 @@ module hlb_port
       tag_b_valid <= 1'b0;
       tag_c_valid <= 1'b0;
     end else begin
-      tag_a_valid <= head_valid & ((head_read & bank_granted) | (head_fetch & fetch_grant & fetch_empty));
+      tag_a_valid <= head_valid & ((head_read & bank_granted) | (head_fetch & fetch_none));
       tag_b_valid <= tag_a_valid;
       tag_c_valid <= tag_b_valid;
     end
