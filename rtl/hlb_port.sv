@@ -68,6 +68,20 @@ module hlb_port
   output logic           op_dropped
 );
 
+  // Kind of request, in the order read, write, fetch, lock or unlock,
+  // unlock, done, dropped
+  function automatic logic [6:0] decode(input logic [2:0] op);
+    logic [6:0] kind;
+    kind[0] = op == OP_READ;
+    kind[1] = op == OP_WRITE;
+    kind[2] = op == OP_FETCH;
+    kind[3] = op == OP_LOCK || op == OP_UNLOCK;
+    kind[4] = op == OP_UNLOCK;
+    kind[5] = op == OP_DONE;
+    kind[6] = op > OP_DONE;
+    return kind;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Request skid buffer
   // --------------------------------------------------------------------------
@@ -125,7 +139,9 @@ module hlb_port
   // Op decode into the head register
   // --------------------------------------------------------------------------
 
-  logic [2:0]     load_op;
+  logic [6:0]     request_kind;
+  logic [6:0]     skid_kind;
+  logic [6:0]     load_kind;
   logic [2:0]     load_chunk;
 
   logic           head_read;
@@ -148,8 +164,11 @@ module hlb_port
   logic           fetch_convert;
   logic           fetch_none;
 
-  assign load_op    = skid_valid ? skid_op    : req_op;
-  assign load_chunk = skid_valid ? skid_chunk : req_chunk;
+  // Both sources are decoded before the select, which has a large fan-out
+  assign request_kind = decode(req_op);
+  assign skid_kind    = decode(skid_op);
+  assign load_kind    = skid_valid ? skid_kind  : request_kind;
+  assign load_chunk   = skid_valid ? skid_chunk : req_chunk;
 
   assign head_free = !head_valid | pop;
 
@@ -164,13 +183,13 @@ module hlb_port
   // A FETCH that finds a header turns into a READ of its chunk 7
   always_ff @(posedge clk) begin
     if (head_free) begin
-      head_read   <= load_op == OP_READ;
-      head_write  <= load_op == OP_WRITE;
-      head_fetch  <= load_op == OP_FETCH;
-      head_lock   <= load_op == OP_LOCK || load_op == OP_UNLOCK;
-      head_unlock <= load_op == OP_UNLOCK;
-      head_done   <= load_op == OP_DONE;
-      head_drop   <= load_op > OP_DONE;
+      head_read   <= load_kind[0];
+      head_write  <= load_kind[1];
+      head_fetch  <= load_kind[2];
+      head_lock   <= load_kind[3];
+      head_unlock <= load_kind[4];
+      head_done   <= load_kind[5];
+      head_drop   <= load_kind[6];
       head_thread <= skid_valid ? skid_thread : req_thread;
       head_slot   <= skid_valid ? skid_slot   : req_slot;
       head_chunk  <= load_chunk;
@@ -331,10 +350,8 @@ module hlb_port
       grant_valid  <= 1'b0;
       grant_thread <= '0;
     end else begin
-      grant_valid <= lock_grant_valid;
-      if (lock_grant_valid) begin
-        grant_thread <= lock_grant_thread;
-      end
+      grant_valid  <= lock_grant_valid;
+      grant_thread <= lock_grant_thread;
     end
   end
 
