@@ -5,10 +5,14 @@
 include = "signoff/hlb.limits.toml"
 design  = "design.json"
 
+[vars]
+synth_dir = "build/synth"
+flow_dir  = "build/flow"
+
 [files]
-synth = "build/synth/hlb.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$synth_dir/hlb.v"
+def   = "$flow_dir/6_final.def"
+gds   = "$flow_dir/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
