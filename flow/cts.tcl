@@ -59,7 +59,10 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew
 
 # Each memory clock pin joins the leaf net of the nearest register that
-# shared its net.
+# shared its net, through a buffer of its own. The pin loads 25 fF, which on
+# the leaf net itself slowed the edge at that net's registers past 60 ps.
+set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set index 0
 foreach entry $memory_pins {
   lassign $entry iterm sinks
   lassign [$iterm getAvgXY] found x y
@@ -72,8 +75,17 @@ foreach entry $memory_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm CLK] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+  set net    [odb::dbNet_create $block clk_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm CLK] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree

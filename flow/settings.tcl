@@ -111,6 +111,7 @@ set max_fanout        24
 set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer   BUFx24_ASAP7_75t_L
 set cts_max_skew      20
+set memory_clock_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer  M5
 set hold_margin       5
 set setup_margin      0
