@@ -31,7 +31,7 @@ global_route -congestion_report_file $build_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental

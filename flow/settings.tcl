@@ -113,7 +113,7 @@ set cts_root_buffer   BUFx24_ASAP7_75t_L
 set cts_max_skew      20
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer  M5
-set hold_margin       5
+set hold_margin       10
 set setup_margin      0
 
 # ----------------------------------------------------------------------------
@@ -123,6 +123,11 @@ set setup_margin      0
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+
+# Hold is padded to the clock stage's margin on placement estimates and to
+# a smaller one on the global routes. The same 10 ps there took 2,566 more
+# hold cells for 1.3 ps at the end.
+set route_hold_margin 5
 
 # ----------------------------------------------------------------------------
 # Finish
