@@ -125,8 +125,8 @@ set clock_layers      M4-M7
 set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 
 # Hold is padded to the clock stage's margin on placement estimates and to
-# a smaller one on the global routes. The same 10 ps there took 2,566 more
-# hold cells for 1.3 ps at the end.
+# a smaller one on the global routes. The same 10 ps there took 2,566 hold
+# cells instead of 1,609, for 1.3 ps more at the end.
 set route_hold_margin 5
 
 # ----------------------------------------------------------------------------
