@@ -39,77 +39,76 @@ proc extract_and_count {} {
   expr {$::setup_slack < 0 || $::hold_slack < 0 || $::limit_faults > 0}
 }
 
-if {![extract_and_count]} {
+set repair_needed [extract_and_count]
+if {!$repair_needed} {
   puts "eco: nothing to repair"
-  write_db  $build_dir/7_eco.odb
-  write_def $build_dir/7_eco.def
-  write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/7_eco.v
-  return
 }
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells may move, so the rest is locked around the
-# legalization and the masters are compared afterwards.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Each repair runs only for its own kind of miss, and setup repair changes
-# few cells at a time.
-remove_fillers
-global_route -start_incremental
-if {$limit_faults > 0} {
-  repair_design
-}
-if {$setup_slack < 0} {
-  repair_timing -setup -few_cells -setup_margin $setup_margin
-}
-if {$hold_slack < 0} {
-  repair_timing -hold -hold_missed_only -hold_margin $hold_margin
-}
-
-set changed {}
-set locked  {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {$repair_needed} {
+  # Only new and resized cells may move, so the rest is locked around the
+  # legalization and the masters are compared afterwards.
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Nets on the changed cells are routed again.
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted $net]} {
-      dict set rerouted $net 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  # Each repair runs only for its own kind of miss, and setup repair changes
+  # few cells at a time.
+  remove_fillers
+  global_route -start_incremental
+  if {$limit_faults > 0} {
+    repair_design
+  }
+  if {$setup_slack < 0} {
+    repair_timing -setup -few_cells -setup_margin $setup_margin
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_missed_only -hold_margin $hold_margin
+  }
+
+  set changed {}
+  set locked  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets on the changed cells are routed again.
+  set rerouted [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted $net]} {
+        dict set rerouted $net 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
   }
-}
-puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
-global_route -end_incremental
-detailed_route -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $build_dir/7_eco_drc.rpt -verbose 1
+  puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
+  global_route -end_incremental
+  detailed_route -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $build_dir/7_eco_drc.rpt -verbose 1
 
-filler_placement $fill_cells
-global_connect
-check_placement
-check_supplies
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  check_supplies
+}
 
 # ----------------------------------------------------------------------------
 # Write
@@ -118,4 +117,6 @@ check_supplies
 write_db  $build_dir/7_eco.odb
 write_def $build_dir/7_eco.def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/7_eco.v
-extract_and_count
+if {$repair_needed} {
+  extract_and_count
+}
