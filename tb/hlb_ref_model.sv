@@ -152,8 +152,9 @@ package hlb_ref_model_pkg;
     bit          held [BUCKETS];
     int          holder [BUCKETS];
 
-    // Waiter table, indexed by port and thread
+    // Waiter table, one entry per port and thread, free, waiting or holding
     bit          waiting [PORTS*THREADS];
+    bit          holding [PORTS*THREADS];
     bit [9:0]    wait_bucket [PORTS*THREADS];
     bit [7:0]    wait_ticket [PORTS*THREADS];
     longint      wait_cycle [PORTS*THREADS];
@@ -216,6 +217,7 @@ package hlb_ref_model_pkg;
       end
       for (int i = 0; i < PORTS*THREADS; i++) begin
         waiting[i]     = 0;
+        holding[i]     = 0;
         wait_bucket[i] = 0;
         wait_ticket[i] = 0;
         wait_cycle[i]  = 0;
@@ -470,12 +472,13 @@ package hlb_ref_model_pkg;
     // Lock
     // ------------------------------------------------------------------------
 
-    // Decided at acceptance. That equals the block's decision whenever the
-    // first LOCK of the thread is still waiting when the second arrives.
+    // Decided at acceptance. Requests of a port reach the lock unit in order,
+    // and a thread sends UNLOCK only after its grant, so the entry of the
+    // thread is then in the state that the lock unit sees.
     function bit lock(int port, int thread, bit [9:0] bucket, bit [7:0] ticket);
       int index = port*THREADS + thread;
 
-      if (waiting[index]) begin
+      if (waiting[index] || holding[index]) begin
         lock_dropped++;
         return 0;
       end
@@ -486,14 +489,21 @@ package hlb_ref_model_pkg;
       return 1;
     endfunction
 
+    // Accepted only from the holder of the bucket with that ticket
     function bit unlock(int port, int thread, bit [9:0] bucket, bit [7:0] ticket);
-      if (now_serving[bucket] != ticket) begin
+      int index = port*THREADS + thread;
+
+      if (!holding[index] || wait_bucket[index] != bucket || wait_ticket[index] != ticket) begin
         unlock_dropped++;
         return 0;
       end
-      now_serving[bucket]++;
-      held[bucket]   = 0;
-      holder[bucket] = -1;
+      if (now_serving[bucket] != ticket)
+        fail($sformatf("port %0d thread %0d holds bucket %0d ticket %0d while now-serving is %0d",
+                       port, thread, bucket, ticket, now_serving[bucket]));
+      now_serving[bucket] = ticket + 8'd1;
+      holding[index]      = 0;
+      held[bucket]        = 0;
+      holder[bucket]      = -1;
       return 1;
     endfunction
 
@@ -529,6 +539,7 @@ package hlb_ref_model_pkg;
       held[bucket]   = 1;
       holder[bucket] = index;
       waiting[index] = 0;
+      holding[index] = 1;
     endfunction
 
     // ------------------------------------------------------------------------

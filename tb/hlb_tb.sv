@@ -62,6 +62,7 @@ module hlb_tb;
     bit [7:0]      ticket;
     bit [127:0]    data;
     bit            deliberate;
+    int            age;
     bit            accepted;
     bit            answered;
     bit            quiet;
@@ -84,6 +85,7 @@ module hlb_tb;
       this.ticket       = 0;
       this.data         = '0;
       this.deliberate   = 0;
+      this.age          = 0;
       this.accepted     = 0;
       this.answered     = 0;
       this.quiet        = 0;
@@ -294,11 +296,13 @@ module hlb_tb;
   int           core_generation = 0;
   bit           core_down       = 1;
   bit           core_armed      = 0;
-  longint       reset_edge      = 0;
+  longint       reset_edge      = 1;
   longint       release_edge    = -100000;
   real          core_fall_time  = 0.0;
   real          core_rise_time  = -1000.0;
+  real          core_reset_edge_time = 0.0;
   bit           ready_seen_in   = 0;
+  int           open_after      = 0;
   bit           ready_seen_port [PORTS];
 
   // Register domain
@@ -310,6 +314,8 @@ module hlb_tb;
   int           reg_wait        = 0;
   bit           reg_prev_ack    = 0;
   int           reg_done_count  = 0;
+  int           reg_length      = 0;
+  int           reg_longest     = 0;
   bit [31:0]    reg_last_rdata  = '0;
 
   // Traffic settings
@@ -376,6 +382,7 @@ module hlb_tb;
   // Activity history for the latency judgement
   bit           port_busy   [HISTORY][PORTS];
   bit           lock_busy   [HISTORY][PORTS];
+  bit           unlock_busy [HISTORY][PORTS];
   int           bank_busy   [HISTORY][CHUNKS];
   bit           stream_busy [HISTORY][CHUNKS];
 
@@ -416,9 +423,11 @@ module hlb_tb;
   // cycles before it and had no READ or FETCH open, no other port accepted
   // an access to its bank from 16 cycles before to 1 cycle after it, no
   // ingress beat used the bank then, and the write-back side was idle. A
-  // LOCK or UNLOCK counts under the same rule for its port when no other
-  // port accepted a LOCK or UNLOCK in that window, and a release counts only
-  // when the waiter's LOCK was accepted 32 or more cycles earlier.
+  // LOCK counts under the same rule for its port when no other port accepted
+  // a LOCK or UNLOCK in that window. An UNLOCK counts when no other port
+  // accepted an UNLOCK then, because UNLOCK goes ahead of LOCK at the lock
+  // unit, and only when the waiter's LOCK was accepted 32 or more cycles
+  // earlier.
 
   function automatic int slot_of(longint when);
     return int'(when % HISTORY);
@@ -451,12 +460,12 @@ module hlb_tb;
     return 1;
   endfunction
 
-  function automatic bit lock_uncontended(int port, longint accepted, bit quiet);
+  function automatic bit lock_uncontended(int port, longint accepted, bit quiet, bit unlock);
     if (!quiet || !history_holds(accepted) || !port_was_quiet(port, accepted))
       return 0;
     for (longint i = accepted - QUIET; i <= accepted + 1 && i <= cycle; i++)
       for (int other = 0; other < PORTS; other++)
-        if (other != port && lock_busy[slot_of(i)][other])
+        if (other != port && (unlock ? unlock_busy[slot_of(i)][other] : lock_busy[slot_of(i)][other]))
           return 0;
     return 1;
   endfunction
@@ -491,8 +500,9 @@ module hlb_tb;
   function automatic void track_core_reset();
     if (rst_n === 1'b0) begin
       if (!core_down) begin
-        core_down  = 1;
-        reset_edge = cycle;
+        core_down            = 1;
+        reset_edge           = cycle;
+        core_reset_edge_time = $realtime - clk_period / 2.0;
         flush_core_side();
       end
       if (cycle == reset_edge + RESET_SETTLE + 1 && !core_armed) begin
@@ -533,6 +543,8 @@ module hlb_tb;
 
     // Ports must open by the end of the allowed window
     if (!core_down && cycle >= release_edge + SWEEP_MIN && cycle <= release_edge + SWEEP_MAX) begin
+      if (hdr_in_ready === 1'b1 && !ready_seen_in)
+        open_after = int'(cycle - release_edge);
       if (hdr_in_ready === 1'b1)
         ready_seen_in = 1;
       for (int p = 0; p < PORTS; p++)
@@ -716,7 +728,7 @@ module hlb_tb;
       foreach (watches[i])
         if (watches[i].index == index) begin
           latency = int'(cycle - watches[i].accept_cycle);
-          if (lock_uncontended(watches[i].port, watches[i].accept_cycle, watches[i].quiet)) begin
+          if (lock_uncontended(watches[i].port, watches[i].accept_cycle, watches[i].quiet, watches[i].unlock)) begin
             if (watches[i].unlock) begin
               release_samples[watches[i].port]++;
               if (latency > release_worst[watches[i].port])
@@ -841,7 +853,8 @@ module hlb_tb;
         end
       end
       OP_UNLOCK: begin
-        lock_busy[slot_of(cycle)][p] = 1;
+        lock_busy[slot_of(cycle)][p]   = 1;
+        unlock_busy[slot_of(cycle)][p] = 1;
         if (model.unlock(p, request.thread, request.bucket, request.ticket)) begin
           waiter = model.waiter_of(request.bucket, model.now_serving[request.bucket]);
           if (waiter >= 0 && model.wait_cycle[waiter] <= cycle - WAITER_AGE) begin
@@ -900,7 +913,7 @@ module hlb_tb;
     // Grant without arrival
     for (int i = watches.size() - 1; i >= 0; i--)
       if (cycle > watches[i].accept_cycle + GRANT_LIMIT) begin
-        if (lock_uncontended(watches[i].port, watches[i].accept_cycle, watches[i].quiet))
+        if (lock_uncontended(watches[i].port, watches[i].accept_cycle, watches[i].quiet, watches[i].unlock))
           fail($sformatf("no grant %0d cycles after the %s at core%0d without contention",
                          GRANT_LIMIT, watches[i].unlock ? "UNLOCK" : "LOCK", watches[i].port));
         watches.delete(i);
@@ -960,6 +973,20 @@ module hlb_tb;
     return request;
   endfunction
 
+  // A core sends the request of its oldest header first. Requests of one
+  // header, and the directed ones, which share age 0, keep their order.
+  function automatic core_request oldest_request(int p);
+    int          pick = 0;
+    core_request request;
+
+    for (int i = 1; i < port_fifo[p].items.size(); i++)
+      if (port_fifo[p].items[i].age < port_fifo[p].items[pick].age)
+        pick = i;
+    request = port_fifo[p].items[pick];
+    port_fifo[p].items.delete(pick);
+    return request;
+  endfunction
+
   task automatic drive_ports();
     for (int p = 0; p < PORTS; p++) begin
       if (core_down) begin
@@ -973,7 +1000,7 @@ module hlb_tb;
         continue;
       end
       if (presented[p] == null && port_fifo[p].items.size() > 0 && !chance(port_gap))
-        presented[p] = port_fifo[p].items.pop_front();
+        presented[p] = oldest_request(p);
       drive_request(p, presented[p]);
     end
   endtask
@@ -1046,8 +1073,9 @@ module hlb_tb;
       cycle++;
       model.cycle = cycle;
       for (int p = 0; p < PORTS; p++) begin
-        port_busy[slot_of(cycle)][p] = 0;
-        lock_busy[slot_of(cycle)][p] = 0;
+        port_busy[slot_of(cycle)][p]   = 0;
+        lock_busy[slot_of(cycle)][p]   = 0;
+        unlock_busy[slot_of(cycle)][p] = 0;
       end
       for (int b = 0; b < CHUNKS; b++) begin
         bank_busy[slot_of(cycle)][b]   = 0;
@@ -1085,6 +1113,10 @@ module hlb_tb;
   // Register clock process
   // ==========================================================================
 
+  function automatic bit core_reset_at(real moment);
+    return moment > core_fall_time && (core_rise_time < core_fall_time || moment < core_rise_time);
+  endfunction
+
   // Same scheme as the core clock process. It also lowers reg_req in the
   // cycle after reg_ack, as the requester must.
   initial begin
@@ -1112,10 +1144,13 @@ module hlb_tb;
           fail("reg_rdata unknown in the reg_ack cycle");
       end
 
+      // An acknowledge may still come two reg_clk cycles into the register
+      // reset and four into the core reset, for an access completed before
       if (reg_armed && reg_ack === 1'b1) begin
-        if (reg_down && reg_cycle > reg_reset_edge + 3)
+        if (reg_down && reg_cycle > reg_reset_edge + 2)
           fail("reg_ack during the register reset");
-        if (rst_n === 1'b0 && $realtime > core_fall_time + RESET_NS)
+        if (core_reset_at($realtime - REG_PERIOD / 2.0) &&
+            $realtime - REG_PERIOD / 2.0 > core_reset_edge_time + 4.0 * REG_PERIOD)
           fail("reg_ack during the core reset");
         if (reg_req !== 1'b1)
           fail("reg_ack without reg_req");
@@ -1123,7 +1158,13 @@ module hlb_tb;
           fail("reg_ack high for more than one cycle");
       end
       reg_prev_ack = reg_ack;
+      if (reg_req === 1'b1 && !reg_down)
+        reg_length++;
+      else
+        reg_length = 0;
       if (reg_ack === 1'b1 && reg_req === 1'b1 && !reg_down) begin
+        if (reg_length > reg_longest)
+          reg_longest = reg_length;
         reg_done_count++;
         reg_last_rdata = reg_rdata;
         reg_req        = 1'b0;
@@ -1133,8 +1174,9 @@ module hlb_tb;
       end
 
       // Acknowledge time, counted while both domains are out of reset
-      if (reg_req === 1'b1 && reg_ack !== 1'b1 && !reg_down && rst_n === 1'b1 && core_armed &&
-          $realtime > core_rise_time + 5.0) begin
+      if (reg_req === 1'b1 && reg_ack !== 1'b1 && !reg_down && core_armed &&
+          !core_reset_at($realtime - REG_PERIOD / 2.0) &&
+          $realtime - REG_PERIOD / 2.0 > core_rise_time + 5.0) begin
         reg_wait++;
         if (reg_wait == REG_ACK_LIMIT + 1)
           fail($sformatf("no reg_ack %0d reg_clk cycles after reg_req", REG_ACK_LIMIT));
@@ -1147,1329 +1189,1417 @@ module hlb_tb;
   end
 
   // ==========================================================================
-  // Register transfers
-  // ==========================================================================
-
-  // Returns ok = 0 when a register reset abandoned the transfer. With now set
-  // the request rises at once, else 1 ns after a falling edge of reg_clk.
-  task automatic reg_transfer(bit write, bit [5:0] address, bit [31:0] wdata,
-                              output bit [31:0] rdata, output bit ok, input bit now = 0);
-    int generation = reg_generation;
-    int count      = reg_done_count;
-
-    ok    = 0;
-    rdata = '0;
-    if (!now) begin
-      @(negedge reg_clk);
-      #(1.0);
-    end
-    reg_write = write;
-    reg_addr  = address;
-    reg_wdata = wdata;
-    reg_req   = 1'b1;
-    while (reg_done_count == count && generation == reg_generation) begin
-      @(negedge reg_clk);
-      #(1.0);
-    end
-    if (generation != reg_generation)
-      return;
-    rdata = reg_last_rdata;
-    ok    = 1;
-  endtask
-
-  task automatic reg_read_check(bit [5:0] address);
-    bit [31:0] value;
-    bit [31:0] expected;
-    bit [31:0] other;
-    bit        either;
-    bit        ok;
-
-    reg_transfer(0, address, random32(), value, ok);
-    if (!ok) begin
-      fail($sformatf("register read of 0x%02h abandoned", address));
-      return;
-    end
-    model.register_expect(address, expected, other, either);
-    if (value !== expected && !(either && value === other))
-      fail($sformatf("register 0x%02h reads %h, expected %h", address, value, expected));
-    model.register_settle(address, value);
-  endtask
-
-  task automatic reg_write_now(bit [5:0] address, bit [31:0] data);
-    bit [31:0] unused;
-    bit        ok;
-
-    reg_transfer(1, address, data, unused, ok);
-    if (!ok)
-      fail($sformatf("register write of 0x%02h abandoned", address));
-    else
-      model.register_write(address, data);
-  endtask
-
-  task automatic check_all_registers();
-    for (int a = 0; a <= REG_SCRATCH; a++)
-      reg_read_check(6'(a));
-  endtask
-
-  // ==========================================================================
-  // Core model
-  // ==========================================================================
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  // Each returns ok = 0 when a core reset ended the thread's generation
-  task automatic issue(core_request request, int generation, output bit ok);
-    ok = 0;
-    if (generation != core_generation)
-      return;
-    port_fifo[request.port].items.push_back(request);
-    while (!request.accepted && generation == core_generation)
-      @(posedge clk);
-    ok = generation == core_generation;
-  endtask
-
-  task automatic wait_answer(core_request request, int generation, output bit ok);
-    while (!request.answered && generation == core_generation)
-      @(posedge clk);
-    ok = generation == core_generation;
-  endtask
-
-  task automatic wait_grant(int p, int t, int earlier, int generation, output bit ok);
-    while (grant_count[p][t] == earlier && generation == core_generation)
-      @(posedge clk);
-    ok = generation == core_generation;
-  endtask
-
-  // Chunk and op of each access of a header
-  task automatic plan_accesses(output int chunks [$], output bit writes [$]);
-    int order [7];
-
-    chunks.delete();
-    writes.delete();
-    case (profile)
-      PROFILE_WORKLOAD, PROFILE_HEAVY: begin
-        for (int c = 0; c < 7; c++)
-          order[c] = c;
-        for (int c = 6; c > 0; c--) begin
-          int other = random_below(c + 1);
-          int keep  = order[c];
-          order[c]     = order[other];
-          order[other] = keep;
-        end
-        for (int c = 0; c < 7; c++) begin
-          if (profile == PROFILE_HEAVY) begin
-            chunks.push_back(order[c]);
-            writes.push_back(0);
-            chunks.push_back(order[c]);
-            writes.push_back(1);
-          end else begin
-            chunks.push_back(order[c]);
-            writes.push_back(chance(50));
-          end
-        end
-        if (profile == PROFILE_HEAVY) begin
-          chunks.push_back(7);
-          writes.push_back(chance(50));
-        end
-      end
-      PROFILE_RANDOM:
-        repeat (random_range(0, 10)) begin
-          chunks.push_back(random_below(CHUNKS));
-          writes.push_back(chance(50));
-        end
-      PROFILE_LOCK:
-        repeat (random_range(0, 2)) begin
-          chunks.push_back(random_below(CHUNKS));
-          writes.push_back(chance(50));
-        end
-      default:
-        repeat (random_range(0, 3)) begin
-          chunks.push_back(random_below(CHUNKS));
-          writes.push_back(chance(50));
-        end
-    endcase
-  endtask
-
-  // Accesses go out back to back, and the READs are collected at the end
-  task automatic access(int p, int t, bit [7:0] slot, bit [9:0] bucket, bit [7:0] ticket,
-                        int chunk, bit write, int generation, inout core_request reads [$],
-                        output bit ok);
-    core_request request = make_request(p, t, write ? OP_WRITE : OP_READ);
-
-    request.slot  = slot;
-    request.chunk = 3'(chunk);
-    if (write && chunk == 7) begin
-      request.data[9:0]     = bucket;
-      request.data[127:120] = ticket;
-    end
-    issue(request, generation, ok);
-    if (!write)
-      reads.push_back(request);
-  endtask
-
-  task automatic collect(inout core_request reads [$], int generation, output bit ok);
-    ok = 1;
-    while (reads.size() > 0 && ok) begin
-      wait_answer(reads[0], generation, ok);
-      void'(reads.pop_front());
-    end
-  endtask
-
-  // FETCH, then LOCK, accesses, UNLOCK and DONE of one header
-  task automatic process_header(int p, int t, bit [7:0] slot, bit [9:0] bucket, bit [7:0] ticket,
-                                int generation, output bit ok);
-    core_request request;
-    core_request reads [$];
-    int          chunks [$];
-    bit          writes [$];
-    int          earlier;
-    int          early;
-
-    plan_accesses(chunks, writes);
-    early = profile == PROFILE_RANDOM ? random_below(chunks.size() + 1) : 0;
-    for (int i = 0; i < early; i++) begin
-      access(p, t, slot, bucket, ticket, chunks[i], writes[i], generation, reads, ok);
-      if (!ok)
-        return;
-    end
-
-    request = make_request(p, t, OP_LOCK);
-    request.bucket = bucket;
-    request.ticket = ticket;
-    earlier = grant_count[p][t];
-    issue(request, generation, ok);
-    if (!ok)
-      return;
-    wait_grant(p, t, earlier, generation, ok);
-    if (!ok)
-      return;
-
-    for (int i = early; i < chunks.size(); i++) begin
-      access(p, t, slot, bucket, ticket, chunks[i], writes[i], generation, reads, ok);
-      if (!ok)
-        return;
-    end
-    collect(reads, generation, ok);
-    if (!ok)
-      return;
-    if (profile == PROFILE_RANDOM || profile == PROFILE_LOCK)
-      wait_cycles(random_below(12));
-
-    request = make_request(p, t, OP_UNLOCK);
-    request.bucket = bucket;
-    request.ticket = ticket;
-    issue(request, generation, ok);
-    if (!ok)
-      return;
-
-    request = make_request(p, t, OP_DONE);
-    request.slot = slot;
-    issue(request, generation, ok);
-  endtask
-
-  // One thread of a core: FETCH until a header comes back, then process it.
-  // One thread of each port polls at a time, so that empty FETCHes stay few.
-  task automatic core_thread(int p, int t, int generation);
-    core_request request;
-    bit          ok;
-
-    while (generation == core_generation) begin
-      if (!pool_fetch || (fetch_token[p] != -1 && fetch_token[p] != t)) begin
-        @(posedge clk);
-        continue;
-      end
-      fetch_token[p]    = t;
-      thread_busy[p][t] = 1;
-      request = make_request(p, t, OP_FETCH);
-      issue(request, generation, ok);
-      if (ok)
-        wait_answer(request, generation, ok);
-      if (!ok)
-        return;
-      if (request.empty) begin
-        thread_busy[p][t] = 0;
-        wait_cycles(random_range(backoff_low, backoff_high));
-        if (generation != core_generation)
-          return;
-        if (fetch_token[p] == t)
-          fetch_token[p] = -1;
-        continue;
-      end
-      if (fetch_token[p] == t)
-        fetch_token[p] = -1;
-      process_header(p, t, request.answer_slot, request.answer_data[9:0], request.answer_data[127:120],
-                     generation, ok);
-      if (!ok)
-        return;
-      thread_busy[p][t] = 0;
-    end
-  endtask
-
-  task automatic start_pool();
-    int generation = core_generation;
-
-    if (pool_generation == generation)
-      return;
-    pool_generation = generation;
-    for (int p = 0; p < PORTS; p++)
-      for (int t = 0; t < THREADS; t++) begin
-        automatic int port   = p;
-        automatic int thread = t;
-        fork
-          core_thread(port, thread, generation);
-        join_none
-      end
-  endtask
-
-  function automatic int threads_busy();
-    int count = 0;
-    for (int p = 0; p < PORTS; p++)
-      for (int t = 0; t < THREADS; t++)
-        count += thread_busy[p][t];
-    return count;
-  endfunction
-
-  // ==========================================================================
-  // Parser model
-  // ==========================================================================
-
-  function automatic bit [9:0] next_bucket();
-    case (bucket_mode)
-      BUCKETS_FEW: return chance(70) ? 10'(random_below(16)) : 10'(random32());
-      BUCKETS_ROW: return 10'(8 + random_below(8));
-      BUCKETS_ONE: return 10'(fixed_bucket);
-      default:     return 10'(random32());
-    endcase
-  endfunction
-
-  function automatic void send_header(bit [9:0] bucket);
-    bit [255:0] beat;
-    for (int b = 0; b < 4; b++) begin
-      beat = random256();
-      if (b == 3) begin
-        beat[137:128] = bucket;
-        beat[255:248] = chance(junk_ticket) ? 8'(random32()) : 8'd0;
-      end
-      ingress_queue.push_back({b == 3, beat});
-    end
-  endfunction
-
-  function automatic void send_headers(int count);
-    repeat (count)
-      send_header(next_bucket());
-  endfunction
-
-  // Malformed frame: last on the given beat, or missing on beat 3 and
-  // arriving after the given number of extra beats
-  function automatic void send_malformed(int last_beat);
-    for (int b = 0; b <= last_beat; b++)
-      ingress_queue.push_back({b == last_beat && last_beat < 3, random256()});
-    if (last_beat >= 3)
-      for (int extra = 0; extra <= last_beat - 3; extra++)
-        ingress_queue.push_back({extra == last_beat - 3, random256()});
-  endfunction
-
-  task automatic wait_ingress_empty(int limit);
-    int waited = 0;
-    while ((ingress_queue.size() > 0 || in_has_beat) && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= limit)
-      fail($sformatf("ingress stalled with %0d beats left", ingress_queue.size()));
-  endtask
-
-  // Waits until every stored header has been written back
-  task automatic drain(int limit);
-    int waited = 0;
-
-    wait_ingress_empty(limit);
-    while (model.occupancy() > 0 && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    pool_fetch = 0;
-    while (threads_busy() > 0 && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= limit) begin
-      fail($sformatf("drain stalled with %0d headers in the ring, %0d handed out, %0d threads busy",
-                     model.occupancy(), model.occupancy() - model.not_handed_out(), threads_busy()));
-      for (int p = 0; p < PORTS; p++)
-        for (int t = 0; t < THREADS; t++)
-          if (thread_busy[p][t])
-            $display("  core%0d thread %0d busy: rule state %0d, slot %0d, %0d queued, %0d open at the port%s",
-                     p, t, rule_state[p][t], rule_slot[p][t], port_fifo[p].items.size(),
-                     outstanding[p].items.size(),
-                     outstanding[p].items.size() == 0 ? "" :
-                     $sformatf(", oldest op %0d of thread %0d accepted in cycle %0d",
-                               outstanding[p].items[0].op, outstanding[p].items[0].thread,
-                               outstanding[p].items[0].accept_cycle));
-    end
-    pool_fetch = 0;
-    wait_cycles(64);
-  endtask
-
-  // ==========================================================================
-  // Directed requests
-  // ==========================================================================
-
-  function automatic core_request push(int p, int t, bit [2:0] op, bit [7:0] slot = 0,
-                                       bit [2:0] chunk = 0, bit [9:0] bucket = 0,
-                                       bit [7:0] ticket = 0, bit deliberate = 0);
-    core_request request = make_request(p, t, op);
-    request.slot       = slot;
-    request.chunk      = chunk;
-    request.bucket     = bucket;
-    request.ticket     = ticket;
-    request.deliberate = deliberate;
-    port_fifo[p].items.push_back(request);
-    return request;
-  endfunction
-
-  task automatic wait_done(core_request request, int limit = 2000);
-    int waited = 0;
-    while (!(request.accepted && (request.answered || (request.op != OP_READ && request.op != OP_FETCH))) &&
-           waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= limit)
-      fail($sformatf("core%0d thread %0d op %0d not completed", request.port, request.thread, request.op));
-  endtask
-
-  task automatic wait_grant_of(int p, int t, int earlier, int limit = 2000);
-    int waited = 0;
-    while (grant_count[p][t] == earlier && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= limit)
-      fail($sformatf("core%0d thread %0d got no grant", p, t));
-  endtask
-
-  // FETCH until a header comes back
-  task automatic fetch_header(int p, int t, output core_request request);
-    int tries = 0;
-    do begin
-      request = push(p, t, OP_FETCH);
-      wait_done(request);
-      tries++;
-      if (request.empty)
-        wait_cycles(4);
-    end while (request.empty && tries < 200);
-    if (request.empty)
-      fail($sformatf("core%0d thread %0d found no header", p, t));
-  endtask
-
-  // FETCH back to back from one thread until some thread gets a header
-  task automatic fetch_loop(int p, int t);
-    core_request request;
-
-    loops_running++;
-    while (!loops_stop) begin
-      request = push(p, t, OP_FETCH);
-      wait_done(request);
-      if (request.answered && !request.empty) begin
-        fetch_handed++;
-        loops_stop = 1;
-        finish_header(p, t, request);
-      end
-    end
-    loops_running--;
-  endtask
-
-  task automatic lock_header(int p, int t, core_request fetched);
-    int earlier = grant_count[p][t];
-    core_request request;
-    request = push(p, t, OP_LOCK, 0, 0, fetched.answer_data[9:0], fetched.answer_data[127:120]);
-    wait_grant_of(p, t, earlier);
-  endtask
-
-  task automatic release_header(int p, int t, core_request fetched);
-    core_request request;
-    request = push(p, t, OP_UNLOCK, 0, 0, fetched.answer_data[9:0], fetched.answer_data[127:120]);
-    request = push(p, t, OP_DONE, fetched.answer_slot);
-    wait_done(request);
-  endtask
-
-  task automatic finish_header(int p, int t, core_request fetched);
-    lock_header(p, t, fetched);
-    release_header(p, t, fetched);
-  endtask
-
-  // ==========================================================================
-  // Resets
-  // ==========================================================================
-
-  // Requests offered in the first cycle after the core reset ends: stale
-  // DONE, READ and WRITE of slot 0, FETCH, a stray UNLOCK and op code 6.
-  // The WRITE makes chunk 3 of the next header in slot 0 undefined.
-  task automatic offer_after_core_reset();
-    core_request request;
-    for (int p = 0; p < PORTS; p++) begin
-      case (p)
-        0: request = make_request(p, 7, OP_DONE);
-        1: request = make_request(p, 7, OP_READ);
-        2: request = make_request(p, 7, OP_WRITE);
-        3: request = make_request(p, 7, OP_FETCH);
-        4: request = make_request(p, 7, OP_UNLOCK);
-        5: request = make_request(p, 7, 3'd6);
-        default: request = null;
-      endcase
-      if (request != null) begin
-        request.deliberate = request.op != OP_FETCH;
-        request.slot       = 0;
-        request.chunk      = p == 2 ? 3 : 5;
-        request.bucket     = 10'd1000;
-        request.ticket     = 8'd77;
-      end
-      presented[p] = request;
-      offered[p]   = request;
-      if (request == null) begin
-        req_valid[p] = 1'b0;
-      end else begin
-        req_valid[p]  = 1'b1;
-        req_op[p]     = request.op;
-        req_thread[p] = request.thread[2:0];
-        req_slot[p]   = request.slot;
-        req_chunk[p]  = request.chunk;
-        req_bucket[p] = request.bucket;
-        req_ticket[p] = request.ticket;
-        req_data[p]   = request.data;
-      end
-    end
-  endtask
-
-  // rst_n low for the given time, a quarter period after a falling edge, so
-  // that the core clock process sees it as the rising edge does. The
-  // parser and the receiver go on as before in the first cycle after it.
-  task automatic core_reset(real length, bit offer = 1, bit with_register = 0);
-    @(negedge clk);
-    #(clk_period / 4.0);
-    rst_n          = 1'b0;
-    core_fall_time = $realtime;
-    if (with_register)
-      reg_rst_n = 1'b0;
-    #(length);
-    rst_n          = 1'b1;
-    core_rise_time = $realtime;
-    if (with_register)
-      reg_rst_n = 1'b1;
-    for (int p = 0; p < PORTS; p++)
-      offered[p] = null;
-    if (offer)
-      offer_after_core_reset();
-    ingress_hold = 0;
-    if (out_held) begin
-      ready_mode = READY_ALWAYS;
-      out_held   = 0;
-    end
-  endtask
-
-  // A header handed to the FETCH offered after the reset is processed before
-  // the threads start again
-  task automatic after_core_reset();
-    core_request fetched = offered[3];
-
-    wait_core_open();
-    if (fetched != null) begin
-      wait_done(fetched);
-      if (fetched.answered && !fetched.empty)
-        finish_header(3, 7, fetched);
-    end
-    wait_cycles(40);
-  endtask
-
-  task automatic reg_reset(real length);
-    @(negedge reg_clk);
-    #(REG_PERIOD / 4.0);
-    reg_rst_n = 1'b0;
-    #(length);
-    reg_rst_n = 1'b1;
-  endtask
-
-  task automatic wait_core_open();
-    wait_cycles(SWEEP_MAX + 4);
-  endtask
-
-  // ==========================================================================
-  // Latency probe
-  // ==========================================================================
-
-  // Quiet READ, LOCK and UNLOCK at every port, so that every run measures
-  // both limits at every port
-  task automatic probe_latency();
-    core_request first;
-    core_request second;
-    core_request request;
-    int          q;
-    int          earlier;
-
-    for (int p = 0; p < PORTS; p++) begin
-      q = (p + 3) % PORTS;
-      send_header(10'(900 + p));
-      send_header(10'(900 + p));
-      wait_ingress_empty(200);
-      wait_cycles(24);
-      fetch_header(p, 1, first);
-      fetch_header(q, 2, second);
-      wait_cycles(24);
-
-      lock_header(p, 1, first);
-      earlier  = grant_count[q][2];
-      request = push(q, 2, OP_LOCK, 0, 0, second.answer_data[9:0], second.answer_data[127:120]);
-      wait_done(request);
-      wait_cycles(WAITER_AGE + 4);
-
-      request = push(p, 1, OP_READ, first.answer_slot, 3'(p));
-      wait_done(request);
-      wait_cycles(QUIET + 4);
-
-      request = push(p, 1, OP_UNLOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120]);
-      wait_grant_of(q, 2, earlier);
-      wait_cycles(8);
-      release_header(q, 2, second);
-      request = push(p, 1, OP_DONE, first.answer_slot);
-      wait_done(request);
-      drain(2000);
-    end
-  endtask
-
-  // ==========================================================================
-  // Throughput figures
-  // ==========================================================================
-
-  function automatic real cycles_per_header(longint stamps [$], int first, int count);
-    if (stamps.size() <= first + count) begin
-      fail($sformatf("only %0d headers for a window of %0d from %0d", stamps.size(), count, first));
-      return 0.0;
-    end
-    return real'(stamps[first + count] - stamps[first]) / real'(count);
-  endfunction
-
-  task automatic wait_written(int count, int limit);
-    int waited = 0;
-    while (written_cycles.size() < count && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= limit)
-      fail($sformatf("only %0d of %0d headers written back", written_cycles.size(), count));
-  endtask
-
-  // Keeps the parser at least this many beats ahead
-  task automatic feed(int total, int beats_ahead = 16);
-    int sent = 0;
-    while (sent < total) begin
-      if (ingress_queue.size() < beats_ahead) begin
-        send_header(next_bucket());
-        sent++;
-      end else begin
-        @(posedge clk);
-      end
-    end
-  endtask
-
-  // ==========================================================================
   // Runs
   // ==========================================================================
 
-  task automatic run_stream(int run_profile, string figure_prefix, bit required);
-    int  start_in;
-    int  start_out;
-    real in_figure;
-    real out_figure;
+  // The timed sequences live in a class, so that each becomes a routine of
+  // its own instead of being copied into every caller.
+  class hlb_tb_runs;
 
-    profile      = run_profile;
-    bucket_mode  = BUCKETS_ANY;
-    ready_mode   = READY_ALWAYS;
-    ingress_gap  = 0;
-    port_gap     = 0;
-    backoff_low  = 16;
-    backoff_high = 32;
-    pool_fetch   = 1;
-    start_pool();
+    // ==========================================================================
+    // Register transfers
+    // ==========================================================================
 
-    // The window opens after 700 headers. Until the ring has filled to its
-    // working depth, a slow header at the head of the ring stalls the
-    // write-back, and that time is never made up.
-    start_in  = stored_cycles.size();
-    start_out = written_cycles.size();
-    feed(1100);
-    wait_written(start_out + 1080, 40000);
-    in_figure  = cycles_per_header(stored_cycles,  start_in + 700,  360);
-    out_figure = cycles_per_header(written_cycles, start_out + 700, 360);
-    $display("FIGURE %sin_cycles_per_header %0.3f", figure_prefix, in_figure);
-    $display("FIGURE %sout_cycles_per_header %0.3f", figure_prefix, out_figure);
-    if (required && (in_figure > 4.0 || out_figure > 4.0))
-      fail($sformatf("%sin/out cycles per header %0.3f / %0.3f, limit 4.0", figure_prefix, in_figure, out_figure));
-    drain(20000);
-  endtask
+    // Returns ok = 0 when a register reset abandoned the transfer. With now set
+    // the request rises at once, else 1 ns after a falling edge of reg_clk.
+    task reg_transfer(bit write, bit [5:0] address, bit [31:0] wdata,
+                                output bit [31:0] rdata, output bit ok, input bit now = 0);
+      int generation = reg_generation;
+      int count      = reg_done_count;
 
-  task automatic run_ring_full();
-    int  start_in;
-    int  start_out;
-    int  waited = 0;
-    real in_figure;
-    real out_figure;
-
-    profile      = PROFILE_WORKLOAD;
-    bucket_mode  = BUCKETS_ANY;
-    ready_mode   = READY_HOLD;
-    backoff_low  = 16;
-    backoff_high = 32;
-    pool_fetch   = 1;
-    start_pool();
-
-    // Fill the ring while the write-back is held off
-    fork
-      feed(300);
-    join_none
-    while ((model.occupancy() < SLOTS || model.done_not_written() < SLOTS) && waited < 20000) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (model.occupancy() < SLOTS)
-      fail($sformatf("ring holds %0d headers, not full", model.occupancy()));
-    wait_cycles(50);
-    if (hdr_in_ready === 1'b1)
-      fail("hdr_in_ready high with the ring full");
-
-    // Release and measure in steady state
-    start_in   = stored_cycles.size();
-    start_out  = written_cycles.size();
-    ready_mode = READY_ALWAYS;
-    wait_cycles(10);
-    feed(360);
-    wait_written(start_out + 340, 20000);
-    in_figure  = cycles_per_header(stored_cycles,  start_in + 32,  256);
-    out_figure = cycles_per_header(written_cycles, start_out + 32, 256);
-    $display("FIGURE full_in_cycles_per_header %0.3f", in_figure);
-    $display("FIGURE full_out_cycles_per_header %0.3f", out_figure);
-    if (in_figure > 4.0 || out_figure > 4.0)
-      fail($sformatf("ring full: in/out cycles per header %0.3f / %0.3f, limit 4.0", in_figure, out_figure));
-    drain(20000);
-  endtask
-
-  task automatic run_random();
-    profile       = PROFILE_RANDOM;
-    bucket_mode   = BUCKETS_FEW;
-    ready_mode    = READY_RANDOM;
-    ready_percent = 70;
-    ingress_gap   = 20;
-    port_gap      = 15;
-    junk_ticket   = 30;
-    backoff_low   = 2;
-    backoff_high  = 20;
-    pool_fetch    = 1;
-    start_pool();
-    repeat (6) begin
-      feed(80);
-      ready_percent = random_range(30, 100);
-      ingress_gap   = random_range(0, 40);
-      wait_cycles(random_range(50, 300));
-    end
-    drain(20000);
-  endtask
-
-  // R1, R12, two ports on one chunk, FETCH from every port at once
-  task automatic run_ordering();
-    core_request owner;
-    core_request reader;
-    core_request target;
-    core_request request;
-    core_request first;
-    core_request second;
-    core_request fetches [PORTS];
-    int          handed;
-    bit [127:0]  value;
-
-    profile     = PROFILE_LIGHT;
-    bucket_mode = BUCKETS_FEW;
-
-    // R1: WRITE then DONE while the other ports keep bank 7 busy
-    for (int round = 0; round < 4; round++) begin
-      send_header(10'(100 + 2*round));
-      send_header(10'(101 + 2*round));
-      wait_ingress_empty(200);
-      fetch_header(0, 0, reader);
-      fetch_header(2, 0, target);
-      lock_header(2, 0, target);
-      request = push(2, 0, OP_UNLOCK, 0, 0, target.answer_data[9:0], target.answer_data[127:120]);
-      wait_done(request);
-      for (int p = 0; p < PORTS; p++)
-        if (p != 2)
-          for (int t = 0; t < THREADS; t++)
-            repeat (6)
-              request = push(p, t, OP_READ, reader.answer_slot, 3'd7, 0, 0, 1);
-      wait_cycles(4 + round);
-      request = push(2, 0, OP_WRITE, target.answer_slot, round == 3 ? 3'd3 : 3'd7);
-      if (request.chunk == 7) begin
-        request.data[9:0]     = target.answer_data[9:0];
-        request.data[127:120] = target.answer_data[127:120];
+      ok    = 0;
+      rdata = '0;
+      if (!now) begin
+        @(negedge reg_clk);
+        #(1.0);
       end
-      request = push(2, 0, OP_DONE, target.answer_slot);
-      wait_done(request);
-      wait_cycles(80);
-      finish_header(0, 0, reader);
-      drain(4000);
-    end
-
-    // R12: FETCH every cycle while single headers arrive on an empty ring
-    junk_ticket = 100;
-    for (int round = 0; round < 12; round++) begin
-      loops_stop   = 0;
-      fetch_handed = 0;
-      for (int t = 0; t < THREADS; t++) begin
-        automatic int port   = round % 2 ? 5 : 0;
-        automatic int thread = t;
-        fork
-          fetch_loop(port, thread);
-        join_none
+      reg_write = write;
+      reg_addr  = address;
+      reg_wdata = wdata;
+      reg_req   = 1'b1;
+      while (reg_done_count == count && generation == reg_generation) begin
+        @(negedge reg_clk);
+        #(1.0);
       end
-      wait_cycles(20 + round);
-      send_header(next_bucket());
-      while (loops_running > 0)
+      if (generation != reg_generation)
+        return;
+      rdata = reg_last_rdata;
+      ok    = 1;
+    endtask
+
+    task reg_read_check(bit [5:0] address);
+      bit [31:0] value;
+      bit [31:0] expected;
+      bit [31:0] other;
+      bit        either;
+      bit        ok;
+
+      reg_transfer(0, address, random32(), value, ok);
+      if (!ok) begin
+        fail($sformatf("register read of 0x%02h abandoned", address));
+        return;
+      end
+      model.register_expect(address, expected, other, either);
+      if (value !== expected && !(either && value === other))
+        fail($sformatf("register 0x%02h reads %h, expected %h", address, value, expected));
+      model.register_settle(address, value);
+    endtask
+
+    task reg_write_now(bit [5:0] address, bit [31:0] data);
+      bit [31:0] unused;
+      bit        ok;
+
+      reg_transfer(1, address, data, unused, ok);
+      if (!ok)
+        fail($sformatf("register write of 0x%02h abandoned", address));
+      else
+        model.register_write(address, data);
+    endtask
+
+    task check_all_registers();
+      for (int a = 0; a <= REG_SCRATCH; a++)
+        reg_read_check(6'(a));
+    endtask
+
+    // ==========================================================================
+    // Core model
+    // ==========================================================================
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    // Each returns ok = 0 when a core reset ended the thread's generation
+    task issue(core_request request, int generation, output bit ok);
+      ok = 0;
+      if (generation != core_generation)
+        return;
+      port_fifo[request.port].items.push_back(request);
+      while (!request.accepted && generation == core_generation)
         @(posedge clk);
-      if (fetch_handed != 1)
-        fail($sformatf("R12: %0d FETCH responses carried the single header", fetch_handed));
-      drain(2000);
-    end
-    junk_ticket = 0;
+      ok = generation == core_generation;
+    endtask
 
-    // Two ports on one chunk: WRITE and WRITE, READ and WRITE, READ and READ
-    send_headers(1);
-    wait_ingress_empty(200);
-    fetch_header(1, 0, owner);
-    lock_header(1, 0, owner);
-    wait_cycles(20);
-    first  = push(3, 4, OP_WRITE, owner.answer_slot, 3'd4, 0, 0, 1);
-    second = push(6, 4, OP_WRITE, owner.answer_slot, 3'd4, 0, 0, 1);
-    wait_done(first);
-    wait_done(second);
-    if (first.accept_cycle != second.accept_cycle)
-      fail("two-port WRITE not accepted in one cycle");
-    wait_cycles(30);
-    first  = push(3, 4, OP_READ, owner.answer_slot, 3'd4, 0, 0, 1);
-    second = push(6, 4, OP_READ, owner.answer_slot, 3'd4, 0, 0, 1);
-    wait_done(first);
-    wait_done(second);
-    if (first.answer_data !== second.answer_data)
-      fail("two READs of one chunk in one cycle returned different data");
-    wait_cycles(30);
-    first  = push(3, 4, OP_READ,  owner.answer_slot, 3'd5, 0, 0, 1);
-    second = push(6, 4, OP_WRITE, owner.answer_slot, 3'd5, 0, 0, 1);
-    wait_done(first);
-    wait_done(second);
-    wait_cycles(30);
-    request = push(1, 0, OP_UNLOCK, 0, 0, owner.answer_data[9:0], owner.answer_data[127:120]);
-    request = push(1, 0, OP_DONE, owner.answer_slot);
-    wait_done(request);
-    drain(2000);
+    task wait_answer(core_request request, int generation, output bit ok);
+      while (!request.answered && generation == core_generation)
+        @(posedge clk);
+      ok = generation == core_generation;
+    endtask
 
-    // FETCH from every port at once with 5, 8 and 12 headers waiting
-    foreach (fetches[p])
-      fetches[p] = null;
-    for (int round = 0; round < 3; round++) begin
-      int stored = round == 0 ? 5 : round == 1 ? 8 : 12;
-      send_headers(stored);
-      wait_ingress_empty(400);
-      wait_cycles(60);
-      for (int p = 0; p < PORTS; p++)
-        fetches[p] = push(p, 3, OP_FETCH);
-      handed = 0;
-      for (int p = 0; p < PORTS; p++) begin
-        wait_done(fetches[p]);
-        if (fetches[p].accept_cycle != fetches[0].accept_cycle)
-          fail("FETCHes of all ports not accepted in one cycle");
-        if (!fetches[p].empty)
-          handed++;
+    task wait_grant(int p, int t, int earlier, int generation, output bit ok);
+      while (grant_count[p][t] == earlier && generation == core_generation)
+        @(posedge clk);
+      ok = generation == core_generation;
+    endtask
+
+    // Chunk and op of each access of a header
+    task plan_accesses(output int chunks [$], output bit writes [$]);
+      int order [7];
+
+      chunks.delete();
+      writes.delete();
+      case (profile)
+        PROFILE_WORKLOAD, PROFILE_HEAVY: begin
+          for (int c = 0; c < 7; c++)
+            order[c] = c;
+          for (int c = 6; c > 0; c--) begin
+            int other = random_below(c + 1);
+            int keep  = order[c];
+            order[c]     = order[other];
+            order[other] = keep;
+          end
+          for (int c = 0; c < 7; c++) begin
+            if (profile == PROFILE_HEAVY) begin
+              chunks.push_back(order[c]);
+              writes.push_back(0);
+              chunks.push_back(order[c]);
+              writes.push_back(1);
+            end else begin
+              chunks.push_back(order[c]);
+              writes.push_back(chance(50));
+            end
+          end
+          if (profile == PROFILE_HEAVY) begin
+            chunks.push_back(7);
+            writes.push_back(chance(50));
+          end
+        end
+        PROFILE_RANDOM:
+          repeat (random_range(0, 10)) begin
+            chunks.push_back(random_below(CHUNKS));
+            writes.push_back(chance(50));
+          end
+        PROFILE_LOCK:
+          repeat (random_range(0, 2)) begin
+            chunks.push_back(random_below(CHUNKS));
+            writes.push_back(chance(50));
+          end
+        default:
+          repeat (random_range(0, 3)) begin
+            chunks.push_back(random_below(CHUNKS));
+            writes.push_back(chance(50));
+          end
+      endcase
+    endtask
+
+    // The accesses of one step go to the port together, as a core issues
+    // them back to back, and their READs are collected afterwards
+    task issue_accesses(int p, int t, bit [7:0] slot, bit [9:0] bucket, bit [7:0] ticket,
+                                  int chunks [$], bit writes [$], int first, int last, int age,
+                                  int generation, output bit ok);
+      core_request request;
+      core_request reads [$];
+
+      ok = 1;
+      if (first > last)
+        return;
+      for (int i = first; i <= last; i++) begin
+        request = make_request(p, t, writes[i] ? OP_WRITE : OP_READ);
+        request.age   = age;
+        request.slot  = slot;
+        request.chunk = 3'(chunks[i]);
+        if (writes[i] && chunks[i] == 7) begin
+          request.data[9:0]     = bucket;
+          request.data[127:120] = ticket;
+        end
+        if (!writes[i])
+          reads.push_back(request);
+        if (i < last)
+          port_fifo[p].items.push_back(request);
       end
-      if (handed != (stored < PORTS ? stored : PORTS))
-        fail($sformatf("%0d FETCHes in one cycle with %0d headers waiting handed out %0d",
-                       PORTS, stored, handed));
+      issue(request, generation, ok);
+      while (reads.size() > 0 && ok) begin
+        wait_answer(reads[0], generation, ok);
+        void'(reads.pop_front());
+      end
+    endtask
+
+    // LOCK, accesses, UNLOCK and DONE of one header
+    task process_header(int p, int t, bit [7:0] slot, bit [9:0] bucket, bit [7:0] ticket,
+                                  int age, int generation, output bit ok);
+      core_request request;
+      int          chunks [$];
+      bit          writes [$];
+      int          earlier;
+      int          early;
+
+      plan_accesses(chunks, writes);
+      early = profile == PROFILE_RANDOM ? random_below(chunks.size() + 1) : 0;
+      issue_accesses(p, t, slot, bucket, ticket, chunks, writes, 0, early - 1, age, generation, ok);
+      if (!ok)
+        return;
+
+      request = make_request(p, t, OP_LOCK);
+      request.age    = age;
+      request.bucket = bucket;
+      request.ticket = ticket;
+      earlier = grant_count[p][t];
+      issue(request, generation, ok);
+      if (!ok)
+        return;
+      wait_grant(p, t, earlier, generation, ok);
+      if (!ok)
+        return;
+
+      issue_accesses(p, t, slot, bucket, ticket, chunks, writes, early, chunks.size() - 1, age, generation, ok);
+      if (!ok)
+        return;
+      if (profile == PROFILE_RANDOM || profile == PROFILE_LOCK)
+        wait_cycles(random_below(12));
+
+      request = make_request(p, t, OP_UNLOCK);
+      request.age    = age;
+      request.bucket = bucket;
+      request.ticket = ticket;
+      if (generation == core_generation)
+        port_fifo[p].items.push_back(request);
+      request = make_request(p, t, OP_DONE);
+      request.age  = age;
+      request.slot = slot;
+      issue(request, generation, ok);
+    endtask
+
+    // One thread of a core: FETCH until a header comes back, then process it.
+    // One thread of each port polls at a time, so that empty FETCHes stay few.
+    task core_thread(int p, int t, int generation);
+      core_request request;
+      bit          ok;
+
+      while (generation == core_generation) begin
+        if (!pool_fetch || (fetch_token[p] != -1 && fetch_token[p] != t)) begin
+          @(posedge clk);
+          continue;
+        end
+        fetch_token[p]    = t;
+        thread_busy[p][t] = 1;
+        request = make_request(p, t, OP_FETCH);
+        request.age = 1 << 30;
+        issue(request, generation, ok);
+        if (ok)
+          wait_answer(request, generation, ok);
+        if (!ok)
+          return;
+        if (request.empty) begin
+          thread_busy[p][t] = 0;
+          wait_cycles(random_range(backoff_low, backoff_high));
+          if (generation != core_generation)
+            return;
+          if (fetch_token[p] == t)
+            fetch_token[p] = -1;
+          continue;
+        end
+        if (fetch_token[p] == t)
+          fetch_token[p] = -1;
+        process_header(p, t, request.answer_slot, request.answer_data[9:0], request.answer_data[127:120],
+                       request.header != null ? int'(request.header.serial) : 0, generation, ok);
+        if (!ok)
+          return;
+        thread_busy[p][t] = 0;
+      end
+    endtask
+
+    task start_pool();
+      int generation = core_generation;
+
+      if (pool_generation == generation)
+        return;
+      pool_generation = generation;
       for (int p = 0; p < PORTS; p++)
-        if (!fetches[p].empty) begin
-          automatic core_request fetched = fetches[p];
+        for (int t = 0; t < THREADS; t++) begin
+          automatic int port   = p;
+          automatic int thread = t;
           fork
-            finish_header(fetched.port, fetched.thread, fetched);
+            core_thread(port, thread, generation);
           join_none
         end
-      wait_cycles(200);
-      pool_fetch = 1;
-      start_pool();
-      drain(4000);
-    end
-  endtask
+    endtask
 
-  // R8, 64 threads on one bucket, LOCK and UNLOCK meeting in flight
-  task automatic run_lock();
-    core_request holder;
-    core_request next;
-    core_request fetched [PORTS][THREADS];
-    core_request request;
-    int          earlier;
-
-    // Buckets of one counter row, back to back from every port
-    profile      = PROFILE_LOCK;
-    bucket_mode  = BUCKETS_ROW;
-    backoff_low  = 1;
-    backoff_high = 6;
-    pool_fetch   = 1;
-    start_pool();
-    feed(400);
-    drain(20000);
-
-    // Every thread on one bucket
-    bucket_mode  = BUCKETS_ONE;
-    fixed_bucket = 517;
-    send_headers(PORTS*THREADS);
-    wait_ingress_empty(2000);
-    for (int t = 0; t < THREADS; t++)
+    function int threads_busy();
+      int count = 0;
       for (int p = 0; p < PORTS; p++)
-        fetched[p][t] = push(p, t, OP_FETCH);
-    for (int p = 0; p < PORTS; p++)
-      for (int t = 0; t < THREADS; t++) begin
-        wait_done(fetched[p][t]);
-        if (fetched[p][t].empty)
-          fail($sformatf("core%0d thread %0d found no header", p, t));
-      end
-    for (int p = 0; p < PORTS; p++)
-      for (int t = 0; t < THREADS; t++)
-        request = push(p, t, OP_LOCK, 0, 0, fetched[p][t].answer_data[9:0], fetched[p][t].answer_data[127:120]);
-    wait_cycles(100);
-    for (int k = 0; k < PORTS*THREADS; k++) begin
-      int found = -1;
-      for (int i = 0; i < PORTS*THREADS; i++)
-        if (!fetched[i / THREADS][i % THREADS].empty &&
-            fetched[i / THREADS][i % THREADS].answer_data[127:120] == 8'(k))
-          found = i;
-      if (found < 0) begin
-        fail($sformatf("no thread holds ticket %0d of bucket %0d", k, fixed_bucket));
-        break;
-      end
-      holder  = fetched[found / THREADS][found % THREADS];
-      request = push(holder.port, holder.thread, OP_READ, holder.answer_slot, 3'(k));
-      wait_done(request);
-      for (int waited = 0; waited < 200 && rule_state[holder.port][holder.thread] != 3; waited++)
-        @(posedge clk);
-      request = push(holder.port, holder.thread, OP_UNLOCK, 0, 0, holder.answer_data[9:0], holder.answer_data[127:120]);
-      request = push(holder.port, holder.thread, OP_DONE, holder.answer_slot);
-      wait_done(request);
-    end
-    drain(4000);
+        for (int t = 0; t < THREADS; t++)
+          count += thread_busy[p][t];
+      return count;
+    endfunction
 
-    // LOCK accepted from 3 cycles before to 4 cycles after the UNLOCK of the holder
-    bucket_mode = BUCKETS_ONE;
-    for (int offset = -3; offset <= 4; offset++) begin
-      fixed_bucket = 16 + offset + 3;
+    // ==========================================================================
+    // Parser model
+    // ==========================================================================
+
+    function bit [9:0] next_bucket();
+      case (bucket_mode)
+        BUCKETS_FEW: return chance(70) ? 10'(random_below(16)) : 10'(random32());
+        BUCKETS_ROW: return 10'(8 + random_below(8));
+        BUCKETS_ONE: return 10'(fixed_bucket);
+        default:     return 10'(random32());
+      endcase
+    endfunction
+
+    function void send_header(bit [9:0] bucket);
+      bit [255:0] beat;
+      for (int b = 0; b < 4; b++) begin
+        beat = random256();
+        if (b == 3) begin
+          beat[137:128] = bucket;
+          beat[255:248] = chance(junk_ticket) ? 8'(random32()) : 8'd0;
+        end
+        ingress_queue.push_back({b == 3, beat});
+      end
+    endfunction
+
+    function void send_headers(int count);
+      repeat (count)
+        send_header(next_bucket());
+    endfunction
+
+    // Malformed frame: last on the given beat, or missing on beat 3 and
+    // arriving after the given number of extra beats
+    function void send_malformed(int last_beat);
+      for (int b = 0; b <= last_beat; b++)
+        ingress_queue.push_back({b == last_beat && last_beat < 3, random256()});
+      if (last_beat >= 3)
+        for (int extra = 0; extra <= last_beat - 3; extra++)
+          ingress_queue.push_back({extra == last_beat - 3, random256()});
+    endfunction
+
+    task wait_ingress_empty(int limit);
+      int waited = 0;
+      while ((ingress_queue.size() > 0 || in_has_beat) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("ingress stalled with %0d beats left", ingress_queue.size()));
+    endtask
+
+    // Waits until every stored header has been written back
+    task drain(int limit);
+      int waited = 0;
+
+      wait_ingress_empty(limit);
+      while (model.occupancy() > 0 && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      pool_fetch = 0;
+      while (threads_busy() > 0 && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("drain stalled with %0d headers in the ring, %0d handed out, %0d threads busy",
+                       model.occupancy(), model.occupancy() - model.not_handed_out(), threads_busy()));
+        for (int p = 0; p < PORTS; p++)
+          for (int t = 0; t < THREADS; t++)
+            if (thread_busy[p][t])
+              $display("  core%0d thread %0d busy: rule state %0d, slot %0d, %0d queued, %0d open at the port%s",
+                       p, t, rule_state[p][t], rule_slot[p][t], port_fifo[p].items.size(),
+                       outstanding[p].items.size(),
+                       outstanding[p].items.size() == 0 ? "" :
+                       $sformatf(", oldest op %0d of thread %0d accepted in cycle %0d",
+                                 outstanding[p].items[0].op, outstanding[p].items[0].thread,
+                                 outstanding[p].items[0].accept_cycle));
+      end
+      pool_fetch = 0;
+      wait_cycles(64);
+    endtask
+
+    // ==========================================================================
+    // Directed requests
+    // ==========================================================================
+
+    function core_request push(int p, int t, bit [2:0] op, bit [7:0] slot = 0,
+                                         bit [2:0] chunk = 0, bit [9:0] bucket = 0,
+                                         bit [7:0] ticket = 0, bit deliberate = 0);
+      core_request request = make_request(p, t, op);
+      request.slot       = slot;
+      request.chunk      = chunk;
+      request.bucket     = bucket;
+      request.ticket     = ticket;
+      request.deliberate = deliberate;
+      port_fifo[p].items.push_back(request);
+      return request;
+    endfunction
+
+    task wait_done(core_request request, int limit = 2000);
+      int waited = 0;
+      while (!(request.accepted && (request.answered || (request.op != OP_READ && request.op != OP_FETCH))) &&
+             waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("core%0d thread %0d op %0d not completed", request.port, request.thread, request.op));
+    endtask
+
+    task wait_grant_of(int p, int t, int earlier, int limit = 2000);
+      int waited = 0;
+      while (grant_count[p][t] == earlier && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("core%0d thread %0d got no grant", p, t));
+    endtask
+
+    // FETCH until a header comes back
+    task fetch_header(int p, int t, output core_request request);
+      int tries = 0;
+      do begin
+        request = push(p, t, OP_FETCH);
+        wait_done(request);
+        tries++;
+        if (request.empty)
+          wait_cycles(4);
+      end while (request.empty && tries < 200);
+      if (request.empty)
+        fail($sformatf("core%0d thread %0d found no header", p, t));
+    endtask
+
+    // FETCH back to back from one thread until some thread gets a header
+    task fetch_loop(int p, int t);
+      core_request request;
+
+      loops_running++;
+      while (!loops_stop) begin
+        request = push(p, t, OP_FETCH);
+        wait_done(request);
+        if (request.answered && !request.empty) begin
+          fetch_handed++;
+          loops_stop = 1;
+          finish_header(p, t, request);
+        end
+      end
+      loops_running--;
+    endtask
+
+    task lock_header(int p, int t, core_request fetched);
+      int earlier = grant_count[p][t];
+      core_request request;
+      request = push(p, t, OP_LOCK, 0, 0, fetched.answer_data[9:0], fetched.answer_data[127:120]);
+      wait_grant_of(p, t, earlier);
+    endtask
+
+    task release_header(int p, int t, core_request fetched);
+      core_request request;
+      request = push(p, t, OP_UNLOCK, 0, 0, fetched.answer_data[9:0], fetched.answer_data[127:120]);
+      request = push(p, t, OP_DONE, fetched.answer_slot);
+      wait_done(request);
+    endtask
+
+    task finish_header(int p, int t, core_request fetched);
+      lock_header(p, t, fetched);
+      release_header(p, t, fetched);
+    endtask
+
+    // ==========================================================================
+    // Resets
+    // ==========================================================================
+
+    // Requests offered in the first cycle after the core reset ends: stale
+    // DONE, READ and WRITE of slot 0, FETCH, a stray UNLOCK and op code 6.
+    // The WRITE makes chunk 3 of the next header in slot 0 undefined.
+    task offer_after_core_reset();
+      core_request request;
+      for (int p = 0; p < PORTS; p++) begin
+        case (p)
+          0: request = make_request(p, 7, OP_DONE);
+          1: request = make_request(p, 7, OP_READ);
+          2: request = make_request(p, 7, OP_WRITE);
+          3: request = make_request(p, 7, OP_FETCH);
+          4: request = make_request(p, 7, OP_UNLOCK);
+          5: request = make_request(p, 7, 3'd6);
+          default: request = null;
+        endcase
+        if (request != null) begin
+          request.deliberate = request.op != OP_FETCH;
+          request.slot       = 0;
+          request.chunk      = p == 2 ? 3 : 5;
+          request.bucket     = 10'd1000;
+          request.ticket     = 8'd77;
+        end
+        presented[p] = request;
+        offered[p]   = request;
+        if (request == null) begin
+          req_valid[p] = 1'b0;
+        end else begin
+          req_valid[p]  = 1'b1;
+          req_op[p]     = request.op;
+          req_thread[p] = request.thread[2:0];
+          req_slot[p]   = request.slot;
+          req_chunk[p]  = request.chunk;
+          req_bucket[p] = request.bucket;
+          req_ticket[p] = request.ticket;
+          req_data[p]   = request.data;
+        end
+      end
+    endtask
+
+    // rst_n low for the given time, a quarter period after a falling edge, so
+    // that the core clock process sees it as the rising edge does. The
+    // parser and the receiver go on as before in the first cycle after it.
+    task core_reset(real length, bit offer = 1, bit with_register = 0);
+      @(negedge clk);
+      #(clk_period / 4.0);
+      rst_n          = 1'b0;
+      core_fall_time = $realtime;
+      if (with_register)
+        reg_rst_n = 1'b0;
+      #(length);
+      rst_n          = 1'b1;
+      core_rise_time = $realtime;
+      if (with_register)
+        reg_rst_n = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        offered[p] = null;
+      if (offer)
+        offer_after_core_reset();
+      ingress_hold = 0;
+      if (out_held) begin
+        ready_mode = READY_ALWAYS;
+        out_held   = 0;
+      end
+    endtask
+
+    // A header handed to the FETCH offered after the reset is processed before
+    // the threads start again
+    task after_core_reset();
+      core_request fetched = offered[3];
+
+      wait_core_open();
+      if (fetched != null) begin
+        wait_done(fetched);
+        if (fetched.answered && !fetched.empty)
+          finish_header(3, 7, fetched);
+      end
+      wait_cycles(40);
+    endtask
+
+    task reg_reset(real length);
+      @(negedge reg_clk);
+      #(REG_PERIOD / 4.0);
+      reg_rst_n = 1'b0;
+      #(length);
+      reg_rst_n = 1'b1;
+    endtask
+
+    task wait_core_open();
+      wait_cycles(SWEEP_MAX + 4);
+    endtask
+
+    // ==========================================================================
+    // Latency probe
+    // ==========================================================================
+
+    // Quiet READ, LOCK and UNLOCK at every port, so that every run measures
+    // both limits at every port
+    task probe_latency();
+      core_request first;
+      core_request second;
+      core_request request;
+      int          q;
+      int          earlier;
+
+      for (int p = 0; p < PORTS; p++) begin
+        q = (p + 3) % PORTS;
+        send_header(10'(900 + p));
+        send_header(10'(900 + p));
+        wait_ingress_empty(200);
+        wait_cycles(24);
+        fetch_header(p, 1, first);
+        fetch_header(q, 2, second);
+        wait_cycles(24);
+
+        lock_header(p, 1, first);
+        earlier  = grant_count[q][2];
+        request = push(q, 2, OP_LOCK, 0, 0, second.answer_data[9:0], second.answer_data[127:120]);
+        wait_done(request);
+        wait_cycles(WAITER_AGE + 4);
+
+        request = push(p, 1, OP_READ, first.answer_slot, 3'(p));
+        wait_done(request);
+        wait_cycles(QUIET + 4);
+
+        request = push(p, 1, OP_UNLOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120]);
+        wait_grant_of(q, 2, earlier);
+        wait_cycles(8);
+        release_header(q, 2, second);
+        request = push(p, 1, OP_DONE, first.answer_slot);
+        wait_done(request);
+        drain(2000);
+      end
+    endtask
+
+    // ==========================================================================
+    // Throughput figures
+    // ==========================================================================
+
+    function real cycles_per_header(longint stamps [$], int first, int count);
+      if (stamps.size() <= first + count) begin
+        fail($sformatf("only %0d headers for a window of %0d from %0d", stamps.size(), count, first));
+        return 0.0;
+      end
+      return real'(stamps[first + count] - stamps[first]) / real'(count);
+    endfunction
+
+    task wait_written(int count, int limit);
+      int waited = 0;
+      while (written_cycles.size() < count && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("only %0d of %0d headers written back", written_cycles.size(), count));
+    endtask
+
+    // Keeps the parser at least this many beats ahead
+    task feed(int total, int beats_ahead = 16);
+      int sent = 0;
+      while (sent < total) begin
+        if (ingress_queue.size() < beats_ahead) begin
+          send_header(next_bucket());
+          sent++;
+        end else begin
+          @(posedge clk);
+        end
+      end
+    endtask
+
+    // ==========================================================================
+    // Runs
+    // ==========================================================================
+
+    task run_stream(int run_profile, string figure_prefix, bit required);
+      int  start_in;
+      int  start_out;
+      real in_figure;
+      real out_figure;
+
+      profile      = run_profile;
+      bucket_mode  = BUCKETS_ANY;
+      ready_mode   = READY_ALWAYS;
+      ingress_gap  = 0;
+      port_gap     = 0;
+      backoff_low  = 16;
+      backoff_high = 32;
+      pool_fetch   = 1;
+      start_pool();
+
+      // The window opens after 2,000 headers. A header whose thread is slower
+      // than the backlog of finished headers ahead of it stalls the write-back,
+      // and that time is never made up. Each stall deepens the backlog, so the
+      // stalls die out only after a long start.
+      start_in  = stored_cycles.size();
+      start_out = written_cycles.size();
+      feed(2900);
+      wait_written(start_out + 2880, 80000);
+      in_figure  = cycles_per_header(stored_cycles,  start_in + 2000,  800);
+      out_figure = cycles_per_header(written_cycles, start_out + 2000, 800);
+      $display("FIGURE %sin_cycles_per_header %0.3f", figure_prefix, in_figure);
+      $display("FIGURE %sout_cycles_per_header %0.3f", figure_prefix, out_figure);
+      if (required && (in_figure > 4.0 || out_figure > 4.0))
+        fail($sformatf("%sin/out cycles per header %0.3f / %0.3f, limit 4.0", figure_prefix, in_figure, out_figure));
+      drain(20000);
+    endtask
+
+    task run_ring_full();
+      int        start_in;
+      int        start_out;
+      int        waited = 0;
+      bit [31:0] value;
+      bit        ok;
+      real in_figure;
+      real out_figure;
+
+      profile      = PROFILE_WORKLOAD;
+      bucket_mode  = BUCKETS_ANY;
+      ready_mode   = READY_HOLD;
+      backoff_low  = 16;
+      backoff_high = 32;
+      pool_fetch   = 1;
+      start_pool();
+
+      // Fill the ring while the write-back is held off
+      fork
+        feed(300);
+      join_none
+      while ((model.occupancy() < SLOTS || model.done_not_written() < SLOTS) && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (model.occupancy() < SLOTS)
+        fail($sformatf("ring holds %0d headers, not full", model.occupancy()));
+      wait_cycles(50);
+      if (hdr_in_ready === 1'b1)
+        fail("hdr_in_ready high with the ring full");
+      reg_transfer(0, REG_STATUS, 0, value, ok);
+      if (!ok || value[1] !== 1'b1 || value[12:4] !== 9'd256)
+        fail($sformatf("STATUS %h with the ring full", value));
+
+      // Release and measure in steady state
+      start_in   = stored_cycles.size();
+      start_out  = written_cycles.size();
+      ready_mode = READY_ALWAYS;
+      wait_cycles(10);
+      feed(360);
+      wait_written(start_out + 340, 20000);
+      in_figure  = cycles_per_header(stored_cycles,  start_in + 32,  256);
+      out_figure = cycles_per_header(written_cycles, start_out + 32, 256);
+      $display("FIGURE full_in_cycles_per_header %0.3f", in_figure);
+      $display("FIGURE full_out_cycles_per_header %0.3f", out_figure);
+      if (in_figure > 4.0 || out_figure > 4.0)
+        fail($sformatf("ring full: in/out cycles per header %0.3f / %0.3f, limit 4.0", in_figure, out_figure));
+      drain(20000);
+    endtask
+
+    task run_random();
+      profile       = PROFILE_RANDOM;
+      bucket_mode   = BUCKETS_FEW;
+      ready_mode    = READY_RANDOM;
+      ready_percent = 70;
+      ingress_gap   = 20;
+      port_gap      = 15;
+      junk_ticket   = 30;
+      backoff_low   = 2;
+      backoff_high  = 20;
+      pool_fetch    = 1;
+      start_pool();
+      repeat (6) begin
+        feed(80);
+        ready_percent = random_range(30, 100);
+        ingress_gap   = random_range(0, 40);
+        wait_cycles(random_range(50, 300));
+      end
+      drain(20000);
+    endtask
+
+    // R1, R12, two ports on one chunk, FETCH from every port at once
+    task run_ordering();
+      core_request owner;
+      core_request reader;
+      core_request target;
+      core_request request;
+      core_request first;
+      core_request second;
+      core_request fetches [PORTS];
+      int          handed;
+      bit [127:0]  value;
+
+      profile     = PROFILE_LIGHT;
+      bucket_mode = BUCKETS_FEW;
+
+      // R1: WRITE then DONE while the other ports keep bank 7 busy
+      for (int round = 0; round < 4; round++) begin
+        send_header(10'(100 + 2*round));
+        send_header(10'(101 + 2*round));
+        wait_ingress_empty(200);
+        fetch_header(0, 0, reader);
+        fetch_header(2, 0, target);
+        lock_header(2, 0, target);
+        request = push(2, 0, OP_UNLOCK, 0, 0, target.answer_data[9:0], target.answer_data[127:120]);
+        wait_done(request);
+        for (int p = 0; p < PORTS; p++)
+          if (p != 2)
+            for (int t = 0; t < THREADS; t++)
+              repeat (6)
+                request = push(p, t, OP_READ, reader.answer_slot, 3'd7, 0, 0, 1);
+        wait_cycles(4 + round);
+        request = push(2, 0, OP_WRITE, target.answer_slot, round == 3 ? 3'd3 : 3'd7);
+        if (request.chunk == 7) begin
+          request.data[9:0]     = target.answer_data[9:0];
+          request.data[127:120] = target.answer_data[127:120];
+        end
+        request = push(2, 0, OP_DONE, target.answer_slot);
+        wait_done(request);
+        wait_cycles(80);
+        finish_header(0, 0, reader);
+        drain(4000);
+      end
+
+      // R12: FETCH every cycle while single headers arrive on an empty ring
+      junk_ticket = 100;
+      for (int round = 0; round < 12; round++) begin
+        loops_stop   = 0;
+        fetch_handed = 0;
+        for (int t = 0; t < THREADS; t++) begin
+          automatic int port   = round % 2 ? 5 : 0;
+          automatic int thread = t;
+          fork
+            fetch_loop(port, thread);
+          join_none
+        end
+        wait_cycles(20 + round);
+        send_header(next_bucket());
+        while (loops_running > 0)
+          @(posedge clk);
+        if (fetch_handed != 1)
+          fail($sformatf("R12: %0d FETCH responses carried the single header", fetch_handed));
+        drain(2000);
+      end
+      junk_ticket = 0;
+
+      // Two ports on one chunk: WRITE and WRITE, READ and WRITE, READ and READ
+      send_headers(1);
+      wait_ingress_empty(200);
+      fetch_header(1, 0, owner);
+      lock_header(1, 0, owner);
+      wait_cycles(20);
+      first  = push(3, 4, OP_WRITE, owner.answer_slot, 3'd4, 0, 0, 1);
+      second = push(6, 4, OP_WRITE, owner.answer_slot, 3'd4, 0, 0, 1);
+      wait_done(first);
+      wait_done(second);
+      if (first.accept_cycle != second.accept_cycle)
+        fail("two-port WRITE not accepted in one cycle");
+      wait_cycles(30);
+      first  = push(3, 4, OP_READ, owner.answer_slot, 3'd4, 0, 0, 1);
+      second = push(6, 4, OP_READ, owner.answer_slot, 3'd4, 0, 0, 1);
+      wait_done(first);
+      wait_done(second);
+      if (first.answer_data !== second.answer_data)
+        fail("two READs of one chunk in one cycle returned different data");
+      wait_cycles(30);
+      first  = push(3, 4, OP_READ,  owner.answer_slot, 3'd5, 0, 0, 1);
+      second = push(6, 4, OP_WRITE, owner.answer_slot, 3'd5, 0, 0, 1);
+      wait_done(first);
+      wait_done(second);
+      wait_cycles(30);
+      request = push(1, 0, OP_UNLOCK, 0, 0, owner.answer_data[9:0], owner.answer_data[127:120]);
+      request = push(1, 0, OP_DONE, owner.answer_slot);
+      wait_done(request);
+      drain(2000);
+
+      // FETCH from every port at once with 5, 8 and 12 headers waiting
+      foreach (fetches[p])
+        fetches[p] = null;
+      for (int round = 0; round < 3; round++) begin
+        int stored = round == 0 ? 5 : round == 1 ? 8 : 12;
+        send_headers(stored);
+        wait_ingress_empty(400);
+        wait_cycles(60);
+        for (int p = 0; p < PORTS; p++)
+          fetches[p] = push(p, 3, OP_FETCH);
+        handed = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          wait_done(fetches[p]);
+          if (fetches[p].accept_cycle != fetches[0].accept_cycle)
+            fail("FETCHes of all ports not accepted in one cycle");
+          if (!fetches[p].empty)
+            handed++;
+        end
+        if (handed != (stored < PORTS ? stored : PORTS))
+          fail($sformatf("%0d FETCHes in one cycle with %0d headers waiting handed out %0d",
+                         PORTS, stored, handed));
+        for (int p = 0; p < PORTS; p++)
+          if (!fetches[p].empty) begin
+            automatic core_request fetched = fetches[p];
+            fork
+              finish_header(fetched.port, fetched.thread, fetched);
+            join_none
+          end
+        wait_cycles(200);
+        pool_fetch = 1;
+        start_pool();
+        drain(4000);
+      end
+    endtask
+
+    // R8, 64 threads on one bucket, LOCK and UNLOCK meeting in flight
+    task run_lock();
+      core_request holder;
+      core_request next;
+      core_request fetched [PORTS][THREADS];
+      core_request request;
+      int          earlier;
+
+      // Buckets of one counter row, back to back from every port
+      profile      = PROFILE_LOCK;
+      bucket_mode  = BUCKETS_ROW;
+      backoff_low  = 1;
+      backoff_high = 6;
+      pool_fetch   = 1;
+      start_pool();
+      feed(400);
+      drain(20000);
+
+      // Every thread on one bucket
+      bucket_mode  = BUCKETS_ONE;
+      fixed_bucket = 517;
+      send_headers(PORTS*THREADS);
+      wait_ingress_empty(2000);
+      for (int t = 0; t < THREADS; t++)
+        for (int p = 0; p < PORTS; p++)
+          fetched[p][t] = push(p, t, OP_FETCH);
+      for (int p = 0; p < PORTS; p++)
+        for (int t = 0; t < THREADS; t++) begin
+          wait_done(fetched[p][t]);
+          if (fetched[p][t].empty)
+            fail($sformatf("core%0d thread %0d found no header", p, t));
+        end
+      for (int p = 0; p < PORTS; p++)
+        for (int t = 0; t < THREADS; t++)
+          request = push(p, t, OP_LOCK, 0, 0, fetched[p][t].answer_data[9:0], fetched[p][t].answer_data[127:120]);
+      wait_cycles(100);
+      for (int k = 0; k < PORTS*THREADS; k++) begin
+        int found = -1;
+        for (int i = 0; i < PORTS*THREADS; i++)
+          if (!fetched[i / THREADS][i % THREADS].empty &&
+              fetched[i / THREADS][i % THREADS].answer_data[127:120] == 8'(k))
+            found = i;
+        if (found < 0) begin
+          fail($sformatf("no thread holds ticket %0d of bucket %0d", k, fixed_bucket));
+          break;
+        end
+        holder  = fetched[found / THREADS][found % THREADS];
+        request = push(holder.port, holder.thread, OP_READ, holder.answer_slot, 3'(k));
+        wait_done(request);
+        for (int waited = 0; waited < 200 && rule_state[holder.port][holder.thread] != 3; waited++)
+          @(posedge clk);
+        request = push(holder.port, holder.thread, OP_UNLOCK, 0, 0, holder.answer_data[9:0], holder.answer_data[127:120]);
+        request = push(holder.port, holder.thread, OP_DONE, holder.answer_slot);
+        wait_done(request);
+      end
+      drain(4000);
+
+      // LOCK accepted from 3 cycles before to 4 cycles after the UNLOCK of the holder
+      bucket_mode = BUCKETS_ONE;
+      for (int offset = -3; offset <= 4; offset++) begin
+        fixed_bucket = 16 + offset + 3;
+        send_headers(2);
+        wait_ingress_empty(200);
+        fetch_header(0, 5, holder);
+        fetch_header(1, 5, next);
+        lock_header(0, 5, holder);
+        wait_cycles(20);
+        earlier = grant_count[1][5];
+        if (offset < 0) begin
+          request = push(1, 5, OP_LOCK, 0, 0, next.answer_data[9:0], next.answer_data[127:120]);
+          wait_cycles(-offset);
+          request = push(0, 5, OP_UNLOCK, 0, 0, holder.answer_data[9:0], holder.answer_data[127:120]);
+        end else begin
+          request = push(0, 5, OP_UNLOCK, 0, 0, holder.answer_data[9:0], holder.answer_data[127:120]);
+          wait_cycles(offset);
+          request = push(1, 5, OP_LOCK, 0, 0, next.answer_data[9:0], next.answer_data[127:120]);
+        end
+        wait_grant_of(1, 5, earlier);
+        wait_cycles(20);
+        if (grant_count[1][5] != earlier + 1)
+          fail($sformatf("LOCK at offset %0d from the UNLOCK granted %0d times", offset, grant_count[1][5] - earlier));
+        request = push(0, 5, OP_DONE, holder.answer_slot);
+        release_header(1, 5, next);
+        drain(2000);
+      end
+
+      // Releases while every other port keeps the lock unit busy with LOCKs.
+      // The LOCKs repeat ones that wait, so each is dropped.
+      send_header(10'd50);
+      send_header(10'd50);
+      for (int p = 1; p < PORTS; p++)
+        send_header(10'(60 + p));
+      wait_ingress_empty(400);
+      fetch_header(0, 4, holder);
+      fetch_header(0, 5, next);
+      for (int p = 1; p < PORTS; p++)
+        fetch_header(p, 4, fetched[p][4]);
+      lock_header(0, 4, holder);
+      for (int p = 1; p < PORTS; p++)
+        lock_header(p, 4, fetched[p][4]);
+      earlier = grant_count[0][5];
+      request = push(0, 5, OP_LOCK, 0, 0, next.answer_data[9:0], next.answer_data[127:120]);
+      wait_cycles(WAITER_AGE + 4);
+      for (int p = 1; p < PORTS; p++)
+        repeat (40)
+          request = push(p, 4, OP_LOCK, 0, 0, fetched[p][4].answer_data[9:0],
+                         fetched[p][4].answer_data[127:120], 1);
+      wait_cycles(10);
+      request = push(0, 4, OP_UNLOCK, 0, 0, holder.answer_data[9:0], holder.answer_data[127:120]);
+      wait_grant_of(0, 5, earlier);
+      wait_cycles(60);
+      request = push(0, 4, OP_DONE, holder.answer_slot);
+      release_header(0, 5, next);
+      for (int p = 1; p < PORTS; p++)
+        release_header(p, 4, fetched[p][4]);
+      drain(2000);
+
+      // Two UNLOCKs of one row in one cycle, each releasing a waiter
+      send_header(10'd40);
+      send_header(10'd41);
+      send_header(10'd40);
+      send_header(10'd41);
+      wait_ingress_empty(200);
+      fetch_header(0, 6, fetched[0][6]);
+      fetch_header(1, 6, fetched[1][6]);
+      fetch_header(2, 6, fetched[2][6]);
+      fetch_header(3, 6, fetched[3][6]);
+      lock_header(0, 6, fetched[0][6]);
+      lock_header(1, 6, fetched[1][6]);
+      request = push(2, 6, OP_LOCK, 0, 0, fetched[2][6].answer_data[9:0], fetched[2][6].answer_data[127:120]);
+      request = push(3, 6, OP_LOCK, 0, 0, fetched[3][6].answer_data[9:0], fetched[3][6].answer_data[127:120]);
+      wait_cycles(40);
+      earlier = grant_count[2][6] + grant_count[3][6];
+      request = push(0, 6, OP_UNLOCK, 0, 0, fetched[0][6].answer_data[9:0], fetched[0][6].answer_data[127:120]);
+      request = push(1, 6, OP_UNLOCK, 0, 0, fetched[1][6].answer_data[9:0], fetched[1][6].answer_data[127:120]);
+      wait_cycles(40);
+      if (grant_count[2][6] + grant_count[3][6] != earlier + 2)
+        fail("two UNLOCKs of one counter row in one cycle did not release both waiters");
+      request = push(0, 6, OP_DONE, fetched[0][6].answer_slot);
+      request = push(1, 6, OP_DONE, fetched[1][6].answer_slot);
+      release_header(2, 6, fetched[2][6]);
+      release_header(3, 6, fetched[3][6]);
+      drain(2000);
+    endtask
+
+    // R3, R4, op codes 6 and 7, R5
+    task run_errors();
+      core_request first;
+      core_request second;
+      core_request older;
+      core_request request;
+      int          earlier;
+      bit [31:0]   value;
+      bit          ok;
+
+      profile     = PROFILE_LIGHT;
+      bucket_mode = BUCKETS_ONE;
+
+      // R3: DONE of a slot never stored, of one stored but not handed out,
+      // of one retired, and a second DONE before retirement
+      request = push(4, 0, OP_DONE, 8'd200, 0, 0, 0, 1);
+      wait_done(request);
+      send_header(10'd310);
+      send_header(10'd311);
+      send_header(10'd312);
+      wait_ingress_empty(200);
+      fetch_header(4, 1, older);
+      fetch_header(4, 2, first);
+      request = push(5, 0, OP_DONE, 8'(first.answer_slot + 1), 0, 0, 0, 1);
+      wait_done(request);
+      finish_header(4, 2, first);
+      request = push(5, 0, OP_DONE, first.answer_slot, 0, 0, 0, 1);
+      wait_done(request);
+      wait_cycles(30);
+      finish_header(4, 1, older);
+      fetch_header(4, 3, second);
+      finish_header(4, 3, second);
+      drain(2000);
+      request = push(6, 0, OP_DONE, second.answer_slot, 0, 0, 0, 1);
+      wait_done(request);
+
+      // R4: UNLOCK twice, UNLOCK with a wrong ticket, LOCK twice
+      fixed_bucket = 301;
       send_headers(2);
       wait_ingress_empty(200);
-      fetch_header(0, 5, holder);
-      fetch_header(1, 5, next);
-      lock_header(0, 5, holder);
+      fetch_header(2, 0, first);
+      fetch_header(3, 0, second);
+      lock_header(2, 0, first);
+      earlier  = grant_count[3][0];
+      request = push(3, 0, OP_LOCK, 0, 0, second.answer_data[9:0], second.answer_data[127:120]);
       wait_cycles(20);
-      earlier = grant_count[1][5];
-      if (offset < 0) begin
-        request = push(1, 5, OP_LOCK, 0, 0, next.answer_data[9:0], next.answer_data[127:120]);
-        wait_cycles(-offset);
-        request = push(0, 5, OP_UNLOCK, 0, 0, holder.answer_data[9:0], holder.answer_data[127:120]);
-      end else begin
-        request = push(0, 5, OP_UNLOCK, 0, 0, holder.answer_data[9:0], holder.answer_data[127:120]);
-        wait_cycles(offset);
-        request = push(1, 5, OP_LOCK, 0, 0, next.answer_data[9:0], next.answer_data[127:120]);
-      end
-      wait_grant_of(1, 5, earlier);
+      request = push(3, 0, OP_LOCK, 0, 0, second.answer_data[9:0], second.answer_data[127:120], 1);
       wait_cycles(20);
-      if (grant_count[1][5] != earlier + 1)
-        fail($sformatf("LOCK at offset %0d from the UNLOCK granted %0d times", offset, grant_count[1][5] - earlier));
-      request = push(0, 5, OP_DONE, holder.answer_slot);
-      release_header(1, 5, next);
+      request = push(6, 1, OP_UNLOCK, 0, 0, first.answer_data[9:0], 8'(first.answer_data[127:120] + 5), 1);
+      wait_cycles(20);
+      if (grant_count[3][0] != earlier)
+        fail("R4: waiting thread granted by a repeated LOCK or a stray UNLOCK");
+      request = push(2, 0, OP_UNLOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120]);
+      wait_cycles(20);
+      request = push(2, 0, OP_UNLOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120], 1);
+      wait_cycles(40);
+      if (grant_count[3][0] != earlier + 1)
+        fail($sformatf("R4: waiting thread granted %0d times", grant_count[3][0] - earlier));
+      request = push(2, 0, OP_DONE, first.answer_slot);
+      release_header(3, 0, second);
       drain(2000);
-    end
 
-    // Two UNLOCKs of one row in one cycle, each releasing a waiter
-    send_header(10'd40);
-    send_header(10'd41);
-    send_header(10'd40);
-    send_header(10'd41);
-    wait_ingress_empty(200);
-    fetch_header(0, 6, fetched[0][6]);
-    fetch_header(1, 6, fetched[1][6]);
-    fetch_header(2, 6, fetched[2][6]);
-    fetch_header(3, 6, fetched[3][6]);
-    lock_header(0, 6, fetched[0][6]);
-    lock_header(1, 6, fetched[1][6]);
-    request = push(2, 6, OP_LOCK, 0, 0, fetched[2][6].answer_data[9:0], fetched[2][6].answer_data[127:120]);
-    request = push(3, 6, OP_LOCK, 0, 0, fetched[3][6].answer_data[9:0], fetched[3][6].answer_data[127:120]);
-    wait_cycles(40);
-    earlier = grant_count[2][6] + grant_count[3][6];
-    request = push(0, 6, OP_UNLOCK, 0, 0, fetched[0][6].answer_data[9:0], fetched[0][6].answer_data[127:120]);
-    request = push(1, 6, OP_UNLOCK, 0, 0, fetched[1][6].answer_data[9:0], fetched[1][6].answer_data[127:120]);
-    wait_cycles(40);
-    if (grant_count[2][6] + grant_count[3][6] != earlier + 2)
-      fail("two UNLOCKs of one counter row in one cycle did not release both waiters");
-    request = push(0, 6, OP_DONE, fetched[0][6].answer_slot);
-    request = push(1, 6, OP_DONE, fetched[1][6].answer_slot);
-    release_header(2, 6, fetched[2][6]);
-    release_header(3, 6, fetched[3][6]);
-    drain(2000);
-  endtask
-
-  // R3, R4, op codes 6 and 7, R5
-  task automatic run_errors();
-    core_request first;
-    core_request second;
-    core_request older;
-    core_request request;
-    int          earlier;
-    bit [31:0]   value;
-    bit          ok;
-
-    profile     = PROFILE_LIGHT;
-    bucket_mode = BUCKETS_ONE;
-
-    // R3: DONE of a slot never stored, of one stored but not handed out,
-    // of one retired, and a second DONE before retirement
-    request = push(4, 0, OP_DONE, 8'd200, 0, 0, 0, 1);
-    wait_done(request);
-    send_header(10'd310);
-    send_header(10'd311);
-    send_header(10'd312);
-    wait_ingress_empty(200);
-    fetch_header(4, 1, older);
-    fetch_header(4, 2, first);
-    request = push(5, 0, OP_DONE, 8'(first.answer_slot + 1), 0, 0, 0, 1);
-    wait_done(request);
-    finish_header(4, 2, first);
-    request = push(5, 0, OP_DONE, first.answer_slot, 0, 0, 0, 1);
-    wait_done(request);
-    wait_cycles(30);
-    finish_header(4, 1, older);
-    fetch_header(4, 3, second);
-    finish_header(4, 3, second);
-    drain(2000);
-    request = push(6, 0, OP_DONE, second.answer_slot, 0, 0, 0, 1);
-    wait_done(request);
-
-    // R4: UNLOCK twice, UNLOCK with a wrong ticket, LOCK twice
-    fixed_bucket = 301;
-    send_headers(2);
-    wait_ingress_empty(200);
-    fetch_header(2, 0, first);
-    fetch_header(3, 0, second);
-    lock_header(2, 0, first);
-    earlier  = grant_count[3][0];
-    request = push(3, 0, OP_LOCK, 0, 0, second.answer_data[9:0], second.answer_data[127:120]);
-    wait_cycles(20);
-    request = push(3, 0, OP_LOCK, 0, 0, second.answer_data[9:0], second.answer_data[127:120], 1);
-    wait_cycles(20);
-    request = push(6, 1, OP_UNLOCK, 0, 0, first.answer_data[9:0], 8'(first.answer_data[127:120] + 5), 1);
-    wait_cycles(20);
-    if (grant_count[3][0] != earlier)
-      fail("R4: waiting thread granted by a repeated LOCK or a stray UNLOCK");
-    request = push(2, 0, OP_UNLOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120]);
-    wait_cycles(20);
-    request = push(2, 0, OP_UNLOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120], 1);
-    wait_cycles(40);
-    if (grant_count[3][0] != earlier + 1)
-      fail($sformatf("R4: waiting thread granted %0d times", grant_count[3][0] - earlier));
-    request = push(2, 0, OP_DONE, first.answer_slot);
-    release_header(3, 0, second);
-    drain(2000);
-
-    // Op codes 6 and 7
-    for (int p = 0; p < PORTS; p++)
-      request = push(p, p, 3'(6 + p % 2), 8'(random32()), 0, 0, 0, 1);
-    wait_done(request);
-    wait_cycles(40);
-
-    // R5: last on beats 0 to 2, missing on beat 3, between good headers
-    fixed_bucket = 302;
-    for (int last = 0; last <= 5; last++) begin
-      send_headers(1);
-      send_malformed(last);
-    end
-    send_headers(2);
-    wait_ingress_empty(400);
-    pool_fetch = 1;
-    start_pool();
-    drain(4000);
-
-    // STATUS bit 13 during a discard
-    for (int b = 0; b < 4; b++)
-      ingress_queue.push_back({1'b0, random256()});
-    wait_ingress_empty(200);
-    wait_cycles(10);
-    reg_transfer(0, REG_STATUS, 0, value, ok);
-    if (!ok || value[13] !== 1'b1)
-      fail($sformatf("STATUS %h during a discard, bit 13 not set", value));
-    ingress_queue.push_back({1'b1, random256()});
-    wait_ingress_empty(200);
-    wait_cycles(10);
-    reg_transfer(0, REG_STATUS, 0, value, ok);
-    if (!ok || value[13] !== 1'b0)
-      fail($sformatf("STATUS %h after a discard, bit 13 still set", value));
-    send_headers(2);
-    pool_fetch = 1;
-    start_pool();
-    drain(2000);
-  endtask
-
-  task automatic run_registers();
-    bit [31:0] value;
-    bit [31:0] low;
-    bit [31:0] high;
-    bit [31:0] unused;
-    bit        ok;
-
-    // Register map after reset
-    for (int a = 0; a < 64; a++)
-      reg_read_check(6'(a));
-
-    // Writes to read-only and unused addresses are ignored
-    for (int a = 0; a < 64; a++)
-      if (a != REG_CONTROL && a != REG_SCRATCH) begin
-        reg_transfer(1, 6'(a), random32(), unused, ok);
-        reg_read_check(6'(a));
-      end
-    reg_write_now(REG_CONTROL, 32'hFFFF_FFFC);
-    reg_read_check(REG_CONTROL);
-    repeat (4) begin
-      reg_write_now(REG_SCRATCH, random32());
-      reg_read_check(REG_SCRATCH);
-    end
-
-    // Counters read while headers flow lie between the counts before and after
-    profile      = PROFILE_LIGHT;
-    bucket_mode  = BUCKETS_FEW;
-    ready_mode   = READY_RANDOM;
-    ready_percent = 80;
-    pool_fetch   = 1;
-    start_pool();
-    fork
-      feed(120);
-    join_none
-    repeat (20) begin
-      bit [5:0] address = 6'(REG_HEADERS_IN + random_below(2));
-      low = address == REG_HEADERS_IN ? model.headers_in : model.headers_out;
-      reg_transfer(0, address, 0, value, ok);
-      high = address == REG_HEADERS_IN ? model.headers_in : model.headers_out;
-      if (!ok || value < low || value > high)
-        fail($sformatf("register 0x%02h reads %0d while the count went from %0d to %0d", address, value, low, high));
-    end
-
-    // Ingress pause
-    reg_write_now(REG_CONTROL, 32'h1);
-    pause_from     = cycle + 8;
-    ingress_paused = 1;
-    send_headers(5);
-    wait_cycles(300);
-    ingress_paused = 0;
-    reg_write_now(REG_CONTROL, 32'h0);
-    wait_cycles(100);
-
-    // Write-back pause
-    reg_write_now(REG_CONTROL, 32'h2);
-    pause_from    = cycle + 8;
-    egress_paused = 1;
-    send_headers(8);
-    wait_cycles(400);
-    reg_read_check(REG_CONTROL);
-    egress_paused = 0;
-    reg_write_now(REG_CONTROL, 32'h0);
-    drain(4000);
-
-    check_all_registers();
-  endtask
-
-  // Mid-traffic core reset with waiters, in mid-frame, after each write-back
-  // beat, and in each cycle of a register transfer
-  task automatic run_core_reset();
-    bit [31:0] value;
-    bit        ok;
-    int        waited;
-
-    // With valid waiters
-    profile      = PROFILE_LOCK;
-    bucket_mode  = BUCKETS_ONE;
-    fixed_bucket = 3;
-    pool_fetch   = 1;
-    start_pool();
-    feed(60);
-    waited = 0;
-    while (model.waiter_of(10'd3, model.now_serving[3] + 8'd12) < 0 && waited < 4000) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (waited >= 4000)
-      fail("fewer than 12 waiters before the core reset");
-    core_reset(RESET_NS);
-    ingress_queue.delete();
-    after_core_reset();
-    reg_read_check(REG_DONE_DROPPED);
-    reg_read_check(REG_UNLOCK_DROPPED);
-    reg_read_check(REG_OP_DROPPED);
-    bucket_mode = BUCKETS_FEW;
-    pool_fetch  = 1;
-    start_pool();
-    feed(40);
-    drain(8000);
-
-    // In mid-frame, after one, two and three beats
-    for (int beats = 1; beats <= 3; beats++) begin
-      hold_in_beat = beats;
+      // R20: the copy of that UNLOCK is still dropped once now-serving has
+      // wrapped round to its ticket
+      profile    = PROFILE_LIGHT;
+      send_headers(254);
+      pool_fetch = 1;
+      start_pool();
+      drain(20000);
       send_headers(2);
-      for (waited = 0; waited < 400 && !ingress_hold; waited++)
-        @(posedge clk);
-      core_reset(RESET_NS, beats != 2);
-      after_core_reset();
+      wait_ingress_empty(200);
+      fetch_header(4, 4, older);
+      fetch_header(5, 5, second);
+      if (older.answer_data[127:120] !== first.answer_data[127:120])
+        fail($sformatf("bucket %0d did not wrap round to ticket %0d", fixed_bucket, first.answer_data[127:120]));
+      lock_header(4, 4, older);
+      earlier = grant_count[5][5];
+      request = push(5, 5, OP_LOCK, 0, 0, second.answer_data[9:0], second.answer_data[127:120]);
+      wait_cycles(40);
+      request = push(2, 0, OP_UNLOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120], 1);
+      wait_cycles(40);
+      if (grant_count[5][5] != earlier)
+        fail("R20: the copy of an UNLOCK released the lock again after now-serving wrapped");
+      release_header(4, 4, older);
+      wait_grant_of(5, 5, earlier);
+      release_header(5, 5, second);
+      drain(2000);
+
+      // UNLOCK with the served ticket from a thread that does not hold it
+      fixed_bucket = 305;
+      send_headers(2);
+      wait_ingress_empty(200);
+      fetch_header(2, 1, first);
+      fetch_header(3, 1, second);
+      lock_header(2, 1, first);
+      earlier = grant_count[3][1];
+      request = push(3, 1, OP_LOCK, 0, 0, second.answer_data[9:0], second.answer_data[127:120]);
+      wait_cycles(40);
+      request = push(5, 4, OP_UNLOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120], 1);
+      wait_cycles(40);
+      if (grant_count[3][1] != earlier)
+        fail("UNLOCK from a thread that holds no lock released the waiter");
+      release_header(2, 1, first);
+      wait_cycles(20);
+      if (grant_count[3][1] != earlier + 1)
+        fail("UNLOCK of the holder did not release the waiter");
+      release_header(3, 1, second);
+      drain(2000);
+
+      // LOCK repeated right behind one granted at once, and LOCK of a second
+      // bucket from the holder
+      send_header(10'd306);
+      wait_ingress_empty(200);
+      fetch_header(2, 2, first);
+      earlier = grant_count[2][2];
+      request = push(2, 2, OP_LOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120]);
+      request = push(2, 2, OP_LOCK, 0, 0, first.answer_data[9:0], first.answer_data[127:120], 1);
+      wait_cycles(30);
+      request = push(2, 2, OP_LOCK, 0, 0, 10'd307, 8'd0, 1);
+      wait_cycles(30);
+      if (grant_count[2][2] != earlier + 1)
+        fail($sformatf("repeated LOCK granted %0d times", grant_count[2][2] - earlier));
+      release_header(2, 2, first);
+      drain(2000);
+      reg_read_check(REG_LOCK_DROPPED);
+      reg_read_check(REG_UNLOCK_DROPPED);
+
+      // Op codes 6 and 7, and stale DONEs, from every port in one cycle
+      for (int p = 0; p < PORTS; p++)
+        request = push(p, p, 3'(6 + p % 2), 8'(random32()), 0, 0, 0, 1);
+      wait_done(request);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++)
+        request = push(p, p, OP_DONE, 8'(100 + p), 0, 0, 0, 1);
+      wait_done(request);
+      wait_cycles(40);
+      reg_read_check(REG_DONE_DROPPED);
+      reg_read_check(REG_OP_DROPPED);
+
+      // R5: last on beats 0 to 2, missing on beat 3, between good headers
+      fixed_bucket = 302;
+      for (int last = 0; last <= 5; last++) begin
+        send_headers(1);
+        send_malformed(last);
+      end
       send_headers(2);
       wait_ingress_empty(400);
       pool_fetch = 1;
       start_pool();
       drain(4000);
-      reg_read_check(REG_FRAMES_DROPPED);
-      reg_read_check(REG_HEADERS_IN);
-    end
 
-    // After each write-back beat
-    for (int beat = 0; beat < 4; beat++) begin
-      hold_out_beat = beat;
-      send_headers(6);
+      // STATUS bit 13 during a discard
+      for (int b = 0; b < 4; b++)
+        ingress_queue.push_back({1'b0, random256()});
+      wait_ingress_empty(200);
+      wait_cycles(10);
+      reg_transfer(0, REG_STATUS, 0, value, ok);
+      if (!ok || value[13] !== 1'b1)
+        fail($sformatf("STATUS %h during a discard, bit 13 not set", value));
+      ingress_queue.push_back({1'b1, random256()});
+      wait_ingress_empty(200);
+      wait_cycles(10);
+      reg_transfer(0, REG_STATUS, 0, value, ok);
+      if (!ok || value[13] !== 1'b0)
+        fail($sformatf("STATUS %h after a discard, bit 13 still set", value));
+      send_headers(2);
       pool_fetch = 1;
       start_pool();
-      for (waited = 0; waited < 4000 && !out_held; waited++)
+      drain(2000);
+    endtask
+
+    task run_registers();
+      bit [31:0] value;
+      bit [31:0] low;
+      bit [31:0] high;
+      bit [31:0] unused;
+      bit        ok;
+
+      // Register map after reset
+      for (int a = 0; a < 64; a++)
+        reg_read_check(6'(a));
+
+      // Writes to read-only and unused addresses are ignored
+      for (int a = 0; a < 64; a++)
+        if (a != REG_CONTROL && a != REG_SCRATCH) begin
+          reg_transfer(1, 6'(a), random32(), unused, ok);
+          reg_read_check(6'(a));
+        end
+      reg_write_now(REG_CONTROL, 32'hFFFF_FFFC);
+      reg_read_check(REG_CONTROL);
+      repeat (4) begin
+        reg_write_now(REG_SCRATCH, random32());
+        reg_read_check(REG_SCRATCH);
+      end
+
+      // Counters read while headers flow lie between the counts before and after
+      profile      = PROFILE_LIGHT;
+      bucket_mode  = BUCKETS_FEW;
+      ready_mode   = READY_RANDOM;
+      ready_percent = 80;
+      pool_fetch   = 1;
+      start_pool();
+      fork
+        feed(120);
+      join_none
+      repeat (20) begin
+        bit [5:0] address = 6'(REG_HEADERS_IN + random_below(2));
+        low = address == REG_HEADERS_IN ? model.headers_in : model.headers_out;
+        reg_transfer(0, address, 0, value, ok);
+        high = address == REG_HEADERS_IN ? model.headers_in : model.headers_out;
+        if (!ok || value < low || value > high)
+          fail($sformatf("register 0x%02h reads %0d while the count went from %0d to %0d", address, value, low, high));
+      end
+
+      // Ingress pause
+      reg_write_now(REG_CONTROL, 32'h1);
+      pause_from     = cycle + 8;
+      ingress_paused = 1;
+      send_headers(5);
+      wait_cycles(300);
+      ingress_paused = 0;
+      reg_write_now(REG_CONTROL, 32'h0);
+      wait_cycles(100);
+
+      // Write-back pause
+      reg_write_now(REG_CONTROL, 32'h2);
+      pause_from    = cycle + 8;
+      egress_paused = 1;
+      send_headers(8);
+      wait_cycles(400);
+      reg_read_check(REG_CONTROL);
+      egress_paused = 0;
+      reg_write_now(REG_CONTROL, 32'h0);
+      drain(4000);
+
+      check_all_registers();
+    endtask
+
+    // Mid-traffic core reset with waiters, in mid-frame, after each write-back
+    // beat, and in each cycle of a register transfer
+    task run_core_reset();
+      bit [31:0] value;
+      bit        ok;
+      int        waited;
+
+      // With valid waiters
+      profile      = PROFILE_LOCK;
+      bucket_mode  = BUCKETS_ONE;
+      fixed_bucket = 3;
+      pool_fetch   = 1;
+      start_pool();
+      feed(60);
+      waited = 0;
+      while (model.waiter_of(10'd3, model.now_serving[3] + 8'd12) < 0 && waited < 4000) begin
         @(posedge clk);
-      if (!out_held)
-        fail($sformatf("no write-back beat %0d before the core reset", beat));
-      core_reset(RESET_NS, beat % 2);
+        waited++;
+      end
+      if (waited >= 4000)
+        fail("fewer than 12 waiters before the core reset");
+      core_reset(RESET_NS);
       ingress_queue.delete();
+      reg_transfer(0, REG_STATUS, 0, value, ok, 1);
+      if (!ok || (cycle < release_edge + SWEEP_MIN - 4 && value[0] !== 1'b0))
+        fail($sformatf("STATUS %h during the init sweep, %0d cycles after the core reset", value,
+                       cycle - release_edge));
       after_core_reset();
-      send_headers(4);
+      reg_read_check(REG_DONE_DROPPED);
+      reg_read_check(REG_UNLOCK_DROPPED);
+      reg_read_check(REG_OP_DROPPED);
+      bucket_mode = BUCKETS_FEW;
+      pool_fetch  = 1;
+      start_pool();
+      feed(40);
+      drain(8000);
+
+      // In mid-frame, after one, two and three beats
+      for (int beats = 1; beats <= 3; beats++) begin
+        hold_in_beat = beats;
+        send_headers(2);
+        for (waited = 0; waited < 400 && !ingress_hold; waited++)
+          @(posedge clk);
+        core_reset(RESET_NS, beats != 2);
+        after_core_reset();
+        send_headers(2);
+        wait_ingress_empty(400);
+        pool_fetch = 1;
+        start_pool();
+        drain(4000);
+        reg_read_check(REG_FRAMES_DROPPED);
+        reg_read_check(REG_HEADERS_IN);
+      end
+
+      // After each write-back beat
+      for (int beat = 0; beat < 4; beat++) begin
+        hold_out_beat = beat;
+        send_headers(6);
+        pool_fetch = 1;
+        start_pool();
+        for (waited = 0; waited < 4000 && !out_held; waited++)
+          @(posedge clk);
+        if (!out_held)
+          fail($sformatf("no write-back beat %0d before the core reset", beat));
+        core_reset(RESET_NS, beat % 2);
+        ingress_queue.delete();
+        after_core_reset();
+        send_headers(4);
+        pool_fetch = 1;
+        start_pool();
+        drain(4000);
+      end
+
+      // In each cycle of a register transfer
+      reg_write_now(REG_SCRATCH, 32'h5A5A_0001);
+      for (int step = 0; step < 24; step++) begin
+        fork
+          begin
+            wait_cycles(step * 3);
+            core_reset(RESET_NS, 0);
+          end
+          begin
+            bit [31:0] read;
+            bit        done;
+            reg_transfer(0, step % 2 ? REG_SCRATCH : REG_ID, 0, read, done);
+            if (!done || read !== (step % 2 ? 32'h5A5A_0001 : ID_VALUE))
+              fail($sformatf("register read across a core reset at step %0d returned %h", step, read));
+          end
+        join
+        after_core_reset();
+      end
+
+      // A long reset withholds the acknowledge until it ends
+      fork
+        core_reset(400.0, 0);
+        begin
+          wait_cycles(30);
+          reg_transfer(0, REG_ID, 0, value, ok);
+          if ($realtime < core_rise_time)
+            fail("register transfer completed during the core reset");
+          if (!ok || value !== ID_VALUE)
+            fail($sformatf("ID read across a long core reset returned %h", value));
+        end
+      join
+      after_core_reset();
+      send_headers(8);
       pool_fetch = 1;
       start_pool();
       drain(4000);
-    end
+    endtask
 
-    // In each cycle of a register transfer
-    reg_write_now(REG_SCRATCH, 32'h5A5A_0001);
-    for (int step = 0; step < 24; step++) begin
-      fork
-        begin
-          wait_cycles(step * 3);
-          core_reset(RESET_NS, 0);
-        end
-        begin
-          bit [31:0] read;
-          bit        done;
-          reg_transfer(0, step % 2 ? REG_SCRATCH : REG_ID, 0, read, done);
-          if (!done || read !== (step % 2 ? 32'h5A5A_0001 : ID_VALUE))
-            fail($sformatf("register read across a core reset at step %0d returned %h", step, read));
-        end
-      join
-      after_core_reset();
-    end
+    // Register reset in each cycle of a transfer, with traffic running
+    task run_reg_reset();
+      bit [31:0] value;
+      bit        ok;
 
-    // A long reset withholds the acknowledge until it ends
-    fork
-      core_reset(400.0, 0);
-      begin
-        wait_cycles(30);
-        reg_transfer(0, REG_ID, 0, value, ok);
-        if ($realtime < core_rise_time)
-          fail("register transfer completed during the core reset");
-        if (!ok || value !== ID_VALUE)
-          fail($sformatf("ID read across a long core reset returned %h", value));
-      end
-    join
-    after_core_reset();
-    send_headers(8);
-    pool_fetch = 1;
-    start_pool();
-    drain(4000);
-  endtask
-
-  // Register reset in each cycle of a transfer, with traffic running
-  task automatic run_reg_reset();
-    bit [31:0] value;
-    bit        ok;
-
-    profile     = PROFILE_LIGHT;
-    bucket_mode = BUCKETS_FEW;
-    ready_mode  = READY_RANDOM;
-    ready_percent = 85;
-    pool_fetch  = 1;
-    start_pool();
-    fork
-      feed(250);
-    join_none
-
-    for (int step = 0; step < 14; step++) begin
-      bit [5:0]  address = step % 3 == 0 ? REG_SCRATCH : step % 3 == 1 ? REG_ID : REG_CONTROL;
-      bit [31:0] data    = step % 3 == 0 ? random32() : 32'h0;
-      reg_write_now(REG_SCRATCH, 32'h1234_0000 + step);
-      fork
-        begin
-          bit [31:0] read;
-          bit        done;
-          reg_transfer(step % 3 != 1, address, data, read, done);
-          if (done && step % 3 == 1 && read !== ID_VALUE)
-            fail($sformatf("ID read before a register reset returned %h", read));
-        end
-        begin
-          repeat (step) @(posedge reg_clk);
-          reg_reset(RESET_NS);
-        end
-      join
-      // First cycle after the reset: a new transfer
-      reg_transfer(0, REG_ID, 0, value, ok, 1);
-      if (!ok || value !== ID_VALUE)
-        fail($sformatf("ID read in the first cycle after a register reset returned %h", value));
-      reg_read_check(REG_SCRATCH);
-      reg_read_check(REG_CONTROL);
-      reg_write_now(REG_SCRATCH, 32'hC0DE_0000 + step);
-      reg_read_check(REG_SCRATCH);
-    end
-
-    // A request held high through the reset is ignored until it ends
-    fork
-      begin
-        bit [31:0] read;
-        bit        done;
-        reg_transfer(0, REG_HEADERS_IN, 0, read, done);
-      end
-      begin
-        @(posedge reg_clk);
-        reg_reset(RESET_NS * 2);
-      end
-    join
-    reg_req = 1'b0;
-    repeat (3) @(posedge reg_clk);
-    reg_read_check(REG_SCRATCH);
-    drain(8000);
-  endtask
-
-  // Both resets together, and each starting inside the other and outlasting it
-  task automatic run_both_reset();
-    bit [31:0] value;
-    bit        ok;
-
-    profile     = PROFILE_LIGHT;
-    bucket_mode = BUCKETS_FEW;
-    for (int round = 0; round < 3; round++) begin
-      pool_fetch = 1;
+      profile     = PROFILE_LIGHT;
+      bucket_mode = BUCKETS_FEW;
+      ready_mode  = READY_RANDOM;
+      ready_percent = 85;
+      pool_fetch  = 1;
       start_pool();
       fork
-        feed(40);
+        feed(250);
       join_none
-      wait_cycles(150);
-      reg_write_now(REG_SCRATCH, 32'hBEEF_0000 + round);
 
+      for (int step = 0; step < 14; step++) begin
+        bit [5:0]  address = step % 3 == 0 ? REG_SCRATCH : step % 3 == 1 ? REG_ID : REG_CONTROL;
+        bit [31:0] data    = step % 3 == 0 ? random32() : 32'h0;
+        reg_write_now(REG_SCRATCH, 32'h1234_0000 + step);
+        fork
+          begin
+            bit [31:0] read;
+            bit        done;
+            reg_transfer(step % 3 != 1, address, data, read, done);
+            if (done && step % 3 == 1 && read !== ID_VALUE)
+              fail($sformatf("ID read before a register reset returned %h", read));
+          end
+          begin
+            repeat (step) @(posedge reg_clk);
+            reg_reset(RESET_NS);
+          end
+        join
+        // First cycle after the reset: a new transfer
+        reg_transfer(0, REG_ID, 0, value, ok, 1);
+        if (!ok || value !== ID_VALUE)
+          fail($sformatf("ID read in the first cycle after a register reset returned %h", value));
+        reg_read_check(REG_SCRATCH);
+        reg_read_check(REG_CONTROL);
+        reg_write_now(REG_SCRATCH, 32'hC0DE_0000 + step);
+        reg_read_check(REG_SCRATCH);
+      end
+
+      // A request held high through the reset is ignored until it ends
       fork
         begin
           bit [31:0] read;
@@ -2477,83 +2607,127 @@ module hlb_tb;
           reg_transfer(0, REG_HEADERS_IN, 0, read, done);
         end
         begin
-          wait_cycles(round * 7);
-          case (round)
-            0: core_reset(RESET_NS, 1, 1);
-            1: fork
-                 core_reset(RESET_NS);
-                 begin
-                   #(20.0);
-                   reg_rst_n = 1'b0;
-                   #(RESET_NS);
-                   reg_rst_n = 1'b1;
-                 end
-               join
-            default: fork
-                 begin
-                   reg_rst_n = 1'b0;
-                   #(RESET_NS);
-                   reg_rst_n = 1'b1;
-                 end
-                 begin
-                   #(20.0);
-                   core_reset(RESET_NS);
-                 end
-               join
-          endcase
+          @(posedge reg_clk);
+          reg_reset(RESET_NS * 2);
         end
       join
-      ingress_queue.delete();
-      reg_transfer(0, REG_ID, 0, value, ok, 1);
-      if (!ok || value !== ID_VALUE)
-        fail($sformatf("ID read in the first cycle after both resets returned %h", value));
-      after_core_reset();
-      check_all_registers();
-      send_headers(6);
-      pool_fetch = 1;
-      start_pool();
-      drain(4000);
-    end
-  endtask
+      reg_req = 1'b0;
+      repeat (3) @(posedge reg_clk);
+      reg_read_check(REG_SCRATCH);
+      drain(8000);
+    endtask
+
+    // Both resets together, and each starting inside the other and outlasting it
+    task run_both_reset();
+      bit [31:0] value;
+      bit        ok;
+
+      profile     = PROFILE_LIGHT;
+      bucket_mode = BUCKETS_FEW;
+      for (int round = 0; round < 3; round++) begin
+        pool_fetch = 1;
+        start_pool();
+        fork
+          feed(40);
+        join_none
+        wait_cycles(150);
+        reg_write_now(REG_SCRATCH, 32'hBEEF_0000 + round);
+
+        fork
+          begin
+            bit [31:0] read;
+            bit        done;
+            reg_transfer(0, REG_HEADERS_IN, 0, read, done);
+          end
+          begin
+            wait_cycles(round * 7);
+            case (round)
+              0: core_reset(RESET_NS, 1, 1);
+              1: fork
+                   core_reset(RESET_NS);
+                   begin
+                     #(20.0);
+                     reg_rst_n = 1'b0;
+                     #(RESET_NS);
+                     reg_rst_n = 1'b1;
+                   end
+                 join
+              default: fork
+                   begin
+                     reg_rst_n = 1'b0;
+                     #(RESET_NS);
+                     reg_rst_n = 1'b1;
+                   end
+                   begin
+                     #(20.0);
+                     core_reset(RESET_NS);
+                   end
+                 join
+            endcase
+          end
+        join
+        ingress_queue.delete();
+        reg_transfer(0, REG_ID, 0, value, ok, 1);
+        if (!ok || value !== ID_VALUE)
+          fail($sformatf("ID read in the first cycle after both resets returned %h", value));
+        after_core_reset();
+        check_all_registers();
+        send_headers(6);
+        pool_fetch = 1;
+        start_pool();
+        drain(4000);
+      end
+    endtask
+
+
+    // ==========================================================================
+    // Power-up
+
+    task power_up();
+      rst_n         = 1'b0;
+      reg_rst_n     = 1'b0;
+      hdr_in_valid  = 1'b0;
+      hdr_in_data   = '0;
+      hdr_in_last   = 1'b0;
+      hdr_out_ready = 1'b0;
+      pt_in_data    = '0;
+      pt_in_side    = '0;
+      reg_req       = 1'b0;
+      reg_write     = 1'b0;
+      reg_addr      = '0;
+      reg_wdata     = '0;
+      scan_en       = 1'b0;
+      scan_in       = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        req_valid[p]  = 1'b0;
+        req_op[p]     = '0;
+        req_thread[p] = '0;
+        req_slot[p]   = '0;
+        req_chunk[p]  = '0;
+        req_bucket[p] = '0;
+        req_ticket[p] = '0;
+        req_data[p]   = '0;
+      end
+      #(83.0);
+      reg_rst_n = 1'b1;
+      #(10.0);
+      rst_n = 1'b1;
+      core_rise_time = $realtime;
+      wait_core_open();
+    endtask
+
+  endclass
+
+  hlb_tb_runs runs;
 
   // ==========================================================================
   // Run control
   // ==========================================================================
 
-  task automatic power_up();
-    rst_n         = 1'b0;
-    reg_rst_n     = 1'b0;
-    hdr_in_valid  = 1'b0;
-    hdr_in_data   = '0;
-    hdr_in_last   = 1'b0;
-    hdr_out_ready = 1'b0;
-    pt_in_data    = '0;
-    pt_in_side    = '0;
-    reg_req       = 1'b0;
-    reg_write     = 1'b0;
-    reg_addr      = '0;
-    reg_wdata     = '0;
-    scan_en       = 1'b0;
-    scan_in       = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      req_valid[p]  = 1'b0;
-      req_op[p]     = '0;
-      req_thread[p] = '0;
-      req_slot[p]   = '0;
-      req_chunk[p]  = '0;
-      req_bucket[p] = '0;
-      req_ticket[p] = '0;
-      req_data[p]   = '0;
-    end
-    #(83.0);
-    reg_rst_n = 1'b1;
-    #(10.0);
-    rst_n = 1'b1;
-    core_rise_time = $realtime;
-    wait_core_open();
-  endtask
 
   function automatic void report_latency();
+    $display("ingress opened %0d cycles after the last core reset, longest register transfer %0d reg_clk cycles",
+             open_after, reg_longest);
     for (int p = 0; p < PORTS; p++) begin
       $display("latency core%0d: READ %0d cycles (%0d samples), release %0d cycles (%0d), LOCK at once %0d cycles (%0d)",
                p, read_worst[p], read_samples[p], release_worst[p], release_samples[p],
@@ -2580,6 +2754,7 @@ module hlb_tb;
 
   initial begin
     model = new();
+    runs  = new();
     for (int p = 0; p < PORTS; p++) begin
       port_fifo[p]       = new();
       outstanding[p]     = new();
@@ -2605,8 +2780,9 @@ module hlb_tb;
       eligible_age[i] = 0;
     for (int h = 0; h < HISTORY; h++) begin
       for (int p = 0; p < PORTS; p++) begin
-        port_busy[h][p] = 0;
-        lock_busy[h][p] = 0;
+        port_busy[h][p]   = 0;
+        lock_busy[h][p]   = 0;
+        unlock_busy[h][p] = 0;
       end
       for (int b = 0; b < CHUNKS; b++) begin
         bank_busy[h][b]   = 0;
@@ -2623,25 +2799,25 @@ module hlb_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     $display("run %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
 
-    power_up();
-    probe_latency();
+    runs.power_up();
+    runs.probe_latency();
 
     case (test_name)
-      "workload":   run_stream(PROFILE_WORKLOAD, "", 1);
-      "heavy":      run_stream(PROFILE_HEAVY, "heavy_", 0);
-      "ring_full":  run_ring_full();
-      "ordering":   run_ordering();
-      "lock":       run_lock();
-      "errors":     run_errors();
-      "core_reset": run_core_reset();
-      "reg_reset":  run_reg_reset();
-      "both_reset": run_both_reset();
-      "registers":  run_registers();
-      "random":     run_random();
+      "workload":   runs.run_stream(PROFILE_WORKLOAD, "", 1);
+      "heavy":      runs.run_stream(PROFILE_HEAVY, "heavy_", 0);
+      "ring_full":  runs.run_ring_full();
+      "ordering":   runs.run_ordering();
+      "lock":       runs.run_lock();
+      "errors":     runs.run_errors();
+      "core_reset": runs.run_core_reset();
+      "reg_reset":  runs.run_reg_reset();
+      "both_reset": runs.run_both_reset();
+      "registers":  runs.run_registers();
+      "random":     runs.run_random();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
-    check_all_registers();
+    runs.check_all_registers();
     report_latency();
     finish_run();
   end
