@@ -300,7 +300,7 @@ module hlb_tb;
   longint       release_edge    = -100000;
   real          core_fall_time  = 0.0;
   real          core_rise_time  = -1000.0;
-  real          core_reset_edge_time = 0.0;
+  real          core_edge_time  = 0.0;
   bit           ready_seen_in   = 0;
   int           open_after      = 0;
   bit           ready_seen_port [PORTS];
@@ -404,8 +404,8 @@ module hlb_tb;
 
   initial begin
     clk = 0;
-    if ($value$plusargs("period_ns=%f", clk_period))
-      ;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.176;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
@@ -502,7 +502,7 @@ module hlb_tb;
       if (!core_down) begin
         core_down            = 1;
         reset_edge           = cycle;
-        core_reset_edge_time = $realtime - clk_period / 2.0;
+        core_edge_time       = $realtime - clk_period / 2.0;
         flush_core_side();
       end
       if (cycle == reset_edge + RESET_SETTLE + 1 && !core_armed) begin
@@ -523,7 +523,7 @@ module hlb_tb;
     bit opening = !core_down && cycle > release_edge && cycle < release_edge + SWEEP_MIN;
 
     if (opening && hdr_in_ready === 1'b1)
-      fail($sformatf("hdr_in_ready high %0d cycles after the core reset, earlier the init sweep ended",
+      fail($sformatf("hdr_in_ready high %0d cycles after the core reset, before the init sweep ended",
                      cycle - release_edge));
     if (closing && hdr_in_ready !== 1'b0)
       fail("hdr_in_ready not low during the core reset");
@@ -534,7 +534,7 @@ module hlb_tb;
         if (closing && req_ready[p] !== 1'b0)
           fail($sformatf("core%0d_req_ready not low during the core reset", p));
         if (opening && req_ready[p] === 1'b1)
-          fail($sformatf("core%0d_req_ready high %0d cycles after the core reset, earlier the init sweep ended",
+          fail($sformatf("core%0d_req_ready high %0d cycles after the core reset, before the init sweep ended",
                          p, cycle - release_edge));
         if (rsp_valid[p] !== 1'b0 || grant_valid[p] !== 1'b0)
           fail($sformatf("core%0d response or grant valid during or just after the core reset", p));
@@ -1150,7 +1150,7 @@ module hlb_tb;
         if (reg_down && reg_cycle > reg_reset_edge + 2)
           fail("reg_ack during the register reset");
         if (core_reset_at($realtime - REG_PERIOD / 2.0) &&
-            $realtime - REG_PERIOD / 2.0 > core_reset_edge_time + 4.0 * REG_PERIOD)
+            $realtime - REG_PERIOD / 2.0 > core_edge_time + 4.0 * REG_PERIOD)
           fail("reg_ack during the core reset");
         if (reg_req !== 1'b1)
           fail("reg_ack without reg_req");
@@ -2797,9 +2797,9 @@ module hlb_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
-    $display("run %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
 
     runs.power_up();
+    note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
     runs.probe_latency();
 
     case (test_name)
