@@ -276,7 +276,7 @@ plan:
 CI_CHECKS := function place equiv early plan
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 ci-place: place
 ci-equiv: equiv
