@@ -392,6 +392,7 @@ module hlb
   assign core7_grant_valid            = port_grant_valid[7];
   assign core7_grant_thread           = port_grant_thread[23:21];
   assign core7_grant_retry            = port_grant_retry[7];
+
   // --------------------------------------------------------------------------
   // Internal nets
   // --------------------------------------------------------------------------

@@ -36,8 +36,10 @@ module hlb_egress
   output logic           header_out
 );
 
-  // Beats between the issue decision and the end of the output buffer
-  localparam int CREDITS = 5;
+  // Five beats cover the loop from the issue decision to the pop at the
+  // output register, so the stream can run at one beat per cycle. The output
+  // register and the FIFO hold all five.
+  localparam int CREDITS    = 5;
   localparam int FIFO_DEPTH = 4;
 
   logic           read_valid;
