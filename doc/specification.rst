@@ -68,7 +68,7 @@ Unit                           Module            Instances Function
 Lock unit                      ``hlb_lock``      1         Lock arbiter, now-serving counters, lock pipeline, grants
 Waiter table                   ``hlb_waiters``   1         One entry per port and thread, match on release
 Crossbar bank side             ``hlb_bank``      8         Bank arbiter, final write mux, bank register, SRAM
-Crossbar port side             ``hlb_port``      8         Request skid buffer, op decode, write count, outputs
+Crossbar port side             ``hlb_port``      8         Request skid buffer, op decode, in-order issue, outputs
 Crossbar buses                 ``hlb_xbar_band`` 2         Write premux and read return buses of a band
 Dispatcher                     ``hlb_ingress``   1         Ingress stream, slot ring, ticket draw, FETCH
 Release unit                   ``hlb_egress``    1         Done marks, in-order write-back, output buffer
@@ -110,11 +110,17 @@ unit, dispatcher or release unit that serves it. A request goes out only
 after the previous one has been granted, so requests of a port are served in
 acceptance order.
 
-WRITE is posted. Each port counts the WRITEs it has accepted that no bank has
-yet granted, and holds a DONE at its head until the count is zero. A WRITE
-granted at a bank is ahead of the egress read of that chunk, which can only be
-granted after the DONE, so every WRITE accepted before a DONE of the same slot
-on the same port is in the write-back.
+WRITE is posted. Because a request goes out only after the previous one has
+been granted, a DONE reaches the head of its port only when every earlier
+WRITE of that port has been granted at its bank, and no separate count of
+outstanding WRITEs is kept. A WRITE granted at a bank is ahead of the egress
+read of that chunk, which can only be granted after the DONE, so every WRITE
+accepted before a DONE of the same slot on the same port is in the write-back.
+
+A port answers a FETCH with empty by itself while no header waits for
+dispatch. The flag that it reads is one cycle old, so a FETCH can be answered
+empty for a header stored one or two cycles earlier, and the thread fetches
+again.
 
 2.4 Crossbar and bank arbitration
 ---------------------------------
@@ -567,8 +573,8 @@ the chains are stitched in layout.
 
 Clock gates are ``hlb_clock_gate`` instances around an ``ICGx*_ASAP7_75t_R``
 or ``_L`` cell, with the test enable tied to ``scan_en``. They gate the bank
-write registers, the port response data, the waiter entries, the egress
-buffer and the register file. Each gate's enable includes its domain's
+write registers, the port response data, the read return registers in the
+bands, the waiter entries, the egress buffer and the register file. Each gate's enable includes its domain's
 synchronized reset, because resets act through D and a closed gate would keep
 stale state through a reset.
 
