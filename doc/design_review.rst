@@ -28,8 +28,9 @@ HLB Interface or the reason for none, and the test or run that covers it.
      - A port posts a WRITE of chunk 7 and then DONE of the slot while bank 7
        is busy. The DONE overtakes the WRITE, and the header leaves without it.
      - Serious
-     - Each port counts its WRITEs not yet granted and holds DONE until the
-       count is zero. A slot is freed only after its last egress read.
+     - Each port issues a request only after the previous one is granted,
+       so DONE waits behind every earlier WRITE of its port. A slot is freed
+       only after its last egress read.
      - Bench run test=ordering
    * - R2
      - A core reset alone leaves valid waiter entries behind closed clock
