@@ -27,6 +27,15 @@ module hlb_lock
   output logic           lock_dropped
 );
 
+  // Lowest set bit of eight
+  function automatic logic [7:0] lowest(input logic [7:0] value);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = value[i] & ~|(value & 8'((1 << i) - 1));
+    end
+    return result;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Init sweep
   // --------------------------------------------------------------------------
@@ -50,59 +59,40 @@ module hlb_lock
   // Cycle 1: arbiter
   // --------------------------------------------------------------------------
 
-  // UNLOCK before LOCK, then the port after the last one taken
+  // UNLOCK before LOCK, then the port after the last one taken. Each kind
+  // has its own arbiter and the kind is chosen last, which keeps the path
+  // from the port heads short.
   logic                  open;
+  logic                  any_request;
   logic [7:0]            unlock_request;
   logic [7:0]            lock_request;
-  logic [7:0]            class_request;
-  logic [7:0]            upper_request;
-  logic [7:0]            candidates;
+  logic [7:0]            unlock_upper;
+  logic [7:0]            lock_upper;
+  logic [7:0]            unlock_take;
+  logic [7:0]            lock_take;
   logic [7:0]            take;
   logic [7:0]            upper_mask;
 
   assign open           = init_done & !reset;
+  assign any_request    = open & |lock_valid;
   assign unlock_request = lock_valid & lock_release & {8{open}};
   assign lock_request   = lock_valid & ~lock_release & {8{open}};
-  assign class_request  = |unlock_request ? unlock_request : lock_request;
-  assign upper_request  = class_request & upper_mask;
-  assign candidates     = |upper_request ? upper_request : class_request;
-  assign take           = candidates & (~candidates + 8'd1);
+  assign unlock_upper   = unlock_request & upper_mask;
+  assign lock_upper     = lock_request & upper_mask;
+  assign unlock_take    = |unlock_upper ? lowest(unlock_upper) : lowest(unlock_request);
+  assign lock_take      = |lock_upper ? lowest(lock_upper) : lowest(lock_request);
+  assign take           = |unlock_request ? unlock_take : lock_take;
   assign lock_ready     = take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       upper_mask <= '0;
-    end else if (|take) begin
+    end else if (any_request) begin
       upper_mask <= ~(take | (take - 8'd1));
     end
   end
 
-  // Selected head
-  logic                  take_release;
-  logic [2:0]            take_port;
-  logic [2:0]            take_thread;
-  logic [9:0]            take_bucket;
-  logic [7:0]            take_ticket;
-
-  always_comb begin
-    take_release = 1'b0;
-    take_port    = '0;
-    take_thread  = '0;
-    take_bucket  = '0;
-    take_ticket  = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      take_release = take_release | (lock_release[port] & take[port]);
-      take_port    = take_port    | (3'(port) & {3{take[port]}});
-      take_thread  = take_thread  | (lock_thread[port*3 +: 3] & {3{take[port]}});
-      take_bucket  = take_bucket  | (lock_bucket[port*10 +: 10] & {10{take[port]}});
-      take_ticket  = take_ticket  | (lock_ticket[port*8 +: 8] & {8{take[port]}});
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // E2: stage 2 register, macro read
-  // --------------------------------------------------------------------------
-
+  // Stage 2 register, declared here for the row compare
   logic                  stage2_valid;
   logic                  stage2_release;
   logic [2:0]            stage2_port;
@@ -115,13 +105,55 @@ module hlb_lock
   // operation that moves into stage 3 on the same edge.
   logic                  stage2_forward;
 
+  // Selected head. The row compare and the increment are made for every
+  // port ahead of the select, so neither lies behind the arbiter.
+  logic [7:0]            port_same_row;
+  logic [7:0]            port_next [PORTS];
+  logic                  take_release;
+  logic                  take_same_row;
+  logic [2:0]            take_port;
+  logic [2:0]            take_thread;
+  logic [9:0]            take_bucket;
+  logic [7:0]            take_ticket;
+  logic [7:0]            take_next;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      port_same_row[port] = lock_bucket[port*10+3 +: 7] == stage2_bucket[9:3];
+      port_next[port]     = lock_ticket[port*8 +: 8] + 8'd1;
+    end
+  end
+
+  always_comb begin
+    take_release  = 1'b0;
+    take_same_row = 1'b0;
+    take_port     = '0;
+    take_thread   = '0;
+    take_bucket   = '0;
+    take_ticket   = '0;
+    take_next     = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      take_release  = take_release  | (lock_release[port] & take[port]);
+      take_same_row = take_same_row | (port_same_row[port] & take[port]);
+      take_port     = take_port     | (3'(port) & {3{take[port]}});
+      take_thread   = take_thread   | (lock_thread[port*3 +: 3] & {3{take[port]}});
+      take_bucket   = take_bucket   | (lock_bucket[port*10 +: 10] & {10{take[port]}});
+      take_ticket   = take_ticket   | (lock_ticket[port*8 +: 8] & {8{take[port]}});
+      take_next     = take_next     | (port_next[port] & {8{take[port]}});
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // E2: stage 2 register, macro read
+  // --------------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage2_valid   <= 1'b0;
       stage2_forward <= 1'b0;
     end else begin
-      stage2_valid   <= |take;
-      stage2_forward <= stage2_valid & stage2_bucket[9:3] == take_bucket[9:3];
+      stage2_valid   <= any_request;
+      stage2_forward <= stage2_valid & take_same_row;
     end
   end
 
@@ -131,7 +163,7 @@ module hlb_lock
     stage2_thread  <= take_thread;
     stage2_bucket  <= take_bucket;
     stage2_ticket  <= take_ticket;
-    stage2_next    <= take_ticket + 8'd1;
+    stage2_next    <= take_next;
   end
 
   logic [63:0]           read_data;
@@ -142,7 +174,7 @@ module hlb_lock
 
   hlb_counter_ram u_now_serving (
     .clk           (clk),
-    .read_enable   (|take),
+    .read_enable   (any_request),
     .read_address  (take_bucket[9:3]),
     .read_data     (read_data),
     .write_enable  (write_enable),
