@@ -35,9 +35,8 @@ module hlb_bank
   // Bit i is set when a bit below i is set
   function automatic logic [7:0] below(input logic [7:0] value);
     logic [7:0] result;
-    result[0] = 1'b0;
-    for (int i = 1; i < 8; i++) begin
-      result[i] = result[i-1] | value[i-1];
+    for (int i = 0; i < 8; i++) begin
+      result[i] = |(value & 8'((1 << i) - 1));
     end
     return result;
   endfunction
@@ -51,6 +50,7 @@ module hlb_bank
   logic [7:0]     masked_request;
   logic [7:0]     port_pick;
   logic           streams_idle;
+  logic           south_grant;
 
   assign streams_idle   = !egress_request & !ingress_request;
   assign masked_request = port_request & priority_mask;
@@ -65,6 +65,10 @@ module hlb_bank
   end
 
   assign port_grant = port_pick & {8{streams_idle}};
+
+  // A grant to ports 4 to 7 selects all 128 bits of write data, so it is
+  // found from the requests directly rather than from the pick.
+  assign south_grant = streams_idle & (|masked_request ? ~|masked_request[3:0] : |port_request[7:4] & ~|port_request[3:0]);
 
   // The port after the one granted goes first next time
   always_ff @(posedge clk) begin
@@ -107,7 +111,7 @@ module hlb_bank
 
   // Ports 4 to 7 come through the south band, the rest and ingress through
   // the north band
-  assign access_write_data = |port_grant[7:4] ? south_write_data : north_write_data;
+  assign access_write_data = south_grant ? south_write_data : north_write_data;
 
   // --------------------------------------------------------------------------
   // Bank register
