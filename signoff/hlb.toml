@@ -81,3 +81,23 @@ reason = "read word held stable by the core domain while its acknowledge level i
 what   = "constant_output"
 names  = ["core*_grant_retry"]
 reason = "the grant retry bit is reserved and always 0, because the waiter table has one entry per port and thread and never fills"
+
+# ------------------------------------------------------------------
+# Goals of the specification that the bench measures
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_full_in_cycles_per_header"
+max    = 4.0
+
+[[goal]]
+figure = "bench_full_out_cycles_per_header"
+max    = 4.0
+
+[[goal]]
+figure = "bench_max_read_latency_cycles"
+max    = 6
+
+[[goal]]
+figure = "bench_max_release_latency_cycles"
+max    = 5

@@ -2726,15 +2726,25 @@ module hlb_tb;
 
 
   function automatic void report_latency();
+    int read_longest;
+    int release_longest;
+    read_longest    = 0;
+    release_longest = 0;
     $display("ingress opened %0d cycles after the last core reset, longest register transfer %0d reg_clk cycles",
              open_after, reg_longest);
     for (int p = 0; p < PORTS; p++) begin
+      if (read_worst[p] > read_longest)
+        read_longest = read_worst[p];
+      if (release_worst[p] > release_longest)
+        release_longest = release_worst[p];
       $display("latency core%0d: READ %0d cycles (%0d samples), release %0d cycles (%0d), LOCK at once %0d cycles (%0d)",
                p, read_worst[p], read_samples[p], release_worst[p], release_samples[p],
                lock_worst[p], lock_samples[p]);
       if (read_samples[p] == 0 || release_samples[p] == 0)
         fail($sformatf("core%0d has no READ or release measured without contention", p));
     end
+    $display("FIGURE read_latency_cycles %0d", read_longest);
+    $display("FIGURE release_latency_cycles %0d", release_longest);
   endfunction
 
   function automatic void note(string text);
