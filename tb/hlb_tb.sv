@@ -2210,6 +2210,8 @@ module hlb_tb;
 
     // R3, R4, op codes 6 and 7, R5
     task run_errors();
+      core_request fetches [PORTS];
+      int          winner;
       core_request first;
       core_request second;
       core_request older;
@@ -2243,6 +2245,28 @@ module hlb_tb;
       drain(2000);
       request = push(6, 0, OP_DONE, second.answer_slot, 0, 0, 0, 1);
       wait_done(request);
+
+      // FETCH from every port in one cycle for a single header: the ports
+      // that lose are answered empty, and a DONE of the next slot is dropped
+      send_header(10'd313);
+      wait_ingress_empty(200);
+      wait_cycles(10);
+      for (int p = 0; p < PORTS; p++)
+        fetches[p] = push(p, 7, OP_FETCH);
+      for (int p = 0; p < PORTS; p++)
+        wait_done(fetches[p]);
+      winner = -1;
+      for (int p = 0; p < PORTS; p++)
+        if (!fetches[p].empty)
+          winner = p;
+      if (winner < 0)
+        fail("no port was handed the single header");
+      request = push(0, 6, OP_DONE, 8'(fetches[winner].answer_slot + 1), 0, 0, 0, 1);
+      wait_done(request);
+      wait_cycles(20);
+      reg_read_check(REG_DONE_DROPPED);
+      finish_header(winner, 7, fetches[winner]);
+      drain(2000);
 
       // R4: UNLOCK twice, UNLOCK with a wrong ticket, LOCK twice
       fixed_bucket = 301;

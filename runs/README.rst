@@ -1,0 +1,19 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at SS in
+the functional mode unless the row says otherwise, and come from the
+sign-off run where there is one, else from the flow's own report. A record
+of each run stands beside this file.
+
+==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
+Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Global route         DRC    Cell area (um2)  Util %  Cells
+==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
+r00  09719df  synthesis  (-0.535)  n/a       n/a        n/a                  n/a    6,681            n/a     49,788
+r01  551aa7e  sign-off   +0.099    0         +0.005     652 over, 644 edges  2,421  9,191            49.9    68,026
+==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
+
+The synthesis figure in parentheses is the estimate before buffering. Cell
+area counts standard cells without macros, and Cells counts synthesized
+cells for synthesis and placed instances for a layout.
