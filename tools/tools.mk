@@ -44,6 +44,9 @@ pnr_script = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 # states, and exits 1 on $$error or a failed assertion.
 sim_test = $(SIM) sim -f $(1) --top $(2) --seed $(SEED) $(3)
 
+# The command that compiles and runs a file list at once, for the own checks.
+SIM_COMMAND = $(SIM) sim
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
