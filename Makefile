@@ -92,7 +92,7 @@ run_script = case $(1) in *.py) python3 $(1) $(2) ;; *.tcl) tclsh $(1) $(2) ;; *
 
 .PHONY: cells synth floorplan place cts route finish eco handoff model bench \
         equiv early plan ci ci-function ci-place ci-equiv ci-early ci-plan \
-        signoff clean versions
+        checks signoff clean versions
 
 # ----------------------------------------------------------------------------
 # Restricted cell list
@@ -305,10 +305,13 @@ ci:
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS := $(sort $(wildcard scripts/check_*.py scripts/check_*.tcl scripts/check_*.sh))
+CHECKS_DIR := build/checks
+MACRO_MODELS := $(foreach macro,$(MACROS),--model sim/$(macro).v)
 
-signoff: finish
+# The project's own checks of what sign-off does not measure, on the final
+# layout: restricted cells, SLVT share, plan, scan flush and unknown outputs.
+checks: finish
 	@passed=0; failed=0; \
-	if $(SIGNOFF); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	for check in $(OWN_CHECKS); do \
 	  echo "---- $$check"; \
 	  if $(call run_script,$$check,$(FLOW_DIR)/6_final.def); then \
@@ -317,8 +320,22 @@ signoff: finish
 	    echo "FAIL $$check"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "---- scripts/scan_flush.py"; \
+	if SIM="$(SIM_COMMAND)" python3 scripts/scan_flush.py --netlist $(FLOW_DIR)/6_final.v \
+	     $(MACRO_MODELS) --out $(CHECKS_DIR)/scan_flush; then \
+	  passed=$$((passed + 1)); else echo "FAIL scan_flush"; failed=$$((failed + 1)); fi; \
+	echo "---- scripts/xcheck.py"; \
+	if SIM="$(SIM_COMMAND)" python3 scripts/xcheck.py --out $(CHECKS_DIR)/xcheck; then \
+	  passed=$$((passed + 1)); else echo "FAIL xcheck"; failed=$$((failed + 1)); fi; \
+	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The whole sign-off run, then the own checks. Both always run.
+signoff: finish
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/hlb || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Housekeeping
