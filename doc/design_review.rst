@@ -103,8 +103,8 @@ HLB Interface or the reason for none, and the test or run that covers it.
      - Minor
      - Read planned at 5 of 6 cycles. Lock at 4 of 5, with the macro sampling
        the arbiter output and the grant register at the port.
-     - Latency assertions in all bench runs, own scripts latency_read and
-       latency_lock
+     - Latency assertions in all bench runs, and the bench figures
+       read_latency_cycles and release_latency_cycles held as sign-off goals
    * - R12
      - A FETCH right after a header's last beat reads chunk 7 before the
        ticket is written, so the thread locks with a stale ticket.

@@ -783,8 +783,11 @@ Each run checks the pass-through bit for bit, both latency limits at all
 ports, the write-back contents and byte 127 against the reference model, the
 lock usage rule and that no control output is unknown after reset.
 
-The project's own scripts report under these keys in ``signoff/pending``:
-``restricted_cells``, ``slvt_share``, ``utilization``, ``scan_chains``,
-``flat_timing`` (not needed while the block is flat), ``pin_sides``,
-``latency_read`` and ``latency_lock``. A scan shift simulation through every
-chain and a four-state reset simulation complete the own checks.
+The bench prints the longest uncontended latencies over all ports as the
+figures ``read_latency_cycles`` and ``release_latency_cycles``, which the
+sign-off configuration holds to 6 and 5 cycles as goals, beside the
+throughput figures. The project's own scripts report under these keys in
+``signoff/pending``: ``restricted_cells``, ``slvt_share``, ``utilization``,
+``scan_chains`` and ``pin_sides``. Flat timing across a hierarchy is not
+needed while the block is flat. A scan shift simulation through every chain
+and a four-state reset simulation complete the own checks.
