@@ -60,8 +60,8 @@ module hlb_lock
   // --------------------------------------------------------------------------
 
   // UNLOCK before LOCK, then the port after the last one taken. Each kind
-  // has its own arbiter and the kind is chosen last, which keeps the path
-  // from the port heads short.
+  // has its own arbiter, and the kind and the end of reset and sweep are
+  // applied last, which keeps the path from the port heads short.
   logic                  open;
   logic                  any_request;
   logic [7:0]            unlock_request;
@@ -75,13 +75,13 @@ module hlb_lock
 
   assign open           = init_done & !reset;
   assign any_request    = open & |lock_valid;
-  assign unlock_request = lock_valid & lock_release & {8{open}};
-  assign lock_request   = lock_valid & ~lock_release & {8{open}};
+  assign unlock_request = lock_valid & lock_release;
+  assign lock_request   = lock_valid & ~lock_release;
   assign unlock_upper   = unlock_request & upper_mask;
   assign lock_upper     = lock_request & upper_mask;
   assign unlock_take    = |unlock_upper ? lowest(unlock_upper) : lowest(unlock_request);
   assign lock_take      = |lock_upper ? lowest(lock_upper) : lowest(lock_request);
-  assign take           = |unlock_request ? unlock_take : lock_take;
+  assign take           = {8{open}} & (|unlock_request ? unlock_take : lock_take);
   assign lock_ready     = take;
 
   always_ff @(posedge clk) begin

@@ -115,16 +115,26 @@ module hlb_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_free & accept) begin
-      skid_op     <= req_op;
-      skid_thread <= req_thread;
-      skid_slot   <= req_slot;
-      skid_chunk  <= req_chunk;
-      skid_bucket <= req_bucket;
-      skid_ticket <= req_ticket;
-      skid_data   <= req_data;
-    end
+  // The skid entry loads in every cycle with ready high, when it is always
+  // empty, so its gate opens on a register rather than on the late accept.
+  // A request that goes straight to the head leaves the entry unused.
+  logic           skid_clk;
+
+  hlb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (req_ready | reset),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_op     <= req_op;
+    skid_thread <= req_thread;
+    skid_slot   <= req_slot;
+    skid_chunk  <= req_chunk;
+    skid_bucket <= req_bucket;
+    skid_ticket <= req_ticket;
+    skid_data   <= req_data;
   end
 
   always_ff @(posedge clk) begin
@@ -190,13 +200,9 @@ module hlb_port
       head_unlock <= load_kind[4];
       head_done   <= load_kind[5];
       head_drop   <= load_kind[6];
-      head_thread <= skid_valid ? skid_thread : req_thread;
-      head_slot   <= skid_valid ? skid_slot   : req_slot;
+      head_slot   <= skid_valid ? skid_slot : req_slot;
       head_chunk  <= load_chunk;
       head_bank   <= 8'd1 << load_chunk;
-      head_bucket <= skid_valid ? skid_bucket : req_bucket;
-      head_ticket <= skid_valid ? skid_ticket : req_ticket;
-      head_data   <= skid_valid ? skid_data   : req_data;
     end else if (fetch_convert) begin
       head_read   <= 1'b1;
       head_fetch  <= 1'b0;
@@ -204,6 +210,24 @@ module hlb_port
       head_chunk  <= 3'd7;
       head_bank   <= 8'h80;
     end
+  end
+
+  // The fields that only a new request changes sit behind a gate, so that
+  // the late head_free drives one gate and not 149 load muxes.
+  logic           head_clk;
+
+  hlb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free | reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_thread <= skid_valid ? skid_thread : req_thread;
+    head_bucket <= skid_valid ? skid_bucket : req_bucket;
+    head_ticket <= skid_valid ? skid_ticket : req_ticket;
+    head_data   <= skid_valid ? skid_data   : req_data;
   end
 
   // --------------------------------------------------------------------------
