@@ -182,9 +182,11 @@ E4      Port grant register, grant visible in cycle 4, picked entry holding
 ======= =================================================================
 
 Cycle 1 carries the arbiter and the head select, which drive the macro's read
-address. The increment and the 7-bit row compare start from the same head
-select and end at the stage 2 register. They sit in cycle 1 because neither
-needs the macro's read data, and in cycle 2 they would lie behind it.
+address. UNLOCK and LOCK heads are picked side by side and the kind is chosen
+last. The increment and the 7-bit row compare are made for every port's head
+before the select, and the grant picks the result for the stage 2 register.
+They sit in cycle 1 because neither needs the macro's read data, and in
+cycle 2 they would lie behind it.
 
 Cycle 2 has three paths from E2 to E3. The read data path runs from the
 macro through the row and lane select to the ticket compare of a LOCK and on
@@ -573,8 +575,9 @@ the chains are stitched in layout.
 
 Clock gates are ``hlb_clock_gate`` instances around an ``ICGx*_ASAP7_75t_R``
 or ``_L`` cell, with the test enable tied to ``scan_en``. They gate the bank
-write registers, the port response data, the read return registers in the
-bands, the waiter entries, the egress buffer and the register file. Each gate's enable includes its domain's
+write registers, the port skid entry and head fields, the port response
+data, the read return registers in the bands, the waiter entries, the egress
+buffer and the register file. Each gate's enable includes its domain's
 synchronized reset, because resets act through D and a closed gate would keep
 stale state through a reset.
 
