@@ -720,18 +720,39 @@ crossbar stays in the bands, so no crossbar or stream wire crosses the row.
 
 The following table gives the grid by layer.
 
-========= ============ ================================================
-Layer     Direction    Use
-========= ============ ================================================
-M1, M2    East-west    Rails on each cell row
-M5        North-south  Straps, also over the banks to their M4 supply straps
-M6        East-west    Straps in pairs, about every 4.3 um
-M8        East-west    Mesh
-M9        North-south  Mesh and the block's supply pins
-========= ============ ================================================
+========= ============ ============ ================================================
+Layer     Direction    Width        Use
+========= ============ ============ ================================================
+M1, M2    East-west    0.018 um     Rails on each cell row
+M5        North-south  0.12 um      Straps, also over the banks to their M4 supply straps
+M6        East-west    0.288 um     Straps in pairs, about every 4.3 um
+M7        North-south  0.544 um     One strap centred under each M9 strap
+M8        East-west    1.6 um       Mesh, 21.6 um pitch
+M9        North-south  1.6 um       Mesh, 21.6 um pitch, and the block's supply pins
+========= ============ ============ ================================================
 
-M7 carries no power, so all its tracks serve the north-south signals and
-pins. M8 and M9 carry power only.
+The current from the M6 straps reaches the mesh through the M7 straps.
+Where M6 and M9 are joined by a via stack alone, the stack's M7 pad is as
+wide as the M9 strap (1.6 um), and the layout deck allows vertical M7 to be
+at most 0.64 um wide. Each M7 strap therefore lies under an M9 strap of its
+own net, at 0.544 um, the widest M7 width of the kit below that limit. M6
+joins M7 at every crossing, M7 joins M8, and M8 joins M9.
+
+The cut arrays from V6 up are drawn at a wider pitch than the kit's via
+rules give, because the deck's cut spacing is larger than the rules' (45 nm
+against 34 nm on V6). The following table gives the pitches.
+
+=========== =========== ==============================
+Via         Cut pitch   Cut spacing
+=========== =========== ==============================
+M6 to M7    0.078 um    46 nm
+M7 to M8    0.114 um    82 nm
+M8 to M9    0.114 um    74 nm
+=========== =========== ==============================
+
+The M7 straps take about 6% of the M7 tracks, two straps in every 21.6 um.
+M7 keeps the rest for the north-south signals and pins. M8 and M9 carry
+power only.
 
 12.2 IR drop budget
 -------------------

@@ -24,12 +24,18 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width \
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width \
   -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset $m6_strap_offset
 
-# Each M8 strap runs in the gap between two M6 pairs, so that the stacked
-# vias from M6 to M9 never land on an M8 strap of the other net.
+# M8 straps midway between M6 pairs
 set m8_offset  [expr {$m6_strap_offset + ($m6_strap_pitch + $m6_strap_width + $m6_strap_spacing) / 2}]
 set m8_spacing [expr {$m6_strap_pitch - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width \
   -spacing $m8_spacing -pitch $mesh_pitch -offset $m8_offset
+
+# An M7 strap runs centred under each M9 strap. A via stack from M6 straight
+# to M9 leaves M7 pads as wide as the M9 strap, over the deck's 0.64 um limit
+# for vertical M7, so M6 reaches the mesh through these narrow straps.
+set m7_spacing [expr {$mesh_width + $mesh_spacing - $m7_strap_width}]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width \
+  -spacing $m7_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width \
   -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 
@@ -37,10 +43,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M7 carries no straps, so M6 reaches M9 through a stacked via wherever the
-# two cross. A cut pitch of 0.114 um keeps V6, V7 and V8 at the spacing that
-# the layout deck wants; the default arrays are too dense.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# The default cut arrays from V6 up break the deck's cut spacing (45 nm on
+# V6), so every connection above M6 gets a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------

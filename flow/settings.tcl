@@ -87,6 +87,7 @@ set m6_strap_width   0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch   4.32
 set m6_strap_offset  1.5
+set m7_strap_width   0.544
 set mesh_width       1.6
 set mesh_spacing     1.6
 set mesh_pitch       21.6
