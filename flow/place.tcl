@@ -16,10 +16,74 @@ check_supplies
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Blockages near the macros
+# ----------------------------------------------------------------------------
+
+# The placer packed the channels' mouths and the thin gaps above and below
+# the counter macros with logic, and the global router overflowed there on
+# the horizontal layers. A soft partial blockage over each of them keeps the
+# cell density down, which leaves tracks for the wires that pass. They are
+# removed after global placement, because a DEF can't hold a blockage that
+# is both soft and partial.
+set mouth_blockages {}
+proc add_mouth_blockage {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set y0 [expr {max($y0, [$core yMin])}]
+  set y1 [expr {min($y1, [$core yMax])}]
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setMaxDensity $::mouth_density
+  $blockage setSoft
+  lappend ::mouth_blockages $blockage
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set depth [expr {round($mouth_depth * $dbu)}]
+set side  [expr {round($mouth_side * $dbu)}]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend banks [list [[$inst getBBox] xMin] [$inst getBBox]]
+  }
+}
+set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
+  set west [lindex $banks [expr {2 * $pair}]]
+  set east [lindex $banks [expr {2 * $pair + 1}]]
+  set x0 [expr {[$west xMax] - $side}]
+  set x1 [expr {[$east xMin] + $side}]
+  add_mouth_blockage $x0 [$west yMax] $x1 [expr {[$west yMax] + $depth}]
+  add_mouth_blockage $x0 [expr {[$west yMin] - $depth}] $x1 [$west yMin]
+}
+
+# The last gcells over capacity lay at the banks' pin columns. A strip
+# without cells along each pin edge, inside the taps' halo, leaves the
+# gcells beside the pins to the wires that reach them.
+set keepout [expr {round($pin_keepout * $dbu)}]
+for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
+  set west [lindex $banks [expr {2 * $pair}]]
+  set east [lindex $banks [expr {2 * $pair + 1}]]
+  odb::dbBlockage_create $block [$west xMax] [$west yMin] [expr {[$west xMax] + $keepout}] [$west yMax]
+  odb::dbBlockage_create $block [expr {[$east xMin] - $keepout}] [$east yMin] [$east xMin] [$east yMax]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $side}]
+    set x1 [expr {[$box xMax] + $side}]
+    add_mouth_blockage $x0 [$box yMax] $x1 [expr {[$box yMax] + $depth}]
+    add_mouth_blockage $x0 [expr {[$box yMin] - $depth}] $x1 [$box yMin]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 
 # Unconstrained endpoints are judged once the chains close every scan input.
@@ -31,6 +95,9 @@ check_constraints
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -incremental -density $place_density
+foreach blockage $mouth_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalize

@@ -18,11 +18,46 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Global route
 # ----------------------------------------------------------------------------
 
+# Gcells whose usage exceeds the adjusted capacity, summed over the signal
+# layers. Detailed routing starts only from a global route without any.
+proc check_overflow {stage} {
+  set block [ord::get_db_block]
+  set grid  [$block getGCellGrid]
+  set columns [llength [$grid getGridX]]
+  set rows    [llength [$grid getGridY]]
+  set tech  [ord::get_db_tech]
+  lassign [split $::signal_layers -] bottom top
+  set lowest  [[$tech findLayer $bottom] getRoutingLevel]
+  set highest [[$tech findLayer $top] getRoutingLevel]
+  set cells  0
+  set tracks 0
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < $lowest || $level > $highest} {
+      continue
+    }
+    for {set i 0} {$i < $columns} {incr i} {
+      for {set j 0} {$j < $rows} {incr j} {
+        set excess [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
+        if {$excess > 0} {
+          incr cells
+          set tracks [expr {$tracks + $excess}]
+        }
+      }
+    }
+  }
+  puts [format "overflow %-12s %d gcells over capacity by %.0f tracks" $stage $cells $tracks]
+  if {$cells > 0} {
+    error "global route of the $stage left overflow"
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/5_route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/5_route_congestion.rpt
+check_overflow placement
 
 # ----------------------------------------------------------------------------
 # Timing repair on the global routes
@@ -34,8 +69,12 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental
+
+# The repair adds about 2,000 hold buffers. An incremental update of their
+# nets left a gcell over capacity where the first route had none, so the
+# nets are routed again in full, which takes a few seconds.
+global_route -allow_congestion -congestion_report_file $build_dir/5_route_congestion.rpt
+check_overflow repair
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -97,7 +97,18 @@ set mesh_offset      4.0
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density     0.62
+# The cells fill about a third of the core outside the macros. A target
+# density of 0.62 packed them into clusters, where the global routes
+# overflowed.
+set place_density     0.50
+
+# Partial blockages over the channel mouths and beside the counter macros,
+# and a strip without cells along each bank's pin edge
+set mouth_depth       12.0
+set mouth_side        6.0
+set mouth_density     30
+set pin_keepout       1.0
+
 set scan_chains_clk   15
 set scan_clock        clk
 set scan_reg_clock    reg_clk
@@ -123,7 +134,11 @@ set setup_margin      0
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
-set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+
+# Only M2 keeps a reserve for detailed routing. The gcells over the banks'
+# pin columns hold a few tracks outside the macro, and a reserve on the
+# upper layers rounded their capacity below the wires to the pins.
+set route_adjustments {M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 
 # Hold is padded to the clock stage's margin on placement estimates and to
 # a smaller one on the global routes. The same 10 ps there took 2,566 hold
