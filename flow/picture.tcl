@@ -8,6 +8,8 @@ source $flow_dir/settings.tcl
 set def_file   [env_or PICTURE_DEF   $build_dir/3_place.def]
 set image_file [env_or PICTURE_IMAGE [file rootname $def_file].png]
 set heat_map   [env_or PICTURE_HEAT  ""]
+set width      [env_or PICTURE_WIDTH 1600]
+set wires      [env_or PICTURE_WIRES true]
 
 read_lef $tech_lef
 foreach vt $vt_flavours {
@@ -23,11 +25,13 @@ read_def $def_file
 # ----------------------------------------------------------------------------
 
 set options {}
-foreach {control visible} {
-  Nets/Power              false
-  Nets/Ground             false
-  Misc/Instances/Names    false
-} {
+foreach {control visible} [list \
+  Nets/Power              false \
+  Nets/Ground             false \
+  Nets/Signal             $wires \
+  Nets/Clock              $wires \
+  Misc/Instances/Names    false \
+] {
   lappend options -display_option [list $control $visible]
 }
 if {$heat_map ne ""} {
@@ -35,4 +39,4 @@ if {$heat_map ne ""} {
     lappend options -display_option [list $control $visible]
   }
 }
-save_image -width 1600 {*}$options $image_file
+save_image -width $width {*}$options $image_file
