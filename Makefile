@@ -90,7 +90,7 @@ endef
 # run_script FILE ARGS: a project script, by its file name's suffix.
 run_script = case $(1) in *.py) python3 $(1) $(2) ;; *.tcl) tclsh $(1) $(2) ;; *) bash $(1) $(2) ;; esac
 
-.PHONY: cells synth floorplan place cts route finish eco handoff model bench \
+.PHONY: cells synth floorplan place cts route finish picture eco handoff model bench \
         equiv early plan ci ci-function ci-place ci-equiv ci-early ci-plan \
         checks signoff clean versions
 
@@ -178,6 +178,26 @@ finish: route
 	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/gds.log 2>&1 && \
 	  klayout -zz -rd gds=$(FLOW_DIR)/6_final.gds -rd png=$(FLOW_DIR)/6_final.png \
 	    -r flow/gds_finish.py >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; })
+	$(call run_keyed,pictures,$(FLOW_DIR)/pictures.key, \
+	  flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/3_place.def $(FLOW_DIR)/5_route.def, \
+	  $(FLOW_DIR)/3_place.png $(FLOW_DIR)/3_place_congestion.png $(LAYOUT_PICTURE), \
+	  rm -f $(FLOW_DIR)/picture.log && \
+	  PICTURE_DEF=$(FLOW_DIR)/3_place.def $(PICTURE) && \
+	  PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_IMAGE=$(FLOW_DIR)/3_place_congestion.png \
+	    PICTURE_HEAT="Estimated Congestion (RUDY)" $(PICTURE) && \
+	  PICTURE_DEF=$(FLOW_DIR)/5_route.def PICTURE_IMAGE=$(LAYOUT_PICTURE) PICTURE_WIDTH=600 \
+	    PICTURE_WIRES=false PICTURE_HEAT="Placement Density" $(PICTURE) \
+	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; })
+
+# Pictures from the DEFs: the placement, its estimated congestion, and the
+# small layout picture of the README, which shows the macros and the cell
+# density without wires. make picture copies that one to doc/hlb_layout.png,
+# the committed picture.
+PICTURE        = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl >> $(FLOW_DIR)/picture.log 2>&1
+LAYOUT_PICTURE = $(FLOW_DIR)/$(TOP)_layout.png
+
+picture: finish
+	cp $(LAYOUT_PICTURE) doc/$(TOP)_layout.png
 
 # ----------------------------------------------------------------------------
 # ECO
