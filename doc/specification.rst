@@ -691,6 +691,14 @@ routing risk of the floorplan. The congestion map at global placement decides
 the band heights and channel widths, and the track use of the row, of each
 band and of each channel is recorded per layer.
 
+Placement spreads the cells to a target density of 0.50 with routability
+driving the first global placement. Soft blockages of 30% cover the mouths
+of the channels and the sides of the two counter macros during global
+placement, and a strip of 1 um along the pin edge of each bank is kept free
+of cells. Global routing reserves 10% of M2 and nothing above it. The flow
+stops when global routing leaves any gcell over its capacity, so detailed
+routing always starts from a clean global route.
+
 11.5 Tracks over the bank row
 -----------------------------
 
