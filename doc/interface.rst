@@ -301,7 +301,11 @@ The following table gives the limits that hold without contention, that is,
 when no earlier request of the port is waiting and no other request meets the
 one measured at its bank or at the lock unit. The limit k means that the
 response or grant is visible in cycle k or earlier. Under contention the wait
-for the bank or the lock unit adds to these figures.
+for the bank or the lock unit adds to these figures. The ports share each
+bank in round-robin order behind the two streams, so a request that waits at
+a bank is granted before any other port is granted there twice. While every
+port keeps one bank busy and the streams are idle, consecutive responses of
+one port are therefore at most 64 cycles apart.
 
 ========================================================== ========= =========
 Path                                                       Limit     Planned

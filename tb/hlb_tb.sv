@@ -1942,6 +1942,8 @@ module hlb_tb;
       core_request first;
       core_request second;
       core_request fetches [PORTS];
+      core_request saturating [$];
+      longint      previous [PORTS];
       int          handed;
       bit [127:0]  value;
 
@@ -1961,8 +1963,10 @@ module hlb_tb;
         for (int p = 0; p < PORTS; p++)
           if (p != 2)
             for (int t = 0; t < THREADS; t++)
-              repeat (6)
+              repeat (6) begin
                 request = push(p, t, OP_READ, reader.answer_slot, 3'd7, 0, 0, 1);
+                saturating.push_back(request);
+              end
         wait_cycles(4 + round);
         request = push(2, 0, OP_WRITE, target.answer_slot, round == 3 ? 3'd3 : 3'd7);
         if (request.chunk == 7) begin
@@ -1974,6 +1978,20 @@ module hlb_tb;
         wait_cycles(80);
         finish_header(0, 0, reader);
         drain(4000);
+
+        // Round robin at the saturated bank: no port waits behind the others
+        for (int p = 0; p < PORTS; p++)
+          previous[p] = 0;
+        foreach (saturating[i]) begin
+          automatic core_request read = saturating[i];
+          if (!read.answered)
+            fail($sformatf("core%0d READ of bank 7 never answered", read.port));
+          else if (previous[read.port] != 0 && read.answer_cycle - previous[read.port] > 64)
+            fail($sformatf("core%0d waited %0d cycles between READs of a saturated bank",
+                           read.port, read.answer_cycle - previous[read.port]));
+          previous[read.port] = read.answer_cycle;
+        end
+        saturating.delete();
       end
 
       // R12: FETCH every cycle while single headers arrive on an empty ring
