@@ -1994,6 +1994,32 @@ module hlb_tb;
         saturating.delete();
       end
 
+      // Round robin beside the ingress stream, which takes bank 7 once per
+      // header: after a stream cycle the port granted last must not win again
+      send_headers(100);
+      wait_cycles(12);
+      for (int p = 0; p < PORTS; p++)
+        for (int t = 0; t < THREADS; t++)
+          repeat (4) begin
+            request = push(p, t, OP_READ, 8'd0, 3'd7, 0, 0, 1);
+            saturating.push_back(request);
+          end
+      foreach (saturating[i])
+        wait_done(saturating[i], 4000);
+      for (int p = 0; p < PORTS; p++)
+        previous[p] = 0;
+      foreach (saturating[i]) begin
+        automatic core_request read = saturating[i];
+        if (previous[read.port] != 0 && read.answer_cycle - previous[read.port] > 64)
+          fail($sformatf("core%0d waited %0d cycles between READs of a bank shared with ingress",
+                         read.port, read.answer_cycle - previous[read.port]));
+        previous[read.port] = read.answer_cycle;
+      end
+      saturating.delete();
+      pool_fetch = 1;
+      start_pool();
+      drain(6000);
+
       // R12: FETCH every cycle while single headers arrive on an empty ring
       junk_ticket = 100;
       for (int round = 0; round < 12; round++) begin
