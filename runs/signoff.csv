@@ -1,0 +1,22 @@
+name,figure,value
+hlb,bench_full_in_cycles_per_header,4
+hlb,bench_full_out_cycles_per_header,4
+hlb,bench_heavy_in_cycles_per_header,5.689
+hlb,bench_heavy_out_cycles_per_header,5.486
+hlb,bench_in_cycles_per_header,4
+hlb,bench_out_cycles_per_header,4
+hlb,bench_read_latency_cycles,5
+hlb,bench_release_latency_cycles,4
+hlb,cell_area_um2,9331.75
+hlb,core_area_um2,42932.9
+hlb,die_area_um2,44752.4
+hlb,excepted_endpoints,316
+hlb,exceptions,12
+hlb,hold_slack_ns,0.002935
+hlb,max_delays_ns,1.176
+hlb,period_ns,1.176
+hlb,power_mw,98.1097
+hlb,setup_slack_ns,0.081676
+hlb,synth_cells,47439
+hlb,timed_endpoints,57250
+hlb,wire_length_um,1.0437e+06
