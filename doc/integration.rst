@@ -104,8 +104,11 @@ shift the bus outputs carry shift data.
 The block's supply pins, VDD and VSS, are on M9, and M8 and M9 carry power
 only. Static drop inside the block is held within 3% per rail. That is the
 block's share of the chip's budget, and the drop of the chip's grid down to
-the M9 pins must be budgeted at the chip level. The following table gives the
-macro power used for the block's IR analysis.
+the M9 pins must be budgeted at the chip level. Sign-off run r03 measured
+1.59% (11.2 mV) inside the block with ideal supplies at the M9 pins, which
+leaves the chip's grid the rest of the rail's budget. The drop is an
+estimate, because the macro power comes from the assumed figures below. The
+following table gives the macro power used for the block's IR analysis.
 
 =============================== ======= ===============
 Macro                           Count   Power each
