@@ -1,6 +1,6 @@
-==================================
+===================================
 Run r00: trial synthesis and sizing
-==================================
+===================================
 
 The first synthesis of the complete RTL (commit 09719df) at the slow corner
 with the restricted cell list gave 49,788 cells, of which 12,553 are
