@@ -89,6 +89,23 @@ issue never lets the port granted last request again in the next free cycle,
 and the order it would change is one that HLB Interface, section 7, leaves
 free.
 
+The following weaknesses were found outside the sign-off run and are not
+yet answered:
+
+* The workload's write-back figure depends on the seed. Seed 1, which the
+  sign-off run uses, gives 4.000; a trial of the bench with seed 3, and one
+  with a 2.0 ns clock, gave 4.005, and windows that open before about 2,000
+  headers gave 4.03 to 4.28. The cause is a header whose thread is slow
+  reaching the head of the ring before its DONE, because each port serves
+  one request at a time and the supported traffic keeps the ports about 80%
+  busy.
+* The bench does not test counters wrapping at 2^32, WRITE and DONE of one
+  slot from different ports, or a LOCK whose ticket now-serving has already
+  passed.
+* The LEF abstract lists implant layers among its obstructions.
+* The flow sets a fan-out limit of 24 to build the ``scan_en`` tree, which
+  the constraints do not state.
+
 After the run, ``make eco`` on the same final database printed::
 
     eco: setup 84.0 ps, hold 2.4 ps, 0 limit faults
