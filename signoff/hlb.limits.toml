@@ -5,8 +5,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Twice the planned 50,000 cells
-cells = 100000
+# Planned size
+cells = 50000
 
 # ------------------------------------------------------------------
 # Timing
@@ -99,3 +99,12 @@ max    = 4.0
 [[goal]]
 figure = "bench_out_cycles_per_header"
 max    = 4.0
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 46% utilization, 1.25:1
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 44700
+max    = 44800
