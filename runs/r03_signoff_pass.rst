@@ -75,10 +75,86 @@ can fill, and one-track overflows at the banks' pin columns came and went
 between trial runs. A netlist change can therefore trip the flow's stop on
 overflow.
 
-The RVT fast view of the kit has no A-to-Y arcs for ``XNOR2xp5`` and
-``XOR2xp5``, so hold through those cells at FF is not timed. Paths through
-the memory macros, their power and the static drop rest on typical-only
-views and are estimates.
+Paths through the memory macros, their power and the static drop rest on
+typical-only views and are estimates.
+
+Worst paths
+===========
+
+The worst setup path of the run (``timing/func/SS/setup.rpt``) enters at a
+core port. Its input delay of 590 ps counts from the mean clock arrival at
+the port registers (0.359 ns here), and hold repair had put two delay cells
+on the pin's path, which cost 250 ps of its margin::
+
+    Startpoint: core7_req_data[106] (input port clocked by clk)
+    Endpoint: u_port[7].head_data[106]$_DFF_P_
+      0.5900    0.9492 ^ input external delay
+      0.1275    1.0789 ^ input12682/Y (HB1xp67_ASAP7_75t_R)
+      0.1249    1.2038 ^ hold25209/Y (HB2xp67_ASAP7_75t_R)
+      0.0411    1.2449 v rebuffer66/Y (INVx3_ASAP7_75t_R)
+      0.0491    1.2941 ^ _064246_/Y (OAI22xp5_ASAP7_75t_R)
+      0.0450    1.3391 ^ rebuffer4454/Y (HB1xp67_ASAP7_75t_R)
+                1.4209   data required time
+                0.0817   slack (MET)
+
+The next step on it is to let the capture register's clock arrive no
+earlier than the port registers' mean, so that the pin needs no hold delay.
+
+The worst hold path (``timing/func/FF/hold.rpt``) also enters at a port.
+Its minimum input delay of 0 counts from the mean arrival (0.192 ns at FF),
+while the capturing pass-through register in the west strip is clocked
+27 ps later::
+
+    Startpoint: pt_in_data[104] (input port clocked by clk)
+    Endpoint: u_passthru.stage1_data[104]$_DFF_P_
+      0.0000    0.1918 v input external delay
+      0.0269    0.2233 v input13078/Y (HB1xp67_ASAP7_75t_SL)
+                0.2291   data arrival time
+      0.2187 ^ u_passthru.stage1_data[104]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+      0.0080    0.2267   clock uncertainty
+                0.2253   data required time
+                0.0038   slack (MET)
+
+The next step on it is to balance the edge registers' clock arrivals more
+tightly, or to repair hold on the port inputs to a larger margin than inside
+the block.
+
+Correction
+==========
+
+An earlier version of this record said that the RVT fast view of the kit had
+no A-to-Y arcs for ``XNOR2xp5`` and ``XOR2xp5``, so that hold through those
+cells at FF was not timed. That was wrong. The claim rested on this warning
+of the flow's own timing, which loads both corners in one session::
+
+    [WARNING STA-1122] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/XNOR2xp5_ASAP7_75t_R
+    A to Y: the linked cell has no such group, so it is passed by.
+
+The RVT FF file holds, for each of the two cells, the A-to-Y timing groups
+conditional on B and !B and one more unconditional non-unate group. The SS
+file, whose cells are the linked ones, has only the conditional groups, so
+the flow's multi-corner session passes by the extra unconditional group at
+FF and keeps the conditional ones, which cover every input state. The
+sign-off times each corner in a session of its own and lists the A-to-Y
+arcs of both cells at FF (``timing/func/FF/sta.tsv``)::
+
+    cell_arc  XNOR2xp5_ASAP7_75t_R  combinational  A  Y  fall
+    cell_arc  XNOR2xp5_ASAP7_75t_R  combinational  A  Y  rise
+    cell_arc  XOR2xp5_ASAP7_75t_R   combinational  A  Y  fall
+    cell_arc  XOR2xp5_ASAP7_75t_R   combinational  A  Y  rise
+
+In the flow's own session on the final database, ``report_dcalc`` from A
+to Y of an ``XNOR2xp5_ASAP7_75t_R`` instance at corner ``ff`` reads the FF
+file, at 0.77 V and 0 C, with both conditional arcs::
+
+    Library: asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407
+    Arc sense: negative_unate
+    A ^ -> Y v   Delay = 10.0165
+    Arc sense: positive_unate
+    A ^ -> Y ^   Delay = 14.5719
+
+Hold through these cells is therefore timed at FF, in the flow and in the
+sign-off, and no cell has to be kept out of the layout for it.
 
 One mutant survived the draw of this run: the round-robin priority of bank 7
 held for the port granted last (``rtl/hlb_bank.sv``, ``priority_mask``).
@@ -104,7 +180,7 @@ yet answered:
   passed.
 * The LEF abstract lists implant layers among its obstructions.
 * The flow sets a fan-out limit of 24 to build the ``scan_en`` tree, which
-  the constraints do not state.
+  neither the constraints nor the specification stated.
 
 After the run, ``make eco`` on the same final database printed::
 
