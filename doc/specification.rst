@@ -413,19 +413,89 @@ in consecutive cycles and the argument above holds.
 ----------------------
 
 The testbench prints the figures in the following table. Each is the number
-of cycles between the first and the last header of the steady window divided
-by the number of headers in between.
+of cycles between the first and the last header of its window divided by the
+number of headers in between. A header is counted on the ingress side when
+its beat 3 is taken on ``hdr_in`` and on the write-back side when its beat 3
+is taken on ``hdr_out``. The workload and heavy windows start at header 2,000
+of the run, and the ring-full window starts at the 32nd header after the
+write-back is released.
 
-=================================== ================ ===============================
-Figure                              Run              Requirement
-=================================== ================ ===============================
-``in_cycles_per_header``            workload         At most 4.0
-``out_cycles_per_header``           workload         At most 4.0
-``full_in_cycles_per_header``       ring_full        At most 4.0
-``full_out_cycles_per_header``      ring_full        At most 4.0
-``heavy_in_cycles_per_header``      heavy            Recorded, no requirement
-``heavy_out_cycles_per_header``     heavy            Recorded, no requirement
-=================================== ================ ===============================
+=================================== ================ ======= ===============================
+Figure                              Run              Headers Requirement
+=================================== ================ ======= ===============================
+``in_cycles_per_header``            workload         800     At most 4.0
+``out_cycles_per_header``           workload         800     At most 4.0
+``full_in_cycles_per_header``       ring_full        256     At most 4.0
+``full_out_cycles_per_header``      ring_full        256     At most 4.0
+``heavy_in_cycles_per_header``      heavy            800     Recorded, no requirement
+``heavy_out_cycles_per_header``     heavy            800     Recorded, no requirement
+=================================== ================ ======= ===============================
+
+Headers are written back in arrival order, so the write-back keeps one beat
+per cycle only while each header is done by the time its turn comes. The turn
+of a header is the cycle after the last beat of the header before it, with
+``hdr_out_ready`` high. The following table gives the stages from a DONE at
+the head of its port to the first write-back beat of its header. Edge E(k)
+ends cycle k-1, and cycle 0 is the cycle in which the DONE is at the head.
+
+======= =================================================================
+Edge    Stage
+======= =================================================================
+cycle 0 DONE at the head of its port, passed to the release unit
+E1      DONE check register, slot compared with retire and dispatch
+E2      Mark register
+E3      Done mark of the slot
+cycle 3 Release unit issues the read of bank pair 0
+E4      Read request register
+cycle 4 Bank arbiter grants egress
+E5      Bank register at the SRAM pins
+E6      SRAM samples address and enable
+E7      Return register in the south band
+E8      Output register, beat 0 visible in cycle 8
+======= =================================================================
+
+The write-back rate is met when the DONE of every header reaches the head of
+its port at least eight cycles before the header's turn. A DONE that the port
+accepts while no earlier request of the port waits reaches the head in the
+next cycle, nine cycles before the first beat. A DONE that comes later holds
+the stream for the difference. The stream never runs faster than one beat per
+cycle, so the cycles are not made up and remain in the figure. When the
+stream resumes, its read of bank pair 0 can fall in the cycle in which the
+dispatcher writes the same pair. Egress wins (section 6.3), and ingress then
+loses one cycle as well.
+
+In the ring-full run every header in the ring is done before the write-back
+is released, and the headers that follow are handed out 1,000 to 1,160 cycles
+before their turn, so the condition holds with a wide margin. In the workload
+run a header is handed out 67 to 110 cycles before its turn, about 22 headers
+ahead of the write-back. Its thread takes 25 to 93 cycles from the hand-out
+to the DONE at the head, because each port serves its eight threads one
+request at a time and waits at banks that the streams and other ports
+occupy. A header in the tail of that spread can therefore miss its turn.
+
+The following table gives the workload figures of the bench seeds 1 to 32
+(``+seed``) that exceed 4.0. The other 22 seeds give 4.000 in and out, and
+the ring-full run gives 4.000 in and out on all 32. In each row the lost
+write-back cycles equal the cycles by which the late DONE missed its turn,
+and a lost ingress cycle is the collision that follows the restart. In all
+32 runs no bank or lock unit cycle passed idle while a request for it waited,
+and the write-back stalled only while the done mark of its next header was
+missing.
+
+===== ============ ================= ======= ========
+Seed  Late headers Cycles late       In      Out
+===== ============ ================= ======= ========
+3     1            4                 4.000   4.005
+11    1            1                 4.001   4.001
+13    1            16                4.000   4.020
+17    1            2                 4.001   4.003
+20    2            1 and 2           4.000   4.004
+21    1            1                 4.001   4.001
+22    1            6                 4.000   4.008
+23    1            1                 4.000   4.001
+29    1            5                 4.001   4.006
+30    1            4                 4.000   4.005
+===== ============ ================= ======= ========
 
 7 Clocks
 ========
