@@ -640,6 +640,12 @@ ASAP7 scan flops have only a QN output, so a chain inverts at each flop and
 the scan shift simulation accounts for it. The RTL ties ``scan_out`` to 0 until
 the chains are stitched in layout.
 
+``scan_en`` reaches every flop, about 12,600 loads. Placement repair runs
+with a fan-out limit of 24, which builds a buffer tree for it and for the
+other high-fan-out nets. The limit is a flow setting and not part of the
+constraints, because the sign-off's fan-out bar comes from the libraries.
+Spare flops (section 11.6) are on no chain.
+
 9.3 Clock gating
 ----------------
 
@@ -689,8 +695,24 @@ Core at 46%                                    45,200 um2
 Core at 1.25:1                                 237 x 190 um
 ============================================== =================
 
-The outline is fixed at RTL freeze from the measured area of the first
-synthesis, and joins the specification's limits then.
+The outline was fixed at RTL freeze from the measured area of the frozen
+netlist and is one of the specification's limits. The following table gives
+it.
+
+============================================== =================
+Item                                           Value
+============================================== =================
+Synthesized cells, frozen netlist              47,439 cells, 18,028 um2
+Core                                           231.12 x 185.76 um
+Margin from die edge to core                   2.16 um
+Die                                            235.44 x 190.08 um
+Die area, limit 44,700 to 44,800 um2           44,752.4 um2
+Utilization at synthesis size                  46.0%
+============================================== =================
+
+The flow keeps this outline for any later netlist and reports the outline
+that the netlist would derive, so a growth of the logic is seen without
+moving the die.
 
 11.2 Pins
 ---------
@@ -789,6 +811,39 @@ Spare                                           528 (49%)
 Only the pass-through crosses the row. It is driven from stage 1 in the west
 strip to stage 2 in the east strip without repeaters in the channels. The
 crossbar stays in the bands, so no crossbar or stream wire crosses the row.
+
+11.6 Spare cells
+----------------
+
+Clusters of spare cells allow a later logic fix to be made in metal alone.
+Placement creates them after the scan chains are stitched, on a grid of
+21.6 um by 16.2 um over the core, and leaves out every grid point whose
+cluster would come within 4 um of a macro. The clusters therefore lie in
+the bands and strips and in the channels' mouths. The following table gives
+one cluster.
+
+=========================== ===== =============================================
+Cell                        Count Use
+=========================== ===== =============================================
+``TIELOx1_ASAP7_75t_R``     1     Holds every input of the cluster low
+``NAND2x1_ASAP7_75t_R``     2     Two-input logic
+``NOR2x1_ASAP7_75t_R``      2     Two-input logic
+``INVx2_ASAP7_75t_R``       2     Inversion
+``BUFx4_ASAP7_75t_R``       1     Buffering of a rerouted net
+``AO22x1_ASAP7_75t_R``      1     Multiplexer with an inverter
+``OAI21x1_ASAP7_75t_R``     1     Complex gate
+``AND2x2_ASAP7_75t_R``      1     Two-input logic
+``SDFHx1_ASAP7_75t_R``      1     Spare register, clocked by ``clk``
+=========================== ===== =============================================
+
+Spare instances are named ``spare_<cluster>_<index>``, and the tie net of a
+cluster ``spare_tie_<cluster>``. The combinational spares and the tie nets
+are marked do-not-touch, so repair leaves them alone. The spare flops stay
+free, because the tree builder stops at a sink that it may not touch. They
+sit on the ``clk`` tree, with D, SE and SI tied low and QN open, and on no
+scan chain. The outputs of the spares are unloaded, so their constant
+outputs are allowed in the sign-off configuration. The count and
+utilization after placement are given in the run records.
 
 12 Power grid
 =============

@@ -79,10 +79,20 @@ if {$core_width < $least_width} {
   set core_width  $least_width
   set core_height [snap [expr {$core_width / $core_aspect}] $macro_grid]
 }
+puts [format "outline    cells %.0f um2, macros %.0f um2, derived core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# The outline was fixed at RTL freeze from this derivation. A netlist that
+# derives another outline is reported, and the frozen one is kept.
+lassign $core_frozen frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 0.01 || abs($core_height - $frozen_height) > 0.01} {
+  puts [format "outline    derived core differs from the frozen %.2f x %.2f um" $frozen_width $frozen_height]
+}
+set core_width  $frozen_width
+set core_height $frozen_height
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "outline    cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "outline    core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

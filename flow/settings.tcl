@@ -47,6 +47,9 @@ set core_utilization 0.46
 set core_aspect      1.25
 set core_margin      2.16
 
+# Core fixed at RTL freeze, die 235.44 x 190.08 um
+set core_frozen      {231.12 185.76}
+
 # Bank row: four mirrored pairs, pins facing a shared channel. Macros sit on
 # a grid of rows and M4 tracks in y, and of sites and M5 tracks in x.
 set bank_channel     12.0
@@ -114,7 +117,24 @@ set scan_clock        clk
 set scan_reg_clock    reg_clk
 set async_inputs      {rst_n reg_rst_n}
 set port_buffer       BUFx4_ASAP7_75t_R
+
+# A fanout limit of 24 builds the scan_en tree, which reaches every flop
+# and would otherwise be one net of 12,000 loads.
 set max_fanout        24
+
+# Spare clusters for metal-only changes, about 1% of the instances, on a
+# grid over the bands and strips. Each cluster has one tie cell.
+set spare_pitch_x       21.6
+set spare_pitch_y       16.2
+set spare_cluster_width 5.4
+set spare_clearance_x   4.0
+set spare_clearance_y   4.0
+set spare_tie_cell      TIELOx1_ASAP7_75t_R
+set spare_cells {
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R AO22x1_ASAP7_75t_R
+  OAI21x1_ASAP7_75t_R AND2x2_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+}
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -649,11 +649,21 @@ proc scan_sinks {net} {
 run_check scan_chains {
   set problems {}
 
+  # Spare flops join no chain, and their scan pins are tied low.
   set scan_flops 0
+  set spare_flops 0
   set plain_flops {}
   foreach inst [$block getInsts] {
     set role [cell_role [$inst getMaster]]
-    if {$role eq "scan_flop"} {
+    if {$role eq "scan_flop" && [string match spare_* [plain [$inst getName]]]} {
+      incr spare_flops
+      foreach pin {SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || ![string match spare_tie_* [plain [$net getName]]]} {
+          lappend problems "spare flop [plain [$inst getName]] has $pin off its tie net"
+        }
+      }
+    } elseif {$role eq "scan_flop"} {
       incr scan_flops
     } elseif {$role eq "flop"} {
       lappend plain_flops [plain [$inst getName]]
@@ -702,6 +712,10 @@ run_check scan_chains {
         }
         break
       }
+      if {[string match spare_* [plain [$target getName]]]} {
+        lappend problems "chain $chain reaches spare flop [plain [$target getName]]"
+        break
+      }
       if {[dict exists $on_chains $target]} {
         lappend problems "chain $chain meets [plain [$target getName]] again"
         break
@@ -732,7 +746,7 @@ run_check scan_chains {
   }
 
   verdict scan_chains $problems \
-    "$chain_count chains, $stitched scan flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] a chain, 0 to [expr {$reg_chain - 1}] on clk and $reg_chain on reg_clk, none ends on one of $first_stages synchronizer first stages"
+    "$chain_count chains, $stitched scan flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] a chain, 0 to [expr {$reg_chain - 1}] on clk and $reg_chain on reg_clk, none ends on one of $first_stages synchronizer first stages, $spare_flops spare flops on no chain"
 }
 
 exit $status
