@@ -13,6 +13,7 @@ module hlb_tb;
   // ==========================================================================
 
   localparam int  READ_LIMIT    = 6;
+  localparam int  READ_RETURN   = 4;
   localparam int  GRANT_LIMIT   = 5;
   localparam int  SWEEP_MIN     = 130;
   localparam int  SWEEP_MAX     = 136;
@@ -1933,6 +1934,45 @@ module hlb_tb;
       drain(20000);
     endtask
 
+    // A READ that waits at a bank is granted before any other port is granted
+    // there twice. The response follows the bank grant by a fixed READ_RETURN
+    // cycles, so the grant order shows in the response order. A READ counts as
+    // waiting once the one before it on its port has been granted, and only
+    // if the port had already taken it then. One grant of another port may
+    // fall between that grant and the arrival of the waiting READ, so three
+    // are needed to break the rule.
+    function void check_turns(core_request reads [$], string where);
+      core_request answered [PORTS][$];
+      core_request earlier;
+      core_request later;
+      int          passed;
+
+      foreach (reads[i])
+        if (reads[i].answered)
+          answered[reads[i].port].push_back(reads[i]);
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 1; k < answered[p].size(); k++) begin
+          earlier = answered[p][k-1];
+          later   = answered[p][k];
+          if (later.accept_cycle >= earlier.answer_cycle - READ_RETURN)
+            continue;
+          for (int q = 0; q < PORTS; q++) begin
+            if (q == p)
+              continue;
+            passed = 0;
+            foreach (answered[q][i])
+              if (answered[q][i].answer_cycle > earlier.answer_cycle &&
+                  answered[q][i].answer_cycle < later.answer_cycle)
+                passed++;
+            if (passed > 2) begin
+              fail($sformatf("%s: core%0d granted %0d times while a READ of core%0d waited (responses in cycles %0d and %0d)",
+                             where, q, passed, p, earlier.answer_cycle, later.answer_cycle));
+              return;
+            end
+          end
+        end
+    endfunction
+
     // R1, R12, two ports on one chunk, FETCH from every port at once
     task run_ordering();
       core_request owner;
@@ -1946,6 +1986,11 @@ module hlb_tb;
       longint      previous [PORTS];
       int          handed;
       bit [127:0]  value;
+      core_request helper;
+      core_request write;
+      hlb_header   stored;
+      bit [127:0]  old_chunk;
+      int          earlier;
 
       profile     = PROFILE_LIGHT;
       bucket_mode = BUCKETS_FEW;
@@ -1991,6 +2036,7 @@ module hlb_tb;
                            read.port, read.answer_cycle - previous[read.port]));
           previous[read.port] = read.answer_cycle;
         end
+        check_turns(saturating, "saturated bank 7");
         saturating.delete();
       end
 
@@ -2015,6 +2061,7 @@ module hlb_tb;
                          read.port, read.answer_cycle - previous[read.port]));
         previous[read.port] = read.answer_cycle;
       end
+      check_turns(saturating, "bank 7 shared with ingress");
       saturating.delete();
       pool_fetch = 1;
       start_pool();
@@ -2041,6 +2088,74 @@ module hlb_tb;
         drain(2000);
       end
       junk_ticket = 0;
+
+      // WRITE on core2 and DONE of its slot on core6, while the other ports
+      // keep bank 3 busy so that the WRITE waits there. Rounds 0 and 1 order
+      // the two by a response and by a grant that core2 gives for a later
+      // request, so the write-back must carry the new chunk. Rounds 2 to 7
+      // send the DONE from 0 to 5 cycles ahead of the WRITE, and the
+      // write-back may carry either chunk.
+      for (int round = 0; round < 8; round++) begin
+        send_header(10'(120 + 2*round));
+        send_header(10'(121 + 2*round));
+        wait_ingress_empty(200);
+        fetch_header(2, 0, target);
+        fetch_header(2, 1, helper);
+        lock_header(2, 0, target);
+        request = push(2, 0, OP_UNLOCK, 0, 0, target.answer_data[9:0], target.answer_data[127:120]);
+        wait_done(request);
+
+        for (int p = 0; p < PORTS; p++)
+          if (p != 2 && p != 6)
+            for (int t = 0; t < THREADS; t++)
+              repeat (6)
+                request = push(p, t, OP_READ, helper.answer_slot, 3'd3, 0, 0, 1);
+        wait_cycles(4 + round);
+        stored    = model.handed_header(target.answer_slot);
+        old_chunk = stored.chunk[3];
+        if (round >= 2) begin
+          request = push(6, 0, OP_DONE, target.answer_slot, 0, 0, 0, 1);
+          wait_cycles(round - 2);
+        end
+        write = push(2, 0, OP_WRITE, target.answer_slot, 3'd3);
+        case (round)
+          0: begin
+            request = push(2, 0, OP_READ, target.answer_slot, 3'd0);
+            wait_done(request);
+          end
+          1: begin
+            earlier = grant_count[2][1];
+            request = push(2, 1, OP_LOCK, 0, 0, helper.answer_data[9:0], helper.answer_data[127:120]);
+            wait_grant_of(2, 1, earlier);
+          end
+          default: begin
+            wait_done(write);
+            wait_done(request);
+          end
+        endcase
+
+        // Unordered: the old and the new chunk are both allowed, whole. The
+        // model takes a WRITE behind a DONE as undefined, which is right only
+        // for one port.
+        if (round >= 2) begin
+          stored.chunk[3]   = write.data;
+          stored.other[3]   = old_chunk;
+          stored.either[3]  = 1;
+          stored.unknown[3] = 0;
+        end
+        if (round < 2) begin
+          request = push(6, 0, OP_DONE, target.answer_slot, 0, 0, 0, 1);
+          wait_done(request);
+        end
+
+        // The DONE came from another port, so the owner is free again
+        rule_state[2][0] = 0;
+        if (round == 1)
+          release_header(2, 1, helper);
+        else
+          finish_header(2, 1, helper);
+        drain(4000);
+      end
 
       // Two ports on one chunk: WRITE and WRITE, READ and WRITE, READ and READ
       send_headers(1);
@@ -2113,7 +2228,11 @@ module hlb_tb;
       core_request next;
       core_request fetched [PORTS][THREADS];
       core_request request;
+      core_request last_unlock;
       int          earlier;
+      int          port;
+      int          thread;
+      longint      granted;
 
       // Buckets of one counter row, back to back from every port
       profile      = PROFILE_LOCK;
@@ -2249,6 +2368,61 @@ module hlb_tb;
       request = push(1, 6, OP_DONE, fetched[1][6].answer_slot);
       release_header(2, 6, fetched[2][6]);
       release_header(3, 6, fetched[3][6]);
+      drain(2000);
+
+      // LOCK of ticket 0 from core3 thread 6 after now-serving has passed it.
+      // Other threads then release tickets 1 to 255 in order, and the thread
+      // must be granted by the release of ticket 255 and by no earlier one.
+      bucket_mode  = BUCKETS_ONE;
+      fixed_bucket = 700;
+      send_header(10'(fixed_bucket));
+      wait_ingress_empty(200);
+      fetch_header(0, 0, holder);
+      finish_header(0, 0, holder);
+      earlier = grant_count[3][6];
+      request = push(3, 6, OP_LOCK, 0, 0, 10'(fixed_bucket), 8'd0, 1);
+      wait_done(request);
+      for (int k = 1; k < 256; k++) begin
+        if (k % 32 == 1)
+          send_headers(k == 225 ? 31 : 32);
+        port   = k % 7 < 3 ? k % 7 : k % 7 + 1;
+        thread = (k / 7) % THREADS;
+        fetch_header(port, thread, next);
+        if (next.answer_data[127:120] !== 8'(k))
+          fail($sformatf("header %0d of bucket %0d drew ticket %0d", k, fixed_bucket, next.answer_data[127:120]));
+        lock_header(port, thread, next);
+        if (grant_count[3][6] != earlier)
+          fail($sformatf("LOCK of a passed ticket granted while now-serving is %0d", k));
+        last_unlock = push(port, thread, OP_UNLOCK, 0, 0, next.answer_data[9:0], next.answer_data[127:120]);
+        request = push(port, thread, OP_DONE, next.answer_slot);
+        if (k < 255)
+          wait_done(request);
+      end
+      granted = -1;
+      for (int waited = 0; waited < 200 && granted < 0; waited++) begin
+        @(posedge clk);
+        if (grant_count[3][6] != earlier)
+          granted = cycle;
+      end
+      wait_done(request);
+      if (granted < 0)
+        fail("LOCK of a passed ticket not granted after now-serving wrapped round to it");
+      else if (granted - last_unlock.accept_cycle > GRANT_LIMIT)
+        fail($sformatf("LOCK of a passed ticket granted %0d cycles after the release of ticket 255",
+                       granted - last_unlock.accept_cycle));
+
+      // The grant serves the next header of the bucket, which draws ticket 0 again
+      send_header(10'(fixed_bucket));
+      wait_ingress_empty(200);
+      wait_cycles(FETCH_VISIBLE);
+      next = push(4, 7, OP_FETCH, 0, 0, 0, 0, 1);
+      wait_done(next);
+      if (next.empty || next.answer_data[127:120] !== 8'd0)
+        fail($sformatf("header 256 of bucket %0d: empty %0d, ticket %0d", fixed_bucket, next.empty,
+                       next.answer_data[127:120]));
+      request = push(3, 6, OP_UNLOCK, 0, 0, 10'(fixed_bucket), 8'd0, 1);
+      request = push(3, 6, OP_DONE, next.answer_slot, 0, 0, 0, 1);
+      wait_done(request);
       drain(2000);
     endtask
 
