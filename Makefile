@@ -90,7 +90,7 @@ endef
 # run_script FILE ARGS: a project script, by its file name's suffix.
 run_script = case $(1) in *.py) python3 $(1) $(2) ;; *.tcl) tclsh $(1) $(2) ;; *) bash $(1) $(2) ;; esac
 
-.PHONY: cells synth floorplan place cts route finish picture eco handoff model bench \
+.PHONY: cells synth floorplan place cts route finish picture eco handoff model bench bench-wrap \
         equiv early plan ci ci-function ci-place ci-equiv ci-early ci-plan \
         checks signoff clean versions
 
@@ -253,9 +253,13 @@ model:
 # sources leave out.
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# Round-robin checks bound into every bank. The sign-off bench may not look
+# inside the design, so they run only in the simulator runs here.
+BENCH_BINDS := tb/hlb_bank_checks.sv
+
 bench:
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) "-v $(CELL_MODELS)" > $(BENCH_DIR)/files.f
+	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS) "-v $(CELL_MODELS)" > $(BENCH_DIR)/files.f
 	@passed=0; failed=0; \
 	while read -r arguments; do \
 	  name=$$(echo "$$arguments" | tr -c 'a-zA-Z0-9_\n' '_'); \
@@ -267,6 +271,21 @@ bench:
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Counters preset near 2^32 by a deposit into the design, which the sign-off
+# bench may not make. A run passes on exit 0 with a BENCH PASS line.
+WRAP_TOP   := hlb_wrap_tb
+WRAP_FILES := tb/hlb_wrap_tb.sv
+
+bench-wrap:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS) "-v $(CELL_MODELS)" > $(BENCH_DIR)/wrap.f
+	@if $(call sim_test,$(BENCH_DIR)/wrap.f,$(WRAP_TOP),) > $(BENCH_DIR)/wrap.log 2>&1 && \
+	    grep -qx 'BENCH PASS' $(BENCH_DIR)/wrap.log; then \
+	  echo "PASS bench-wrap"; \
+	else \
+	  echo "FAIL bench-wrap (log $(BENCH_DIR)/wrap.log)"; exit 1; \
+	fi
 
 # Equivalence of the placed netlist with the RTL.
 equiv:
@@ -296,7 +315,10 @@ plan:
 CI_CHECKS := function place equiv early plan
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+	@status=0; \
+	$(MAKE) --no-print-directory bench-wrap || status=1; \
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function || status=1; \
+	exit $$status
 
 ci-place: place
 ci-equiv: equiv
