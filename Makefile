@@ -316,6 +316,7 @@ CI_CHECKS := function place equiv early plan
 
 ci-function:
 	@status=0; \
+	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory bench-wrap || status=1; \
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function || status=1; \
 	exit $$status
@@ -372,11 +373,14 @@ checks: finish
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole sign-off run, then the own checks. Both always run.
+# The whole sign-off run, then the own checks and the simulator runs that
+# look inside the design. All always run.
 signoff: finish
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/hlb || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory bench-wrap || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -891,16 +891,19 @@ power only.
 -------------------
 
 Static drop must stay within 3% per rail, which is 18.9 mV at the SS supply
-of 0.63 V. This is the block's share of the chip's budget. The drop of the
-chip's grid down to the block's M9 pins is not part of it. The following
-table gives the planned split over the grid.
+of 0.63 V, from the chip's supply to the cells. The drops of the chip's grid
+and of the block's grid add, so the 3% is shared out between the two
+levels. The block's grid is planned for at most 2%, measured with ideal
+supplies at its M9 pins, and the chip's grid down to those pins keeps at
+least the remaining 1%. The following table gives the planned split of the
+block's share.
 
 =========================================== ============
-Part of the grid                            Share
+Part of the block's grid                    Share
 =========================================== ============
-M9 and M8 mesh                              1.0%
-Vias and straps on M6 and M5                1.0%
-Rails on M2 and M1 and their vias           1.0%
+M9 and M8 mesh                              0.5%
+Vias and straps on M7, M6 and M5            0.75%
+Rails on M2 and M1 and their vias           0.75%
 =========================================== ============
 
 The analysis assumes 4 mW for each bank and 1.5 mW for each counter macro, 35
@@ -923,10 +926,13 @@ Run                     Content
 ``test=workload``       Sustained supported traffic with 64 threads, throughput, activity
 ``test=ring_full``      Write-back held off until the ring is full, then released
 ``test=heavy``          Two core accesses per bank per header, for the record
-``test=ordering``       WRITE then DONE with bank 7 busy, FETCH while headers arrive, two
-                        ports on one chunk, FETCH from all ports at once
+``test=ordering``       WRITE then DONE with bank 7 busy, WRITE and DONE of one slot from
+                        two ports, ordered and unordered, FETCH while headers arrive, two
+                        ports on one chunk, FETCH from all ports at once, round-robin turns
+                        at a saturated bank
 ``test=lock``           Buckets of one counter row back to back, 64 threads on one bucket,
-                        LOCK and UNLOCK in flight, latency limits at every port
+                        LOCK and UNLOCK in flight, a LOCK whose ticket now-serving has
+                        passed, latency limits at every port
 ``test=errors``         Stale DONE, repeated UNLOCK and LOCK, op codes 6 and 7, malformed
                         frames
 ``test=core_reset``     ``rst_n`` alone at the minimum length in mid-traffic
@@ -939,6 +945,13 @@ Run                     Content
 Each run checks the pass-through bit for bit, both latency limits at all
 ports, the write-back contents and byte 127 against the reference model, the
 lock usage rule and that no control output is unknown after reset.
+
+Two checks need to see inside the block, which the sign-off's bench may not
+do, so they run in the simulator only, from ``make bench`` and
+``make bench-wrap`` in CI and in ``make signoff``. A checker bound into every
+bank holds each port grant to the round-robin order of section 2.4 in all
+twelve runs. A second testbench presets the seven counters near 2\ :sup:`32`
+and reads them across the wrap through the register port.
 
 The bench prints the longest uncontended latencies over all ports as the
 figures ``read_latency_cycles`` and ``release_latency_cycles``, which the
