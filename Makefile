@@ -225,21 +225,49 @@ eco: finish
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, netlist and SDC are copied. LEF, SPEF and the Liberty view of each
-# corner come from flow/handoff.tcl, one session per corner, because a session
-# with several corners mixes their clock-to-output times.
+# Every view comes from the final layout. The parasitics come first, since
+# the constraints and timing views read them. Each Liberty view is written
+# in a session of its own, because a session with several corners mixes
+# their clock-to-output times. The constraints of each mode are resolved
+# for each corner.
+VIEWS_SCRIPTS  := views/abstract.tcl views/constraints.tcl views/parasitics.tcl flow/handoff.tcl
+VIEWS_MODES    := func shift
+VIEWS_CORNERS  := ss ff
+VIEWS_OUTPUTS  := $(addprefix $(VIEWS_DIR)/$(TOP), .gds .spef .lef _pin_order.txt _sim.v _lvs.v \
+                    $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) \
+                    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),_$(mode)_$(corner).sdc)))
+VIEWS_COMMITTED := views/$(TOP).lef views/$(TOP)_pin_order.txt
+
+# view_step SCRIPT, LOG: one router session of the hand-off
+view_step = $(call pnr_script,$(1),$(VIEWS_DIR)/$(2).log) > /dev/null 2>&1 \
+  || { tail -30 $(VIEWS_DIR)/$(2).log; exit 1; }
+
 handoff: finish
 	$(call run_keyed,handoff,$(VIEWS_DIR)/handoff.key, \
-	  flow/handoff.tcl $(FLOW_HELPERS) $(wildcard constraints/*.sdc) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v, \
-	  $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib, \
-	  rm -rf $(VIEWS_DIR)/sdc && mkdir -p $(VIEWS_DIR)/sdc && \
+	  $(VIEWS_SCRIPTS) $(FLOW_HELPERS) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
+	  $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds, \
+	  $(VIEWS_OUTPUTS), \
+	  rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) && \
 	  cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds && \
-	  cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v && \
-	  cp $(wildcard constraints/*.sdc) $(VIEWS_DIR)/sdc/ && \
-	  for corner in ss ff; do \
-	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call pnr_script,flow/handoff.tcl,$(VIEWS_DIR)/handoff_$$corner.log) \
-	      > /dev/null 2>&1 || { tail -30 $(VIEWS_DIR)/handoff_$$corner.log; exit 1; }; \
+	  VIEWS_DIR=$(VIEWS_DIR) openroad -no_splash -no_init -threads $(THREADS) -exit views/parasitics.tcl \
+	    > $(VIEWS_DIR)/parasitics.log 2>&1 || { tail -30 $(VIEWS_DIR)/parasitics.log; exit 1; }; \
+	  VIEWS_DIR=$(VIEWS_DIR) $(call view_step,views/abstract.tcl,abstract); \
+	  for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	      $(call view_step,views/constraints.tcl,constraints_$${mode}_$$corner); \
+	  done; done; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call view_step,flow/handoff.tcl,handoff_$$corner); \
 	  done)
+	@for file in $(VIEWS_COMMITTED); do \
+	  cmp -s $$file $(VIEWS_DIR)/$$(basename $$file) \
+	    || echo "handoff: $$file differs from the build; make handoff-views renews it"; \
+	done
+
+# Renews the committed abstract and pin order from the build.
+.PHONY: handoff-views
+handoff-views: handoff
+	cp $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_COMMITTED))) views/
 
 # ----------------------------------------------------------------------------
 # Model, testbench and checks

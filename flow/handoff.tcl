@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl : abstract, timing view, parasitics and pin order
+# handoff.tcl : timing view of one corner and the netlists
 # ============================================================================
 
 set flow_dir [file dirname [info script]]
@@ -16,13 +16,16 @@ file mkdir $views_dir
 read_db $build_dir/6_final.odb
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
+read_spef $views_dir/$top.spef
 
 # ----------------------------------------------------------------------------
 # Constraints without port drivers
 # ----------------------------------------------------------------------------
 
 # The driving cell of the clock port would enter every arc of the view, so
-# the view is made from a copy of the functional constraints without it.
+# the view is made from a copy of the flow constraints without it. Those
+# leave scan_en free and time the scan ports on the functional clocks, so
+# the view has arcs for every port in either mode.
 set sdc_dir $views_dir/sdc_$corner
 file mkdir $sdc_dir
 foreach file [glob [file dirname $sdc_flow]/*.sdc] {
@@ -39,30 +42,42 @@ foreach file [glob [file dirname $sdc_flow]/*.sdc] {
 }
 
 set ::clock_tree_built 1
-read_constraints $sdc_dir/func.sdc
+read_constraints $sdc_dir/[file tail $sdc_flow]
 set_propagated_clock [all_clocks]
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-if {$corner eq "ss"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views_dir/$top.spef
-  read_spef -corner $corner $views_dir/$top.spef
-} else {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-}
+# A load set after the parasitics is timed wrongly until they are read again.
+read_spef $views_dir/$top.spef
 
 # ----------------------------------------------------------------------------
-# Views
+# Timing view
 # ----------------------------------------------------------------------------
 
 write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top \
   $views_dir/${top}_$corner.lib
 
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+# The simulation netlist leaves out the cells without a signal pin (taps,
+# fill and decap). Tie cells stay. The LVS netlist keeps every cell and
+# its supply pins.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
-  file copy -force $build_dir/pin_order.txt $views_dir/${top}_pin_order.txt
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+  set physical [lsort -unique $physical]
+  puts "physical-only cells: [join $physical { }]"
+  write_verilog -remove_cells $physical $views_dir/${top}_sim.v
+  write_verilog -include_pwr_gnd $views_dir/${top}_lvs.v
 }
