@@ -83,6 +83,18 @@ names  = ["core*_grant_retry"]
 reason = "the grant retry bit is reserved and always 0, because the waiter table has one entry per port and thread and never fills"
 
 # ------------------------------------------------------------------
+# Committed hand-off views, renewed by make handoff-views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/hlb.lef"
+built     = "build/handoff/hlb.lef"
+
+[[rebuilt]]
+committed = "views/hlb_pin_order.txt"
+built     = "build/handoff/hlb_pin_order.txt"
+
+# ------------------------------------------------------------------
 # Goals of the specification that the bench measures
 # ------------------------------------------------------------------
 
