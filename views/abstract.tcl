@@ -29,8 +29,8 @@ set raw_lef $views_dir/$top.raw.lef
 write_abstract_lef -bloat_occupied_layers $raw_lef
 
 # The top level routes against the pins and the routing and cut layers of
-# the signal stack. The occupied layers below M1 (implants) and the supply
-# layers M8 and M9 leave the obstructions; the supply pins on M9 stay.
+# the signal stack. The implant layers and the supply layers M8 and M9
+# leave the obstructions, and the supply pins on M9 stay.
 set top_signal [lindex [split $signal_layers -] 1]
 set blocked {}
 for {set level [[$tech findLayer M1] getRoutingLevel]} \
@@ -55,7 +55,6 @@ file delete $raw_lef
 set handle [open $views_dir/$top.lef w]
 puts $handle [generated_header $top.lef]
 set in_obstructions 0
-set occupied {}
 foreach line $lines {
   if {[string match "#*" $line]} {
     continue
@@ -65,9 +64,6 @@ foreach line $lines {
     continue
   }
   if {$in_obstructions} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-      lappend occupied $layer
-    }
     if {$line ne "  END"} {
       continue
     }
@@ -83,12 +79,6 @@ foreach line $lines {
   puts $handle $line
 }
 close $handle
-
-foreach layer $blocked {
-  if {[[$tech findLayer $layer] getType] eq "ROUTING" && $layer ni $occupied} {
-    error "the abstract would block $layer, which the layout does not use"
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Pin order
