@@ -402,8 +402,10 @@ checks: finish
 	[ $$failed -eq 0 ]
 
 # The whole sign-off run, then the own checks and the simulator runs that
-# look inside the design. All always run.
-signoff: finish
+# look inside the design. All always run. The hand-off views come first,
+# because the sign-off holds the committed abstract and pin order equal to
+# them.
+signoff: finish handoff
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/hlb || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

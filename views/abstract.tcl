@@ -28,18 +28,28 @@ proc generated_header {name} {
 set raw_lef $views_dir/$top.raw.lef
 write_abstract_lef -bloat_occupied_layers $raw_lef
 
-# The top level routes against the pins and the routing and cut layers of
-# the signal stack. The implant layers and the supply layers M8 and M9
-# leave the obstructions, and the supply pins on M9 stay.
-set top_signal [lindex [split $signal_layers -] 1]
-set blocked {}
-for {set level [[$tech findLayer M1] getRoutingLevel]} \
-    {$level <= [[$tech findLayer $top_signal] getRoutingLevel]} {incr level} {
-  set layer [$tech findRoutingLayer $level]
-  lappend blocked [$layer getName]
-  if {$level < [[$tech findLayer $top_signal] getRoutingLevel]} {
-    lappend blocked [[$layer getUpperLayer] getName]
+# The top level routes against the pins and every layer that the block
+# draws on below its supply pins: M1 to M7 for signals, the M8 mesh and the
+# cuts up to V8 beneath the pins. The implant layers leave the obstructions,
+# and the supply pins on M9 stay.
+set supply_layer ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set supply_layer [[$box getTechLayer] getName]
+      }
+    }
   }
+}
+if {$supply_layer eq ""} {
+  error "the block has no supply pin"
+}
+set blocked {}
+set top_level [[$tech findLayer $supply_layer] getRoutingLevel]
+for {set level [[$tech findLayer M1] getRoutingLevel]} {$level < $top_level} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  lappend blocked [$layer getName] [[$layer getUpperLayer] getName]
 }
 
 set die [$block getDieArea]
