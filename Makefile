@@ -207,10 +207,18 @@ picture: finish
 # applied to a copy of the sources, which is synthesized again as ECO_NETLIST.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
+# ECO_HOLD_TARGET, a hold slack in ps, makes every end under it a miss that
+# the stage repairs. Left empty, only ends under 0 are repaired. The value is
+# written to a file that joins the stage's key, so a new target reruns it.
+ECO_HOLD_TARGET ?=
+ECO_SETTINGS    := $(FLOW_DIR)/eco_settings.txt
+export ECO_HOLD_TARGET
+
 eco: finish
+	@mkdir -p $(FLOW_DIR) && echo "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)" > $(ECO_SETTINGS)
 	$(call run_keyed,eco,$(FLOW_DIR)/eco.key, \
 	  flow/eco.tcl $(FLOW_HELPERS) tools/tools.mk tools/synth.tcl $(SDC_FILES) $(DONT_USE) \
-	  $(FLOW_DIR)/6_final.odb $(ECO_PATCHES) $(RTL_FILES), \
+	  $(FLOW_DIR)/6_final.odb $(ECO_PATCHES) $(RTL_FILES) $(ECO_SETTINGS), \
 	  $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def, \
 	  rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/src $(ECO_DIR)/synth && \
 	  tar cf - rtl tb sim design.json | tar xf - -C $(ECO_DIR)/src && \

@@ -12,6 +12,20 @@ if {[llength [glob -nocomplain eco/*.patch]] > 0} {
   error "eco/ holds logic patches, which this stage cannot apply"
 }
 
+# A hold target in ps counts every end under it as a miss and repairs it up
+# to the target. Without one, only ends under 0 are misses, and they are
+# repaired to the clock stage's margin.
+set hold_target [env_or ECO_HOLD_TARGET ""]
+if {$hold_target eq ""} {
+  set hold_floor 0
+  set hold_aim   $hold_margin
+} elseif {[string is double -strict $hold_target] && $hold_target >= 0} {
+  set hold_floor $hold_target
+  set hold_aim   $hold_target
+} else {
+  error "ECO_HOLD_TARGET is a hold slack in ps, not '$hold_target'"
+}
+
 read_db $build_dir/6_final.odb
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
@@ -28,18 +42,26 @@ set block [ord::get_db_block]
 # Violations on extracted wires
 # ----------------------------------------------------------------------------
 
-proc extract_and_count {} {
-  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+# The extraction reaches the timer by SPEF, read once for each corner.
+proc extract_and_count {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [dict keys $::corners] {
+    read_spef -corner $corner $spef
+  }
   set ::setup_slack [worst_slack -max]
   set ::hold_slack  [worst_slack -min]
   tee -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set ::limit_faults [regexp -all -line {\(VIOLATED\)} $limits]
-  puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit faults" \
-    $::setup_slack $::hold_slack $::limit_faults]
-  expr {$::setup_slack < 0 || $::hold_slack < 0 || $::limit_faults > 0}
+  tee -quiet -variable ends [list report_checks -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$::hold_floor - 1e-3}] -format end]
+  set ::hold_misses [regexp -all -line {^\S+.*\s[-0-9.]+ \((MET|VIOLATED)\)$} $ends]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d ends under %.1f ps, %d limit faults" \
+    $::setup_slack $::hold_slack $::hold_misses $::hold_floor $::limit_faults]
+  expr {$::setup_slack < 0 || $::hold_slack < $::hold_floor || $::limit_faults > 0}
 }
 
-set repair_needed [extract_and_count]
+set repair_needed [extract_and_count $build_dir/7_eco_before.spef]
 if {!$repair_needed} {
   puts "eco: nothing to repair"
 }
@@ -66,16 +88,23 @@ if {$repair_needed} {
   if {$setup_slack < 0} {
     repair_timing -setup -few_cells -setup_margin $setup_margin
   }
-  if {$hold_slack < 0} {
-    repair_timing -hold -hold_missed_only -hold_margin $hold_margin
+  if {$hold_slack < $hold_floor} {
+    repair_timing -hold -hold_missed_only -hold_margin $hold_aim
   }
 
   set changed {}
   set locked  {}
+  set added   [dict create]
+  set resized [dict create]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
       lappend changed $inst
+      dict incr added $master
+    } elseif {[dict get $masters $name] ne $master} {
+      lappend changed $inst
+      dict incr resized "[dict get $masters $name] to $master"
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -84,6 +113,11 @@ if {$repair_needed} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach {label counts} [list added $added resized $resized] {
+    foreach master [lsort [dict keys $counts]] {
+      puts [format "eco: %-8s %5d %s" $label [dict get $counts $master] $master]
+    }
   }
 
   # Nets on the changed cells are routed again.
@@ -101,8 +135,13 @@ if {$repair_needed} {
   }
   puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
   global_route -end_incremental
+  set drc_report $build_dir/7_eco_drc.rpt
+  file delete $drc_report
   detailed_route -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $build_dir/7_eco_drc.rpt -verbose 1
+    -output_drc $drc_report -verbose 1
+
+  set antenna_faults [check_antennas -report_file $build_dir/7_eco_antenna.rpt]
+  puts "eco: $antenna_faults nets over the antenna rules"
 
   filler_placement $fill_cells
   global_connect
@@ -111,12 +150,68 @@ if {$repair_needed} {
 }
 
 # ----------------------------------------------------------------------------
+# Routing checks
+# ----------------------------------------------------------------------------
+
+# The router leaves its report empty when no violation is left. A missing
+# report counts as a failed route.
+proc check_route_report {file} {
+  if {![file exists $file]} {
+    error "detailed routing wrote no report $file"
+  }
+  if {[file size $file] > 0} {
+    set handle [open $file]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    error "detailed routing left violations ($markers markers) in $file"
+  }
+  puts "eco: detailed route clean"
+}
+
+# Every signal net with a driver and a load has wires.
+proc check_routed {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] nets have no wires, among them [lrange $open 0 4]"
+  }
+  puts "eco: every signal net routed"
+}
+
+if {$repair_needed} {
+  check_route_report $drc_report
+  if {$antenna_faults > 0} {
+    error "$antenna_faults nets break the antenna rules after the ECO route"
+  }
+}
+check_routed
+
+# ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
 
 write_db  $build_dir/7_eco.odb
 write_def $build_dir/7_eco.def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/7_eco.v
+
+# A target that the repair did not reach is reported. A real miss stops the
+# stage, after the database is written for inspection.
 if {$repair_needed} {
-  extract_and_count
+  extract_and_count $build_dir/7_eco.spef
+  if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0} {
+    error "the ECO left timing or limit violations"
+  }
+  if {$hold_slack < $hold_floor} {
+    puts [format "eco: hold %.1f ps stays under the target of %.1f ps" $hold_slack $hold_floor]
+  }
 }
