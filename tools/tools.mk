@@ -36,6 +36,10 @@ SYNTH_REF = $(SYNTH) ref
 # previous stage's database.
 pnr_script = $(PNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
+# Options that only laypnr takes, which the layout scripts read from here.
+PNR_OPTIONS := tools/pnr_options.tcl
+export PNR_OPTIONS
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------

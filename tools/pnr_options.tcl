@@ -1,0 +1,15 @@
+# ============================================================================
+# pnr_options.tcl : options that only laypnr takes
+# ============================================================================
+
+# Sourced by flow/settings.tcl when the make include names it. Without it
+# the layout scripts run with OpenROAD's options alone.
+
+# extract_parasitics: extraction for timing, with coupling folded to ground
+set extract_timing_options {-for_timing}
+
+# repair_timing in the ECO stage: setup repair changes few cells at a time,
+# and hold repair pads only the ends that miss, since padding every end
+# near the margin took 2,178 cells for one real miss.
+set setup_repair_options {-few_cells}
+set hold_repair_options  {-hold_missed_only}
