@@ -9,7 +9,7 @@
 set extract_timing_options {-for_timing}
 
 # repair_timing in the ECO stage: setup repair changes few cells at a time,
-# and hold repair pads only the ends that miss, since padding every end
-# near the margin took 2,178 cells for one real miss.
+# and hold repair pads only the ends under the target, not every end near
+# it, so that an ECO touches few cells.
 set setup_repair_options {-few_cells}
 set hold_repair_options  {-hold_missed_only}
