@@ -138,7 +138,7 @@ export PLATFORM_DIR
 
 # flow_stage NAME, PREVIOUS_DATABASE, OUTPUTS
 flow_stage = $(call run_keyed,$(1),$(FLOW_DIR)/$(1).key, \
-  flow/$(1).tcl $(FLOW_HELPERS) tools/tools.mk $(SDC_FILES) $(DONT_USE) $(2), \
+  flow/$(1).tcl $(FLOW_HELPERS) tools/tools.mk $(PNR_OPTIONS) $(SDC_FILES) $(DONT_USE) $(2), \
   $(3), \
   $(call pnr_script,flow/$(1).tcl,$(FLOW_DIR)/$(1).log) > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; })
 
@@ -217,7 +217,7 @@ export ECO_HOLD_TARGET
 eco: finish
 	@mkdir -p $(FLOW_DIR) && echo "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)" > $(ECO_SETTINGS)
 	$(call run_keyed,eco,$(FLOW_DIR)/eco.key, \
-	  flow/eco.tcl $(FLOW_HELPERS) tools/tools.mk tools/synth.tcl $(SDC_FILES) $(DONT_USE) \
+	  flow/eco.tcl $(FLOW_HELPERS) tools/tools.mk $(PNR_OPTIONS) tools/synth.tcl $(SDC_FILES) $(DONT_USE) \
 	  $(FLOW_DIR)/6_final.odb $(ECO_PATCHES) $(RTL_FILES) $(ECO_SETTINGS), \
 	  $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def, \
 	  rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/src $(ECO_DIR)/synth && \

@@ -86,10 +86,10 @@ if {$repair_needed} {
     repair_design
   }
   if {$setup_slack < 0} {
-    repair_timing -setup -few_cells -setup_margin $setup_margin
+    repair_timing -setup {*}$setup_repair_options -setup_margin $setup_margin
   }
   if {$hold_slack < $hold_floor} {
-    repair_timing -hold -hold_missed_only -hold_margin $hold_aim
+    repair_timing -hold {*}$hold_repair_options -hold_margin $hold_aim
   }
 
   set changed {}

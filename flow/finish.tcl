@@ -36,7 +36,7 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/6_f
 # Extracted timing at both corners
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}$extract_timing_options -ext_model_file $platform_dir/rcx_patterns.rules
 puts "setup at ss, hold at ss and ff, extracted:"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -22,6 +22,15 @@ set top           hlb
 
 file mkdir $build_dir
 
+# Options that only the router of the make include takes, empty for OpenROAD
+set extract_timing_options {}
+set setup_repair_options   {}
+set hold_repair_options    {}
+set pnr_options [env_or PNR_OPTIONS ""]
+if {$pnr_options ne ""} {
+  source $pnr_options
+}
+
 # ----------------------------------------------------------------------------
 # Platform, read in place
 # ----------------------------------------------------------------------------
@@ -161,8 +170,7 @@ set clock_layers      M4-M7
 set route_adjustments {M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 
 # Hold is padded to the clock stage's margin on placement estimates and to
-# a smaller one on the global routes. The same 10 ps there took 2,566 hold
-# cells instead of 1,609, for 1.3 ps more at the end.
+# a smaller one on each global route.
 set route_hold_margin 5
 
 # ----------------------------------------------------------------------------
