@@ -817,7 +817,7 @@ crossbar stays in the bands, so no crossbar or stream wire crosses the row.
 
 Clusters of spare cells allow a later logic fix to be made in metal alone.
 Placement creates them after the scan chains are stitched, on a grid of
-21.6 um by 16.2 um over the core, and leaves out every grid point whose
+18.0 um by 16.2 um over the core, and leaves out every grid point whose
 cluster would come within 4 um of a macro. The clusters therefore lie in
 the bands and strips and in the channels' mouths. The following table gives
 one cluster.
@@ -841,9 +841,13 @@ cluster ``spare_tie_<cluster>``. The combinational spares and the tie nets
 are marked do-not-touch, so repair leaves them alone. The spare flops stay
 free, because the tree builder stops at a sink that it may not touch. They
 sit on the ``clk`` tree, with D, SE and SI tied low and QN open, and on no
-scan chain. The outputs of the spares are unloaded, so their constant
-outputs are allowed in the sign-off configuration. The count and
-utilization after placement are given in the run records.
+scan chain. The outputs of the spares are unloaded, so the sign-off's structure
+check finds no constant output on them, and an entry that allows one would
+match nothing and fail.
+
+On the frozen netlist the grid holds 68 clusters, 816 cells or 1.1% of the
+71,084 placed instances without fill and taps. Utilization as placed is
+49.9% with the spares, against 46.0% at synthesis size (run r04).
 
 12 Power grid
 =============

@@ -133,7 +133,7 @@ set max_fanout        24
 
 # Spare clusters for metal-only changes, about 1% of the instances, on a
 # grid over the bands and strips. Each cluster has one tie cell.
-set spare_pitch_x       21.6
+set spare_pitch_x       18.0
 set spare_pitch_y       16.2
 set spare_cluster_width 5.4
 set spare_clearance_x   4.0
