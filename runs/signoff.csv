@@ -7,16 +7,16 @@ hlb,bench_in_cycles_per_header,4
 hlb,bench_out_cycles_per_header,4
 hlb,bench_read_latency_cycles,5
 hlb,bench_release_latency_cycles,4
-hlb,cell_area_um2,9331.75
+hlb,cell_area_um2,9443.17
 hlb,core_area_um2,42932.9
 hlb,die_area_um2,44752.4
 hlb,excepted_endpoints,316
 hlb,exceptions,12
-hlb,hold_slack_ns,0.002935
+hlb,hold_slack_ns,0.008684
 hlb,max_delays_ns,1.176
 hlb,period_ns,1.176
-hlb,power_mw,98.1097
-hlb,setup_slack_ns,0.081676
+hlb,power_mw,98.2165
+hlb,setup_slack_ns,0.059323
 hlb,synth_cells,47439
 hlb,timed_endpoints,57250
-hlb,wire_length_um,1.0437e+06
+hlb,wire_length_um,1.03941e+06
