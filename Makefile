@@ -14,7 +14,7 @@ include tools/tools.mk
 
 TOP     := hlb
 THREADS ?= 8
-SEED    ?= 1
+SEED    ?=
 
 export THREADS
 
@@ -284,7 +284,8 @@ handoff-views: handoff
 model:
 	$(MAKE) -C model
 
-# One simulator run for each test that design.json lists. The kit's cell
+# One simulator run for each test that design.json lists, on the seed that
+# it gives or on SEED where that is set. The kit's cell
 # models give the clock gate cell, as a library that only fills what the
 # sources leave out.
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -298,6 +299,7 @@ bench:
 	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS) "-v $(CELL_MODELS)" > $(BENCH_DIR)/files.f
 	@passed=0; failed=0; \
 	while read -r arguments; do \
+	  if [ -n "$(SEED)" ]; then arguments="$$(echo "$$arguments" | sed 's/ *+seed=[0-9]*//') +seed=$(SEED)"; fi; \
 	  name=$$(echo "$$arguments" | tr -c 'a-zA-Z0-9_\n' '_'); \
 	  if $(call sim_test,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$arguments) > $(BENCH_DIR)/$$name.log 2>&1; then \
 	    echo "PASS bench $$arguments"; passed=$$((passed + 1)); \
