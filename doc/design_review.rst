@@ -178,3 +178,121 @@ HLB Interface or the reason for none, and the test or run that covers it.
        a free entry, and an UNLOCK is accepted only when its entry holds the
        same bucket and ticket. Both are dropped and counted otherwise.
      - Murphi lock message model (make model), bench run test=errors
+
+2 Findings at release
+=====================
+
+A review of the signed-off block ahead of its release gave findings R21 to
+R33. They concern margins, tests, records and the hand-off views, and none
+changed the RTL. The following table gives each finding in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R21
+     - Hold closes with 2.9 ps at FF. The worst paths enter at ports, where
+       the minimum input delay counts from the mean clock arrival and the
+       capturing register is clocked later than that mean.
+     - Minor
+     - The last hold repair ran on the estimates of a global route that the
+       flow then replaced in full, and detailed routing followed the new
+       one. Hold is now repaired again on the route that is kept, and the
+       design is routed globally once more.
+     - Sign-off run r04 (slack at FF)
+   * - R22
+     - The ECO stage has never repaired a real miss, so a fault in it would
+       be found only when an ECO is needed.
+     - Minor
+     - ``ECO_HOLD_TARGET`` makes every end under a given hold slack a miss
+       that the stage repairs, and the stage stops on an unrouted net, a
+       router violation or a miss left after repair. It was run once on a
+       copy of the final database with a target above the present slack.
+     - ECO trial on a copy of the final database (run record r04)
+   * - R23
+     - The block has no spare cells, so a late logic fix needs a new
+       placement.
+     - Minor
+     - 68 clusters of twelve spare cells on a grid over the bands and
+       strips, inputs tied low, spare flops on no chain (HLB Specification,
+       section 11.6).
+     - Plan check ``scan_chains``, sign-off run r04 (logic and timing)
+   * - R24
+     - No test lets a counter pass 2\ :sup:`32`, so a saturating or
+       short counter would go unseen.
+     - Minor
+     - A second testbench presets every counter near the top and reads it
+       across the wrap.
+     - ``make bench-wrap`` in CI and ``make signoff``
+   * - R25
+     - No test sends WRITE and DONE of one slot from different ports, the
+       one case of HLB Interface, section 7, whose outcome depends on a
+       response at the writing port.
+     - Minor
+     - Ordered and unordered rounds with the DONE on another port.
+     - Bench run test=ordering
+   * - R26
+     - No test sends a LOCK whose ticket now-serving has already passed.
+     - Minor
+     - The thread's grant is checked to come only when now-serving wraps
+       round to its ticket, after 256 releases.
+     - Bench run test=lock
+   * - R27
+     - The workload's write-back figure exceeds 4.0 on 10 of 32 seeds,
+       with 4.020 at worst.
+     - Minor
+     - No cycle of a bank, the lock unit or a stream was lost while a
+       request waited. Each lost cycle is a header whose DONE came after its
+       turn. HLB Specification, section 6.4, states the condition under
+       which the rate is met.
+     - Workload and ring-full runs on seeds 1 to 32 (HLB Specification,
+       section 6.4). The workload test fails on the ten seeds of that
+       table and stands as a listed miss.
+   * - R28
+     - A mutant that keeps bank 7's round-robin priority on the port
+       granted last survives, because no test checks the grant order.
+     - Minor
+     - A check of the turns at a saturated bank from the response order,
+       and a checker bound into every bank in the simulator runs.
+     - Mutants check of run r04, ``make bench``
+   * - R29
+     - The flow's fan-out limit of 24, which builds the ``scan_en`` tree, is
+       stated nowhere.
+     - Minor
+     - Stated with its reason in HLB Specification, section 9.2.
+     - None needed
+   * - R30
+     - The r03 record says that hold through XNOR2xp5 and XOR2xp5 is not
+       timed at FF.
+     - Minor
+     - The claim was wrong. Only an extra unconditional group of the FF file
+       is passed by in the flow's multi-corner session, and the conditional
+       arcs are timed. The record is corrected, and no cell is kept out.
+     - Sign-off timing at FF (arc list), ``report_dcalc`` in the flow
+   * - R31
+     - The hand-off constraints source the sign-off tool's SDC helper, which
+       an integrator does not have.
+     - Serious
+     - Self-contained constraints for each mode and corner, with the port
+       delays resolved to numbers and every exception's reason.
+     - Flat timing on the hand-off views in the release run record
+   * - R32
+     - The abstract lists implant layers among its obstructions and none on
+       M8, where the block has its mesh.
+     - Serious
+     - The abstract obstructs M1 to M8 and V1 to V8 over the outline and
+       keeps the M9 supply pins.
+     - LEF reading in the release run record, sign-off ``rebuilt``
+   * - R33
+     - The Liberty models cannot express the maximum-delay bounds of the
+       reset and ``scan_en`` paths that ignore clock latency, and read them
+       up to 290 ps optimistic.
+     - Minor
+     - None in the models. HLB Integration Notes, section 8, says to time
+       those paths flat.
+     - Liberty reading in the release run record

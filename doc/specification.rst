@@ -497,6 +497,10 @@ Seed  Late headers Cycles late       In      Out
 30    1            4                 4.000   4.005
 ===== ============ ================= ======= ========
 
+``make bench SEED=N`` runs every test on seed N, and the workload test fails
+its limit of 4.0 on each seed of this table. These failures stand as listed
+misses, and the sign-off run uses seed 1.
+
 7 Clocks
 ========
 
@@ -847,7 +851,7 @@ match nothing and fail.
 
 On the frozen netlist the grid holds 68 clusters, 816 cells or 1.1% of the
 71,084 placed instances without fill and taps. Utilization as placed is
-49.9% with the spares, against 46.0% at synthesis size (run r04).
+49.9% with the spares, against 45.3% at synthesis size (run r04).
 
 12 Power grid
 =============
