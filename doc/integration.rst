@@ -5,46 +5,207 @@ HLB Integration Notes
 1 Block
 =======
 
-The HLB is a hard block, with the outline derived in HLB Specification,
-section 11.1, that sits between a cluster's parser and its eight core ports, with the
-packet buffer's pass-through bus crossing it from west to east. One instance
-serves each of the four processing clusters. Its function, ports and
-registers are defined in HLB Specification and HLB Interface. These notes
-give what the chip level must provide and what it receives.
+The HLB is a hard block that sits between a cluster's parser and its eight
+core ports, with the packet buffer's pass-through bus crossing it from west
+to east. One instance serves each of the four processing clusters. Its
+function, ports and registers are defined in HLB Specification and HLB
+Interface. These notes give what the chip level receives and what it must
+provide. The outline is 235.44 x 190.08 um (HLB Specification, section 11.1).
 
-2 Clocks and resets
+2 Hand-off files
+================
+
+``make handoff`` builds the views in the following table from the final
+routed database into ``build/handoff/``. ``make signoff`` builds them before
+the sign-off run, which holds the committed copies of the abstract and the
+pin order equal to the build.
+
+=========================== ============ ============================== ===================================
+File                        Corner       Generator                      Content
+=========================== ============ ============================== ===================================
+``hlb.gds``                 None         ``make finish``                Merged GDS of the block
+``hlb.lef``                 None         ``views/abstract.tcl``         Abstract, committed as ``views/hlb.lef``
+``hlb_pin_order.txt``       None         ``views/abstract.tcl``         Pin order, committed in ``views/``
+``hlb.spef``                SS and FF    ``views/parasitics.tcl``       Parasitics of the routed block
+``hlb_ss.lib``              SS           ``flow/handoff.tcl``           Timing model, 0.63 V, 100 C
+``hlb_ff.lib``              FF           ``flow/handoff.tcl``           Timing model, 0.77 V, 0 C
+``hlb_sim.v``               None         ``flow/handoff.tcl``           Netlist for simulation and timing
+``hlb_lvs.v``               None         ``flow/handoff.tcl``           Netlist for LVS
+``hlb_func_ss.sdc``         SS           ``views/constraints.tcl``      Mode ``func``
+``hlb_func_ff.sdc``         FF           ``views/constraints.tcl``      Mode ``func``
+``hlb_shift_ss.sdc``        SS           ``views/constraints.tcl``      Mode ``shift``
+``hlb_shift_ff.sdc``        FF           ``views/constraints.tcl``      Mode ``shift``
+=========================== ============ ============================== ===================================
+
+The simulation netlist leaves out the cells without a signal pin (taps,
+fill and decap) and keeps the tie cells. The LVS netlist holds every cell
+with its supply pins. The kit has one set of extraction rules, so one SPEF
+serves both corners.
+
+Each constraint file is self-contained and needs no script of the project.
+It holds the clocks, uncertainties, derates, case analysis, drivers, loads
+and every exception with its reason as a comment. The port budgets of HLB
+Specification, section 7.2, count from the mean clock arrival at the port
+registers, so each file gives the port delays as numbers that include that
+arrival at its corner. The files hold for propagated clocks with
+``hlb.spef``, and are rebuilt with every layout change.
+
+3 Pins
+======
+
+The following table gives the pins of each edge. The pins of an edge
+alternate between its two layers.
+
+======= ======== ======= ================================================ ===============
+Edge    Layers   Pins    Interfaces                                       Order
+======= ======== ======= ================================================ ===============
+North   M5, M7   1,244   Core ports 0 to 3                                West to east
+South   M5, M7   1,354   Core ports 4 to 7, register port, clocks,        West to east
+                         resets, scan
+West    M4, M6   803     Header ingress, pass-through in                  South to north
+East    M4, M6   803     Write-back, pass-through out                     South to north
+======= ======== ======= ================================================ ===============
+
+Each pin is 0.24 um deep from the die edge and as wide as its layer's
+minimum (0.024 um on M4 and M5, 0.032 um on M6 and M7). ``views/hlb_pin_order.txt``
+lists the pins of each edge in order, with the layer and centre of each pin.
+
+The pins lie on the platform's routing tracks relative to the block's
+origin, so an instance placed R0 with its origin on a multiple of 0.192 um
+in x and y has every pin on a track. The two layers of an edge have track
+offsets of 0.012 um (M4, M5) and 0.016 um (M6, M7), on pitches of 0.048 um
+and 0.064 um. A mirrored edge would need its origin at an odd and an even
+multiple of 0.008 um at once, so no position puts a mirrored instance's
+pins on both layers' tracks. All four instances should therefore be placed
+R0.
+
+4 Routing over the block
+========================
+
+The abstract obstructs M1 to M8 and the cuts V1 to V8 over the whole outline,
+because the block draws its signals on M2 to M7, its power straps on M5 to
+M7, its mesh on M8 and the cuts between them. M9 carries only the block's
+supply pins, so the chip level may route M9 over the block between them.
+The chip level must draw no M8 over the outline.
+
+5 Power
+=======
+
+The supply pins are 11 VDD and 11 VSS straps on M9, 1.6 um wide and
+running north-south from y = 2.151 um to 187.929 um. VDD straps sit at
+x = 5.36 + n x 21.6 um and VSS straps at x = 8.56 + n x 21.6 um, for n = 0
+to 10. The chip's grid joins them on M9 along their length.
+
+Static drop is limited to 3% per rail from the chip's supply to the cells,
+and the drops of the chip's grid and of the block's grid add (HLB
+Specification, section 12.2). The following table gives the block's drop,
+measured with ideal supplies at its M9 pins, and what is left of the 3% to
+the chip's grid down to those pins.
+
+=========== ================== ========================== ======================
+Rail        Block's drop       Left to the chip's grid    Run
+=========== ================== ========================== ======================
+VDD         1.42% (9.9 mV)     1.58%                      r04
+VSS         1.59% (11.2 mV)    1.41%                      r04
+=========== ================== ========================== ======================
+
+The drop is an estimate, because the macro power comes from assumed figures
+and the cell power from the activity of the workload run of the testbench.
+The following table gives the macro power used.
+
+=============================== ======= ===============
+Macro                           Count   Power each
+=============================== ======= ===============
+``fakeram_256x128``             8       4 mW
+``fakeregfile_128x64``          2       1.5 mW
+=============================== ======= ===============
+
+6 Clocks and resets
 ===================
 
-The block needs two clocks: ``clk`` at 850 MHz for the core domain and
-``reg_clk`` at 100 MHz for the register port. They are asynchronous to each
-other, and the block assumes no phase or frequency relation between them. In
-scan shift both run at 100 MHz.
+The following table gives the clocks and resets. ``clk`` and ``reg_clk`` are
+asynchronous to each other, and the block assumes no phase or frequency
+relation between them. In scan shift both run at 100 MHz.
 
-``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
-are active low and asynchronous at the pins, and the block synchronizes each
-in its own domain. They may be asserted together or separately, in any
-overlap, and each must meet the minimum length of HLB Interface, section 6.3,
-with both clocks running. Both must be applied after power-up, because the
-flops and the counter macros start with random contents.
+=============== ================ ============================== ==========================
+Port            Function         Period or minimum length       Notes
+=============== ================ ============================== ==========================
+``clk``         Core clock       1.176 ns (850 MHz)             10 ns in scan shift
+``reg_clk``     Register clock   10 ns (100 MHz)                10 ns in scan shift
+``rst_n``       Core reset       40 ns low                      Both clocks running
+``reg_rst_n``   Register reset   40 ns low                      Both clocks running
+=============== ================ ============================== ==========================
+
+Both resets are active low and asynchronous at the pins, and the block
+synchronizes each in its own domain. They may be asserted together or
+separately, in any overlap, and both must be applied after power-up,
+because the flops and the counter macros start with random contents.
 
 A core reset empties the slot ring and clears all locks. The parser, the
 cores and the write-back receiver should therefore be reset with ``rst_n``.
 Core software must drop the slots and locks that it held and restart from
-FETCH. A DONE or UNLOCK left over from before the reset is dropped and counted
-by the block. A parser that is not reset may leave a partial frame, which the
-block discards and counts once.
+FETCH. A DONE or UNLOCK left over from before the reset is dropped and
+counted by the block. A parser that is not reset may leave a partial frame,
+which the block discards and counts once.
 
-3 Write-back and reset
+7 Scan
+======
+
+The block has 16 scan chains, stitched by location. ``scan_en`` selects
+shift in every chain, and mode ``shift`` holds both resets inactive. The
+following table gives the chains.
+
+=========== ============================ =========== ======== =====================
+Chains      Ports                        Clock       Flops    Inversion
+=========== ============================ =========== ======== =====================
+0 to 14     ``scan_in[k]`` to            ``clk``     829 or   Odd length inverts
+            ``scan_out[k]``                          830
+15          ``scan_in[15]`` to           ``reg_clk`` 112      Does not invert
+            ``scan_out[15]``
+=========== ============================ =========== ======== =====================
+
+Every flop is an ASAP7 scan flop with only a QN output, so the bit shifted
+in inverts at each flop. A chain of odd length therefore delivers the
+complement of the shifted-in pattern at ``scan_out``, and a chain of even
+length the pattern itself. The chains with 829 flops are 0, 1, 3, 5, 7, 9,
+11 and 13. The spare flops of HLB Specification, section 11.6, are on no
+chain. In functional operation ``scan_out`` carries no meaning.
+
+8 Timing views
+==============
+
+Both Liberty models are made from ``hlb.spef``, each in a session with one
+corner loaded, ``hlb_ss.lib`` at SS with maximum RC and ``hlb_ff.lib`` at FF
+with minimum RC from the same extraction. They are made from the flow's
+constraints without port drivers, which leave ``scan_en`` free, so the scan
+ports have arcs too. The following points apply to their use.
+
+* The delays in the models are not derated. The chip level should give the
+  block instance its 5% cell derate, as the block's own sign-off does.
+* The reset pins have setup arcs only, because their hold is a false path.
+* Paths bounded by a maximum delay without clock latency, the two resets
+  and ``scan_en`` into the ``reg_clk`` domain, cannot be expressed as arcs,
+  so the models read them optimistic (figures in the release run record).
+  Time those paths with ``hlb_sim.v`` and ``hlb.spef``.
+* ``coreN_grant_retry`` is driven by a tie cell and has no arc.
+
+The release run record compares flat timing with ``hlb_sim.v``,
+``hlb.spef``, the kit's Liberty and the hand-off constraints against the
+sign-off's slacks. The kit's sequential Liberty must then be used with the clock
+gate arc's condition on the test enable removed, as the sign-off does, or
+mode ``shift`` leaves most endpoints untimed.
+
+9 Write-back and reset
 ======================
 
 ``rst_n`` abandons a partial write-back frame. ``hdr_out_valid`` falls before
-the frame's last beat, and no later frame continues it. The receiver of the write-back stream must clear its beat count
-and its partial data on the same reset. Otherwise it takes the first beats of
-the next header as the rest of the abandoned one, and all later headers are
-misaligned.
+the frame's last beat, and no later frame continues it. The receiver of the
+write-back stream must clear its beat count and its partial data on the same
+reset. Otherwise it takes the first beats of the next header as the rest of
+the abandoned one, and all later headers are misaligned.
 
-4 Ticket in header byte 127
-===========================
+10 Ticket in header byte 127
+============================
 
 The block writes the ticket that it draws for each header into descriptor
 byte 15, which is header byte 127. FETCH, READ of chunk 7 and the write-back
@@ -52,8 +213,8 @@ all carry the ticket there. The parser must leave byte 127 zero, and the
 stage after write-back must ignore it or treat it as the ticket. The byte is
 not restored on write-back.
 
-5 Lock usage by core software
-=============================
+11 Lock usage by core software
+==============================
 
 Core software must keep the lock usage rule of HLB Interface, section 4.5.
 A thread handles each header in the following order:
@@ -68,27 +229,15 @@ A thread handles each header in the following order:
 
 Steps 3 and 4 are required for each header, also one that needs no flow
 state, because a ticket that is never locked and unlocked stops its bucket
-and then, through in-order write-back, the whole block. The lock may be taken
-before step 2. A thread sends no request for the slot after its DONE and
-waits for or holds at most one lock at a time. WRITEs to one slot from several ports
-are ordered against the DONE only as HLB Interface, section 7, states.
+and then, through in-order write-back, the whole block. The lock may be
+taken before step 2. A thread sends no request for the slot after its DONE
+and waits for or holds at most one lock at a time. WRITEs to one slot from
+several ports are ordered against the DONE only as HLB Interface, section 7,
+states. The write-back keeps one header every four cycles only while each
+header's DONE comes early enough (HLB Specification, section 6.4).
 
-6 Pins
-======
-
-The pins of each interface sit on the edges given in HLB Specification,
-section 11.2, on M5 and M7 at the north and south edges and on M4 and M6 at
-the west and east edges. The chip level should route its buses to those
-edges without crossing the block.
-
-The exact order of the pins along each edge is fixed by the layout, not by
-this document. The flow writes it to ``build/handoff/hlb_pin_order.txt``,
-with one section per edge that lists the pins from west to east, or from
-south to north, with their layer and offset. The file is build output and is
-handed over with the views of section 9.
-
-7 Pass-through bus
-==================
+12 Pass-through bus
+===================
 
 ``pt_out_data`` and ``pt_out_side`` equal ``pt_in_data`` and ``pt_in_side``
 of exactly two ``clk`` cycles earlier, every bit in every cycle. The bus
@@ -98,56 +247,11 @@ bits. The chip level owns 640 ps of each cycle on either side of the block
 (HLB Specification, section 7.2). Both stages are scan flops, so in scan
 shift the bus outputs carry shift data.
 
-8 Power
-=======
-
-The block's supply pins, VDD and VSS, are on M9, and M8 and M9 carry power
-only. Static drop inside the block is held within 3% per rail. That is the
-block's share of the chip's budget, and the drop of the chip's grid down to
-the M9 pins must be budgeted at the chip level. Sign-off run r03 measured
-1.59% (11.2 mV) inside the block with ideal supplies at the M9 pins, which
-leaves the chip's grid the rest of the rail's budget. The drop is an
-estimate, because the macro power comes from the assumed figures below. The
-following table gives the macro power used for the block's IR analysis.
-
-=============================== ======= ===============
-Macro                           Count   Power each
-=============================== ======= ===============
-``fakeram_256x128``             8       4 mW
-``fakeregfile_128x64``          2       1.5 mW
-=============================== ======= ===============
-
-The standard-cell power comes from the activity of the workload run of the
-testbench.
-
-9 Hand-off views
-================
-
-``make handoff`` builds the views in the following table from the final
-routed database into ``build/handoff/``.
-
-=============================== =========================== ===================================
-View                            File                        Content
-=============================== =========================== ===================================
-Layout                          ``hlb.gds``                 Merged GDS of the block
-Abstract                        ``hlb.lef``                 Outline, pins, obstructions
-Timing model, slow              ``hlb_ss.lib``              SS, 0.63 V, 100 C
-Timing model, fast              ``hlb_ff.lib``              FF, 0.77 V, 0 C
-Netlist                         ``hlb.v``                   Routed netlist with scan
-Parasitics                      ``hlb.spef``                Extracted from the routed block
-Constraints                     ``hlb.sdc``                 Mode ``func`` as signed off
-Pin order                       ``hlb_pin_order.txt``       Pins per edge (section 6)
-=============================== =========================== ===================================
-
-Both Liberty models are made from the routed database with its extracted
-parasitics. The README states whether the views come from a signed-off
-database.
-
-10 Estimates
+13 Estimates
 ============
 
-The SRAM macros of the kit have typical views only. Their timing is derated
-by 10% at all corners, and their power is the assumed figure of section 8.
-Each figure in the block's documents and run records that rests on these
-views, including timing through the macros, the Liberty arcs that pass
-through them and the IR drop, is marked as an estimate.
+The SRAM macros of the kit have typical views only. The block's constraints
+derate their timing by 10% at every corner, and their power is the assumed
+figure of section 5. The following rest on these views and are estimates:
+timing through the macros in the sign-off and in the Liberty models, the
+block's power and its static drop.
