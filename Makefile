@@ -14,7 +14,7 @@ include tools/tools.mk
 
 TOP     := hlb
 THREADS ?= 8
-SEED    ?=
+SEED    ?= 1
 
 export THREADS
 
@@ -285,9 +285,9 @@ model:
 	$(MAKE) -C model
 
 # One simulator run for each test that design.json lists, on the seed that
-# it gives or on SEED where that is set. The kit's cell
-# models give the clock gate cell, as a library that only fills what the
-# sources leave out.
+# it gives, or on SEED where make is given one. The kit's cell models give
+# the clock gate cell, as a library that only fills what the sources leave
+# out.
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Round-robin checks bound into every bank. The sign-off bench may not look
@@ -299,7 +299,7 @@ bench:
 	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS) "-v $(CELL_MODELS)" > $(BENCH_DIR)/files.f
 	@passed=0; failed=0; \
 	while read -r arguments; do \
-	  if [ -n "$(SEED)" ]; then arguments="$$(echo "$$arguments" | sed 's/ *+seed=[0-9]*//') +seed=$(SEED)"; fi; \
+	  if [ "$(origin SEED)" != file ]; then arguments="$$(echo "$$arguments" | sed 's/ *+seed=[0-9]*//') +seed=$(SEED)"; fi; \
 	  name=$$(echo "$$arguments" | tr -c 'a-zA-Z0-9_\n' '_'); \
 	  if $(call sim_test,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$arguments) > $(BENCH_DIR)/$$name.log 2>&1; then \
 	    echo "PASS bench $$arguments"; passed=$$((passed + 1)); \
