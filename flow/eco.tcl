@@ -42,10 +42,32 @@ set block [ord::get_db_block]
 # Violations on extracted wires
 # ----------------------------------------------------------------------------
 
-# The extraction reaches the timer by SPEF, read once for each corner.
-proc extract_and_count {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
+# The router's own extraction reads hold up to 6 ps better than OpenRCX,
+# which sign-off uses, so a repair to its figures leaves ends under the
+# target. The layout is extracted from its DEF by OpenRCX in an OpenROAD
+# session instead, as for the hand-off SPEF, and read for each corner.
+proc extract_and_count {def spef} {
+  set stem [file rootname $spef]
+  set handle [open ${stem}_extract.tcl w]
+  puts $handle [list read_lef $::tech_lef]
+  foreach vt $::vt_flavours {
+    puts $handle [list read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach macro $::macro_cells {
+    puts $handle [list read_lef $::platform_dir/lef/$macro.lef]
+  }
+  puts $handle [list read_def $def]
+  puts $handle [list read_liberty $::lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz]
+  puts $handle [list source $::platform_dir/setRC.tcl]
+  puts $handle [list define_process_corner -ext_model_index 0 rules]
+  puts $handle [list extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules]
+  puts $handle [list write_spef $spef]
+  close $handle
+  file delete $spef
+  if {[catch {exec openroad -no_splash -no_init -threads $::threads -exit ${stem}_extract.tcl \
+                >& ${stem}_extract.log}]} {
+    error "extraction of $def failed, see ${stem}_extract.log"
+  }
   foreach corner [dict keys $::corners] {
     read_spef -corner $corner $spef
   }
@@ -61,7 +83,7 @@ proc extract_and_count {spef} {
   expr {$::setup_slack < 0 || $::hold_slack < $::hold_floor || $::limit_faults > 0}
 }
 
-set repair_needed [extract_and_count $build_dir/7_eco_before.spef]
+set repair_needed [extract_and_count $build_dir/6_final.def $build_dir/7_eco_before.spef]
 if {!$repair_needed} {
   puts "eco: nothing to repair"
 }
@@ -207,7 +229,7 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/7_e
 # A target that the repair did not reach is reported. A real miss stops the
 # stage, after the database is written for inspection.
 if {$repair_needed} {
-  extract_and_count $build_dir/7_eco.spef
+  extract_and_count $build_dir/7_eco.def $build_dir/7_eco.spef
   if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0} {
     error "the ECO left timing or limit violations"
   }
