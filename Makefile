@@ -218,7 +218,7 @@ eco: finish
 	@mkdir -p $(FLOW_DIR) && echo "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)" > $(ECO_SETTINGS)
 	$(call run_keyed,eco,$(FLOW_DIR)/eco.key, \
 	  flow/eco.tcl $(FLOW_HELPERS) tools/tools.mk $(PNR_OPTIONS) tools/synth.tcl $(SDC_FILES) $(DONT_USE) \
-	  $(FLOW_DIR)/6_final.odb $(ECO_PATCHES) $(RTL_FILES) $(ECO_SETTINGS), \
+	  $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(ECO_PATCHES) $(RTL_FILES) $(ECO_SETTINGS), \
 	  $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def, \
 	  rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/src $(ECO_DIR)/synth && \
 	  tar cf - rtl tb sim design.json | tar xf - -C $(ECO_DIR)/src && \
