@@ -213,7 +213,11 @@ changed the RTL. The following table gives each finding in the same form.
        that the stage repairs, and the stage stops on an unrouted net, a
        router violation or a miss left after repair. It was run once on a
        copy of the final database with a target above the present slack.
-     - ECO trial on a copy of the final database (run record r04)
+     - ECO trials on a copy of the final database (run record r04). The
+       first left 147 ends under its target in the sign-off's reading,
+       because the stage timed on the router's own extraction. The stage
+       now extracts with the sign-off's extractor, and the second trial
+       left 3 ends, 0.04 ps under the target.
    * - R23
      - The block has no spare cells, so a late logic fix needs a new
        placement.

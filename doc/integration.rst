@@ -180,8 +180,10 @@ with minimum RC from the same extraction. They are made from the flow's
 constraints without port drivers, which leave ``scan_en`` free, so the scan
 ports have arcs too. The following points apply to their use.
 
-* The delays in the models are not derated. The chip level should give the
-  block instance its 5% cell derate, as the block's own sign-off does.
+* The delays in the models carry no on-chip-variation derate. The chip
+  level must give the block instance the block's own derates, 5% early and
+  late on cells and nets. Without them the clock-to-output times read about
+  5% optimistic against flat timing.
 * The reset pins have setup arcs only, because their hold is a false path.
 * Paths bounded by a maximum delay without clock latency, the two resets
   and ``scan_en`` into the ``reg_clk`` domain, cannot be expressed as arcs,

@@ -190,10 +190,39 @@ Router violations               0              0
 The stage works on a real miss: it repaired every end that it read under
 the target, rerouted the changed nets clean, and the sign-off's checks
 passed on the result. The target was not met in the sign-off's reading.
-147 ends stay under 12 ps there, because the stage's own timing reads those
-ends up to 2 ps better than the sign-off does. ECO_HOLD_TARGET must
-therefore be set 2 ps above the slack that a real ECO needs, until the
-stage's reading is brought to the sign-off's.
+147 ends stayed under 12 ps there, because the stage's own timing read
+those ends up to 2 ps better than the sign-off does.
+
+The cause was the router's own extraction, which gives about 14% more
+capacitance a net than OpenRCX, the sign-off's extractor. On one end left
+untouched, the same timer read 12.29 ps with the stage's SPEF and 10.24 ps
+with the sign-off's. Two corners in one session, the constraints and the
+clock gate arcs were each changed alone and made no difference. From
+commit 5793e19 the stage extracts its DEF with OpenRCX, as the hand-off
+SPEF is made, and its SPEF then equals the sign-off's apart from the header.
+The trial was repeated on a fresh copy of the same database, with the same
+target and checks.
+
+=============================== ============== ============== ==============
+Figure                          Final database First trial    Second trial
+=============================== ============== ============== ==============
+Hold at FF, stage's reading     9.0 ps         12.1 ps        12.0 ps
+Hold at FF, sign-off's reading  8.7 ps         10.2 ps        11.96 ps
+Ends under 12 ps, sign-off      381            147            3
+Setup, func, SS, sign-off       59.3 ps        60.6 ps        59.2 ps
+Cells added                     none           211            361
+Cells resized                   none           27             33
+Nets routed again               none           476            788
+Cell area, sign-off             9,443.2 um2    9,454.7 um2    9,463.3 um2
+=============================== ============== ============== ==============
+
+The three ends left are register-port inputs (``reg_wdata`` into
+``u_regs.request_data``), 0.03 to 0.04 ps under the target. The stage and
+the sign-off pick different registers as the reference of the port
+budgets, 0.18 ps apart in arrival, so the stage reads these ends slightly
+better. Port inputs on ``clk`` read 1.0 to 1.2 ps better in the stage for
+the same reason, at 13.3 ps or more. A real ECO should set its target
+0.5 ps above the slack that it needs.
 
 What was not checked
 ====================
