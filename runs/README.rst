@@ -15,6 +15,7 @@ r01  551aa7e  sign-off   +0.099    0         +0.005     652 over, 644 edges  2,4
 r02  0f86bec  placement  -0.056    -0.280    n/a        n/a                  n/a    n/a              n/a     47,449
 r03  40babbf  sign-off   +0.082    0         +0.003     0                    0      9,332            49.7    69,476
 r04  af84b03  sign-off   +0.059    0         +0.009     0                    0      9,443            49.9    71,084
+r05  01210c4  release    +0.059    0         +0.009     0                    0      9,443            49.9    71,084
 ==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
 
 The synthesis figure in parentheses is the estimate before buffering. Cell
