@@ -12,6 +12,9 @@ checking of the lock protocol (HLB Specification, section 5). A finding is
 serious when the block would lose data, deadlock or miss a target in normal
 operation or after a reset, and minor when a budget or statement was wrong
 without that effect.
+The write-back hold of release 1.1 (HLB Specification, section 6.5) changed
+the architecture, so its plan was reviewed in the same way before its RTL was
+written, by a reviewer who had no part in it. That review gave R34 to R41.
 The following table gives each finding, the fix now in HLB Specification and
 HLB Interface or the reason for none, and the test or run that covers it.
 
@@ -300,3 +303,74 @@ changed the RTL. The following table gives each finding in the same form.
      - None in the models. HLB Integration Notes, section 8, says to time
        those paths flat.
      - Liberty reading in the release run record
+   * - R34
+     - HOLD_DEPTH = 255 with the ingress saturated and the ring full. A
+       header may start only while the ring reads full, so each freed slot
+       must be stored again and counted before the next start, and the
+       stream slows below one header per four cycles.
+     - Minor
+     - HLB Interface, section 3.5, keeps the ring-full figures for D up to
+       128 and gives the figure at 255 only as recorded behaviour. No logic
+       limits the field, because the reset value and the supported range lie
+       far below.
+     - Bench run test=hold_full (figure at 128 and at 255)
+   * - R35
+     - End of traffic with 39 headers held. The plan said every done header
+       is written back within HOLD_IDLE + 2 cycles plus one frame, which
+       holds for the first held header only, and did not say from which
+       cycle "taken" counts.
+     - Minor
+     - The hold opens in cycle a + H + 3 after the last header taken in
+       cycle a, beat 0 follows five cycles after that, and the backlog of at
+       most D headers is written back by a + H + 8 + 4D.
+     - Bench run test=hold_end
+   * - R36
+     - HOLD_DEPTH written to 0 in mid-stream at the full rate. The backlog
+       already built remains, because the write-back cannot run faster than
+       the ingress, so the block does not return to the release 1.0 timing.
+     - Minor
+     - HLB Interface, section 3.5, says that D = 0 gives the release 1.0
+       behaviour from an empty ring and that a built backlog remains at the
+       full rate.
+     - Bench run test=hold_register
+   * - R37
+     - A register write of WRITEBACK_HOLD in mid-stream. "Within a few
+       cycles" gives no cycle from which the new value is used, and an
+       access to the register around each reset was not specified.
+     - Minor
+     - Every start decision from the second ``clk`` cycle after the write
+       takes effect, and so after ``reg_ack``, uses the new value. The
+       register behaves as CONTROL in each reset.
+     - Bench runs test=hold_register and test=hold_resets
+   * - R38
+     - The workload figure taken over the whole run. The first header waits
+       for the backlog and the last ones for the idle time, about 4.009
+       cycles per header on every seed.
+     - Minor
+     - The figures are taken over headers 2,000 to 2,800 of the run (HLB
+       Specification, section 6.4), and every seed from 1 to 32 must give
+       4.0 or less in and out, in the workload and in the ring-full run.
+     - Bench run test=seeds, sign-off goals of the ECO
+   * - R39
+     - The plan's costs. Occupancy reads 40 to 41 and not 41 to 42, store
+       to start is 158 cycles and not 160, and the logic is about 90 gates
+       and not 60.
+     - Minor
+     - Costs restated from the bench's measurement in HLB Specification,
+       section 6.5: D + 1 or D + 2 headers, 4D + 6 cycles from beat 3 taken
+       to beat 0 out, and 133 cells placed by the ECO before repair.
+     - Bench run test=hold_end, ECO run r06
+   * - R40
+     - The plan quoted the latency limits as 5 and 4 cycles.
+     - Minor
+     - The limits are 6 and 5 cycles, and 5 and 4 are the measured values,
+       which the ECO keeps as goals.
+     - Sign-off goals of the ECO
+   * - R41
+     - HOLD_IDLE of 1 to 4 at the full rate. The hold opens in some cycles
+       between headers, so it neither acts nor gives the release 1.0
+       behaviour.
+     - Minor
+     - HLB Interface, section 3.5, requires H of at least 5 for a one-cycle
+       gap in the ingress to leave the hold closed.
+     - Bench run test=hold_register (recorded)

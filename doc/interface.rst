@@ -204,7 +204,104 @@ sent. The frame has the format of section 3.2 with ``hdr_out_last`` on beat 3.
 It carries the stored header with the ticket in byte 127 and with each WRITE
 that is ordered before its DONE (section 7). The slot is freed when the last
 of its chunks has been read for write-back. CONTROL bit 1 holds
-``hdr_out_valid`` low from the next frame boundary on.
+``hdr_out_valid`` low from the next frame boundary on. A header that is done
+may in addition wait for the write-back hold of section 3.5.
+
+3.5 Write-back hold
+-------------------
+
+The write-back keeps a backlog of stored headers, so that each thread has a
+fixed time, set by the ingress rate, from the store of its header to the
+header's turn. Without the backlog a header's turn would follow the DONE of
+the header before it, and a thread that is slow to send DONE would cost the
+stream cycles that it can never make up.
+
+The hold is set by the WRITEBACK_HOLD register (section 5.2), with the fields
+HOLD_DEPTH (D) and HOLD_IDLE (H). The release unit starts the write-back of a
+header only in a cycle in which the hold is open. The hold is open in cycle t
+if any of the following held in cycle t-1:
+
+- D is 0.
+- The ring occupancy of STATUS bits 12:4 was above D.
+- No header had been taken on ``hdr_in`` in the H cycles from t - H - 2 to
+  t - 3. A header counts as taken in the cycle in which beat 3 of a
+  well-formed frame is taken. Discarded frames do not count.
+
+The other conditions of section 3.4 are unchanged, and a frame that has
+started is never held. A header taken in cycle a counts in the ring
+occupancy from cycle a + 5 on, or later if its bank writes wait for the
+write-back, and until two cycles after its slot is freed. A header therefore
+starts when about D - 1 headers are counted behind it. The write-back's
+first beat follows its start by five cycles. With a full ring (256)
+the hold is always open, because D is at most 255. The reset values are
+D = 40 and H = 32 (HLB Specification, section 6.5).
+
+At the full rate each header starts about 4D + 6 cycles after its beat 3 was
+taken on ``hdr_in``, so that its beat 0 is taken on ``hdr_out`` about 4D + 11
+cycles after its beat 3 (171 cycles at the reset values), and the ring
+occupancy reads D + 1 or D + 2. At the end of
+traffic, with a the cycle in which the last header is taken, the hold opens in
+cycle a + H + 3 and beat 0 of the first held header is on ``hdr_out`` in
+cycle a + H + 8 or later, if the header is done and the stream is not
+stopped. The held headers then follow at one frame every four cycles, so the
+backlog of at most D headers is written back by cycle a + H + 8 + 4D.
+
+The following table gives the outcome of the hold in each case that can meet
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Steady traffic at the full rate
+     - Each header starts about 4D + 6 cycles after it is taken. The stream
+       keeps one header every four cycles while every thread sends its DONE
+       within that time.
+   * - End of traffic
+     - The hold opens H + 3 cycles after the last header is taken, and the
+       backlog follows back to back, as given above.
+   * - Any traffic
+     - Beat 0 of a done header whose earlier headers have been sent is on
+       ``hdr_out`` within (D + 2) x H + 11 cycles, if the stream is not
+       stopped, because the hold stays closed only while a header is taken at
+       least every H cycles and the occupancy does not fall.
+   * - Write-back paused (CONTROL bit 1) in mid-backlog
+     - The pause and the hold act independently. The backlog grows during
+       the pause, and once the pause ends the frames follow back to back.
+   * - Ingress paused (CONTROL bit 0) in mid-backlog
+     - No header is taken, so the hold opens after H + 3 cycles and the
+       backlog is written back. When the ingress resumes, the hold closes
+       again and the stream waits until the occupancy exceeds D.
+   * - Ring full
+     - The hold is open. The ring-full figures are unchanged for D up to
+       128. With larger D the write-back with a full ring may wait for each
+       freed slot to be stored again, and at D = 255 the rate with a full
+       ring is given in HLB Specification, section 6.5.
+   * - Core reset in mid-backlog
+     - The ring, the done marks and the hold are cleared, WRITEBACK_HOLD
+       returns to its reset value, and a write-back frame in progress is
+       abandoned (section 6.1). No header remains.
+   * - Register reset in mid-backlog
+     - WRITEBACK_HOLD, the ring and the hold are unchanged, and the stream
+       continues.
+   * - Both resets in mid-backlog
+     - As the core reset.
+   * - WRITEBACK_HOLD written in mid-stream
+     - Every start decision from the second ``clk`` cycle after the write
+       takes effect, and so every start after ``reg_ack``, uses the new
+       value. A lower D opens the hold for headers that now meet it. A
+       higher D closes it until the occupancy exceeds the new D. A frame in
+       progress is not interrupted. A backlog already built is not written
+       back faster than one header per four cycles, so at the full rate it
+       remains after D is lowered or set to 0.
+   * - D = 0 or H = 0
+     - The hold is always open, and from an empty ring the write-back
+       behaves as in release 1.0 of the block. H of 1 to 4 opens the hold
+       in some cycles between headers at the full rate. H must be at least 5
+       for a one-cycle gap in the ingress at that rate to leave the hold
+       closed.
 
 4 Core port operations
 ======================
@@ -364,7 +461,7 @@ table gives the register map.
 ======== ================== ====== ========== ======================================================
 Address  Name               Access Reset      Content
 ======== ================== ====== ========== ======================================================
-0x00     ID                 RO     0x484C4201 Block identifier
+0x00     ID                 RO     0x484C4202 Block identifier, revision in bits 7:0
 0x01     STATUS             RO     0          Bit 0 init done, bit 1 ring full, bits 12:4 ring
                                               occupancy (0 to 256), bit 13 ingress discarding
 0x02     CONTROL            RW     0          Bit 0 ingress pause, bit 1 write-back pause
@@ -378,11 +475,14 @@ Address  Name               Access Reset      Content
                                               holding
 0x09     OP_DROPPED         RO     0          Requests with op code 6 or 7
 0x0A     SCRATCH            RW     0          Scratch register, ``reg_clk`` domain
+0x0B     WRITEBACK_HOLD     RW     0x00002028 Bits 7:0 HOLD_DEPTH, bits 15:8 HOLD_IDLE
+                                              (section 3.5)
 ======== ================== ====== ========== ======================================================
 
-STATUS, CONTROL and the counters sit in the ``clk`` domain and are reset by
-``rst_n``. SCRATCH sits in the ``reg_clk`` domain and is reset by
-``reg_rst_n``. Unused STATUS and CONTROL bits read 0. Ring occupancy counts
+The revision in the ID register is 1 for release 1.0 of the block and 2 for
+release 1.1, which adds WRITEBACK_HOLD. STATUS, CONTROL, WRITEBACK_HOLD and
+the counters sit in the ``clk`` domain and are reset by ``rst_n``. SCRATCH sits in the ``reg_clk`` domain and is reset by
+``reg_rst_n``. Unused STATUS, CONTROL and WRITEBACK_HOLD bits read 0. Ring occupancy counts
 the slots that hold a stored header and have not been freed. HEADERS_IN
 counts when beat 3 of a well-formed frame is taken and HEADERS_OUT when beat 3
 of a write-back frame is taken. DONE_DROPPED and OP_DROPPED can advance by up
@@ -404,7 +504,8 @@ core state. A write-back frame in progress is abandoned, so the receiver must
 clear its partial frame on the same reset.
 
 The core reset clears the slot ring, the done marks, the waiter table, the
-lock pipeline, a partial ingress frame, CONTROL, STATUS and the counters.
+lock pipeline, a partial ingress frame, the write-back hold, CONTROL,
+WRITEBACK_HOLD, STATUS and the counters.
 When the reset ends, an init sweep writes zero to all next-ticket and
 now-serving counters in 128 cycles. ``hdr_in_ready`` and ``coreN_req_ready``
 stay low until the sweep has finished, at least 130 and at most 136 ``clk``
@@ -417,8 +518,8 @@ port through a synchronizer, so ``reg_ack`` can still be given up to four
 low. Such an acknowledge belongs to an access that the core completed before
 its reset took effect. From then on, a register transfer in flight, or one
 that starts during the core reset, gets no ``reg_ack`` until the core reset
-has ended and then completes. A write to CONTROL acknowledged before the core
-reset ended may have been cleared by it. The pass-through bus is not reset
+has ended and then completes. A write to CONTROL or WRITEBACK_HOLD acknowledged
+before the core reset ended may have been cleared by it. The pass-through bus is not reset
 and keeps running.
 
 6.2 Register reset
@@ -431,7 +532,8 @@ in those two cycles belongs to a completed access. From then on, a transfer in
 flight is abandoned without ``reg_ack``, and a write may or may not have taken
 effect. ``reg_req`` is ignored during the reset. If it is high in the first
 cycle after the reset ends, a new transfer starts. The core domain keeps
-running, and CONTROL and the counters keep their values.
+running, and CONTROL, WRITEBACK_HOLD, the counters and the write-back
+hold keep their values.
 
 6.3 Minimum lengths
 -------------------

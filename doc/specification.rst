@@ -52,6 +52,12 @@ M1 to M7 and power on M8 and M9. It holds about 50,000 standard cells
 partitions would cut the crossbar in two and gains nothing at this size, so
 the block is not partitioned.
 
+Release 1.1 adds the write-back hold of section 6.5 as an ECO on the routed
+database of release 1.0. The RTL and the layout stages of release 1.0 are
+unchanged, so release 1.0 can be rebuilt from its sources. The change stands
+as patches to a copy of the RTL and testbench, and as a delta netlist that a
+scripted stage places and routes into the release 1.0 database (section 14).
+
 2 Units and pipelines
 =====================
 
@@ -473,33 +479,71 @@ to the DONE at the head, because each port serves its eight threads one
 request at a time and waits at banks that the streams and other ports
 occupy. A header in the tail of that spread can therefore miss its turn.
 
-The following table gives the workload figures of the bench seeds 1 to 32
-(``+seed``) that exceed 4.0. The other 22 seeds give 4.000 in and out, and
-the ring-full run gives 4.000 in and out on all 32. In each row the lost
-write-back cycles equal the cycles by which the late DONE missed its turn,
-and a lost ingress cycle is the collision that follows the restart. In all
-32 runs no bank or lock unit cycle passed idle while a request for it waited,
-and the write-back stalled only while the done mark of its next header was
-missing.
+In release 1.0 the write-back started each header as soon as its done mark
+was set, so it ran about 22 headers behind the ingress, and the workload
+figures of the bench seeds 1 to 32 (``+seed``) exceeded 4.0 on 10 seeds
+(worst 4.020 out, seed 13, one header 16 cycles late). In each case the lost
+write-back cycles equalled the cycles by which a late DONE missed its turn.
+No bank or lock unit cycle passed idle while a request for it waited. The
+write-back hold of section 6.5 removes this cause. The figures of release 1.1
+on every seed are given in section 6.5.
 
-===== ============ ================= ======= ========
-Seed  Late headers Cycles late       In      Out
-===== ============ ================= ======= ========
-3     1            4                 4.000   4.005
-11    1            1                 4.001   4.001
-13    1            16                4.000   4.020
-17    1            2                 4.001   4.003
-20    2            1 and 2           4.000   4.004
-21    1            1                 4.001   4.001
-22    1            6                 4.000   4.008
-23    1            1                 4.000   4.001
-29    1            5                 4.001   4.006
-30    1            4                 4.000   4.005
-===== ============ ================= ======= ========
+6.5 Write-back hold
+-------------------
 
-``make bench SEED=N`` runs every test on seed N, and the workload test fails
-its limit of 4.0 on each seed of this table. These failures stand as listed
-misses, and the sign-off run uses seed 1.
+The release unit holds back the start of a write-back until the ring holds
+more than HOLD_DEPTH headers, or until no header has been taken for
+HOLD_IDLE cycles (HLB Interface, section 3.5). A header then starts a fixed
+time after it is taken, about 4 x HOLD_DEPTH + 6 cycles at the full rate,
+and its thread has nearly that long to send DONE. The rule reads two registers and
+a counter and needs no state per slot.
+
+The depth was derived from the workload run of release 1.0 on seeds 1 to 32.
+A monitor took, for each of about 87,000 headers, the cycle at which it was
+stored and the cycle at which its done mark was set. The following table
+gives the worst figures.
+
+============================================== ===========================
+Figure                                         Worst over seeds 1 to 32
+============================================== ===========================
+Stored to done mark                            104 cycles (seed 25)
+Headers stored after a header by its done mark 26 (seeds 9, 12, 13, 24, 25)
+============================================== ===========================
+
+The number of headers stored by the done mark falls by about 30 times for
+each four headers beyond 16 (500 headers at 20 to 23, 16 at 24 to 27). With
+HOLD_DEPTH = 40 a header starts once about 39 headers are counted behind it,
+which leaves 12 to 13 headers (about 50 cycles) over the worst measured
+need. HOLD_IDLE = 32 is eight header times at the full rate, well above the
+one-cycle gaps of bank collisions, and it ends the hold 35 cycles after the
+last header of a burst. Seeds 1 to 32 chose the depth. Seeds 33 to 96 were
+run once afterwards and are recorded in run r06.
+
+The hold costs residence time and ring occupancy. The following table
+compares the workload run of both releases on seeds 1 and 13, from a monitor
+of the ports and of the ring occupancy over headers 2,000 to 2,800.
+
+============================================ ================ ================
+Figure                                       Release 1.0      Release 1.1
+============================================ ================ ================
+Beat 3 taken to beat 0 out, full rate        95 to 111 cycles 171 cycles
+Ring occupancy, full rate                    20 to 27         42
+End of traffic, last header taken to the     9 cycles after   HOLD_IDLE + 8
+first held header out                        its DONE         = 40 cycles
+Ring-full figures, HOLD_DEPTH up to 128      4.000 / 4.000    4.000 / 4.000
+READ to data, release to grant               5 / 4 cycles     5 / 4 cycles
+============================================ ================ ================
+
+A HOLD_DEPTH above 128 is not supported at the full rate with a full ring,
+because a header may then have to wait for a freed slot to be stored again
+and counted. The bench records the ring-full write-back figure at
+HOLD_DEPTH = 255 (run r06). HOLD_DEPTH = 0 or HOLD_IDLE = 0 turns the hold
+off.
+
+The following table gives the workload and ring-full figures of release 1.1
+on the bench seeds. The in and out figures are those of section 6.4.
+
+SEEDS_TABLE
 
 7 Clocks
 ========
@@ -657,7 +701,7 @@ Clock gates are ``hlb_clock_gate`` instances around an ``ICGx*_ASAP7_75t_R``
 or ``_L`` cell, with the test enable tied to ``scan_en``. They gate the bank
 write registers, the port skid entry and head fields, the port response
 data, the read return registers in the bands, the waiter entries, the egress
-buffer and the register file. Each gate's enable includes its domain's
+buffer and the register file, WRITEBACK_HOLD included. Each gate's enable includes its domain's
 synchronized reset, because resets act through D and a closed gate would keep
 stale state through a reset.
 
