@@ -126,7 +126,7 @@ synth: cells
 
 # Scripts that no stage sources are left out of the helpers, so that an edit
 # of them reruns no stage.
-STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl eco.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl eco.tcl eco_logic.tcl)
 FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS) flow/handoff.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
 
 export FLOW_HOME
@@ -155,29 +155,34 @@ cts: place
 route: cts
 	$(call flow_stage,route,$(FLOW_DIR)/4_cts.odb,$(FLOW_DIR)/5_route.odb)
 
-# The GDS is merged from the final DEF and the kit's cell layouts, then gets
-# its port pins as drawn metal and a picture. The memories are abstracts
-# without layout, so their empty cells are allowed.
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# gds_stage NAME: the GDS of database NAME, merged from its DEF and the kit's
+# cell layouts, with its port pins as drawn metal and a picture. The
+# memories are abstracts without layout, so their empty cells are allowed.
+gds_key = $(if $(filter 6_final,$(1)),gds,gds_$(1))
+define gds_stage
+$(call run_keyed,$(call gds_key,$(1)),$(FLOW_DIR)/$(call gds_key,$(1)).key, \
+	  $(FLOW_DIR)/$(1).def flow/gds_finish.py $(GDS_FILES) $(CELL_LEFS), \
+	  $(FLOW_DIR)/$(1).gds $(FLOW_DIR)/$(1).png, \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_DIR) \
+	    > $(FLOW_DIR)/$(call gds_key,$(1)).log 2>&1 && \
+	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/$(1).def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/$(1).gds \
+	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/$(call gds_key,$(1)).log 2>&1 && \
+	  klayout -zz -rd gds=$(FLOW_DIR)/$(1).gds -rd png=$(FLOW_DIR)/$(1).png \
+	    -r flow/gds_finish.py >> $(FLOW_DIR)/$(call gds_key,$(1)).log 2>&1 || { tail -20 $(FLOW_DIR)/$(call gds_key,$(1)).log; exit 1; })
+endef
+
 finish: route
 	$(call flow_stage,finish,$(FLOW_DIR)/5_route.odb, \
 	  $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v)
-	$(call run_keyed,gds,$(FLOW_DIR)/gds.key, \
-	  $(FLOW_DIR)/6_final.def flow/gds_finish.py $(GDS_FILES) $(CELL_LEFS), \
-	  $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png, \
-	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_DIR) \
-	    > $(FLOW_DIR)/gds.log 2>&1 && \
-	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/6_final.def \
-	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.gds \
-	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/gds.log 2>&1 && \
-	  klayout -zz -rd gds=$(FLOW_DIR)/6_final.gds -rd png=$(FLOW_DIR)/6_final.png \
-	    -r flow/gds_finish.py >> $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; })
+	$(call gds_stage,6_final)
 	$(call run_keyed,pictures,$(FLOW_DIR)/pictures.key, \
 	  flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/3_place.def $(FLOW_DIR)/5_route.def, \
 	  $(FLOW_DIR)/3_place.png $(FLOW_DIR)/3_place_congestion.png $(LAYOUT_PICTURE), \
@@ -203,9 +208,23 @@ picture: finish
 # ECO
 # ----------------------------------------------------------------------------
 
-# An ECO runs on the final database. RTL changes stand as patches in eco/,
-# applied to a copy of the sources, which is synthesized again as ECO_NETLIST.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# An ECO runs on the routed release database and leaves the release's
+# sources and stages as they are. RTL and bench changes stand as patches in
+# eco/, applied to a copy of the sources. The patched RTL is synthesized
+# again, which gives the netlist that the ECO's layout is proved equal to.
+# The layout change itself is the delta netlist, synthesized from
+# eco/*_delta.sv and bound to the release database's nets by
+# eco/*_binding.tcl.
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_DELTA     := $(firstword $(wildcard eco/*_delta.sv))
+ECO_BINDING   := $(firstword $(wildcard eco/*_binding.tcl))
+ECO_DELTA_SDC := $(firstword $(wildcard eco/*_delta.sdc))
+ECO_SRC       := $(ECO_DIR)/src
+ECO_NETLIST   := $(ECO_DIR)/synth/$(TOP).v
+ECO_DESIGN    := eco/design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_DELTA_TOP  = $(basename $(notdir $(ECO_DELTA)))
+ECO_DELTA_NETLIST = $(ECO_DIR)/delta/$(ECO_DELTA_TOP).v
 
 # ECO_HOLD_TARGET, a hold slack in ps, makes every end under it a miss that
 # the stage repairs. Left empty, only ends under 0 are repaired. The value is
@@ -214,20 +233,76 @@ ECO_HOLD_TARGET ?=
 ECO_SETTINGS    := $(FLOW_DIR)/eco_settings.txt
 export ECO_HOLD_TARGET
 
-eco: finish
+.PHONY: eco-src eco-synth eco-delta eco-logic eco-equiv
+
+eco-src:
+	$(call run_keyed,eco-src,$(ECO_DIR)/src.key, \
+	  $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(WRAP_FILES) $(BENCH_BINDS) $(SIM_MODELS) design.json, \
+	  $(ECO_RTL_FILES), \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
+	  tar cf - rtl tb sim design.json | tar xf - -C $(ECO_SRC) && \
+	  for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done)
+
+eco-synth: eco-src cells
+	$(call run_keyed,eco-synth,$(ECO_DIR)/synth.key, \
+	  tools/synth.tcl tools/tools.mk $(ECO_RTL_FILES) $(SDC_FILES) $(DONT_USE) $(LIB_FILES) $(MACRO_LIB_FILES), \
+	  $(ECO_NETLIST) $(ECO_DIR)/synth/stages, \
+	  mkdir -p $(ECO_DIR)/synth && \
+	  export TOP="$(TOP)" SYNTH_DIR="$(ECO_DIR)/synth" RTL_FILES="$(ECO_RTL_FILES)" \
+	         LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+	         DONT_USE_FILE="$(DONT_USE)" SDC_FLOW="$(SDC_FLOW)"; \
+	  $(SYNTH_RUN) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }; \
+	  $(call synth_summary,$(ECO_DIR)/synth))
+
+eco-delta: cells
+	@[ -n "$(ECO_DELTA)" ] && [ -n "$(ECO_BINDING)" ] && [ -n "$(ECO_DELTA_SDC)" ] \
+	  || { echo "eco-delta: eco/ needs a *_delta.sv, its *_delta.sdc and a *_binding.tcl"; exit 1; }
+	$(call run_keyed,eco-delta,$(ECO_DIR)/delta.key, \
+	  tools/synth.tcl tools/tools.mk rtl/hlb_clock_gate.sv $(ECO_DELTA) $(ECO_DELTA_SDC) $(DONT_USE) $(LIB_FILES) $(MACRO_LIB_FILES), \
+	  $(ECO_DELTA_NETLIST), \
+	  mkdir -p $(ECO_DIR)/delta && \
+	  export TOP="$(ECO_DELTA_TOP)" SYNTH_DIR="$(ECO_DIR)/delta" RTL_FILES="rtl/hlb_clock_gate.sv $(ECO_DELTA)" \
+	         LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+	         DONT_USE_FILE="$(DONT_USE)" SDC_FLOW="$(ECO_DELTA_SDC)"; \
+	  $(SYNTH_RUN) > $(ECO_DIR)/delta/synth.log 2>&1 || { tail -20 $(ECO_DIR)/delta/synth.log; exit 1; }; \
+	  $(call synth_summary,$(ECO_DIR)/delta))
+
+# The delta's cells are placed in free sites near their fan-in and fan-out,
+# its flops stitched into the chains and clocked from the tree, and the
+# touched nets routed again.
+eco-logic: finish eco-delta
+	$(call run_keyed,eco-logic,$(FLOW_DIR)/eco_logic.key, \
+	  flow/eco_logic.tcl flow/scan_swap.tcl $(FLOW_HELPERS) tools/tools.mk $(PNR_OPTIONS) $(SDC_FILES) $(DONT_USE) \
+	  $(FLOW_DIR)/6_final.odb $(ECO_DELTA_NETLIST) $(ECO_BINDING), \
+	  $(FLOW_DIR)/7_1_logic.odb $(FLOW_DIR)/7_1_logic.def $(FLOW_DIR)/7_1_logic_added.txt, \
+	  ECO_DELTA_NETLIST=$(ECO_DELTA_NETLIST) ECO_DELTA_BINDING=$(ECO_BINDING) \
+	    $(call pnr_script,flow/eco_logic.tcl,$(FLOW_DIR)/eco_logic.log) > /dev/null 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/eco_logic.log; exit 1; })
+
+# The timing and limit repair runs on the logic change where there is one,
+# else on the release's final database, and writes 7_eco with its GDS.
+ECO_START := $(if $(ECO_PATCHES),7_1_logic,6_final)
+ECO_START_DEPS := $(if $(ECO_PATCHES),eco-logic eco-synth,finish)
+
+eco: $(ECO_START_DEPS)
 	@mkdir -p $(FLOW_DIR) && echo "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)" > $(ECO_SETTINGS)
 	$(call run_keyed,eco,$(FLOW_DIR)/eco.key, \
-	  flow/eco.tcl $(FLOW_HELPERS) tools/tools.mk $(PNR_OPTIONS) tools/synth.tcl $(SDC_FILES) $(DONT_USE) \
-	  $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(ECO_PATCHES) $(RTL_FILES) $(ECO_SETTINGS), \
-	  $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def, \
-	  rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/src $(ECO_DIR)/synth && \
-	  tar cf - rtl tb sim design.json | tar xf - -C $(ECO_DIR)/src && \
-	  for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR)/src -p1 < $$patch || exit 1; done && \
-	  export TOP="$(TOP)" SYNTH_DIR="$(ECO_DIR)/synth" RTL_FILES="$(addprefix $(ECO_DIR)/src/,$(RTL_FILES))" \
-	         LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
-	         DONT_USE_FILE="$(DONT_USE)" SDC_FLOW="$(SDC_FLOW)" ECO_NETLIST="$(ECO_DIR)/synth/$(TOP).v" && \
-	  $(SYNTH_RUN) > $(ECO_DIR)/synth.log 2>&1 && \
-	  $(call pnr_script,flow/eco.tcl,$(FLOW_DIR)/eco.log) > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/eco.log; exit 1; })
+	  flow/eco.tcl $(FLOW_HELPERS) tools/tools.mk $(PNR_OPTIONS) $(SDC_FILES) $(DONT_USE) \
+	  $(FLOW_DIR)/$(ECO_START).odb $(FLOW_DIR)/$(ECO_START).def $(ECO_SETTINGS), \
+	  $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v, \
+	  ECO_START=$(ECO_START) $(call pnr_script,flow/eco.tcl,$(FLOW_DIR)/eco.log) > /dev/null 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/eco.log; exit 1; })
+	$(call gds_stage,7_eco)
+
+# Equivalence of the ECO's netlist with the patched RTL
+eco-equiv: eco
+	$(call run_keyed,eco-equiv,$(EQUIV_DIR)/eco.key, \
+	  tools/equiv.sh tools/tools.mk $(ECO_RTL_FILES) $(FLOW_DIR)/7_eco.v $(ECO_DIR)/synth.key, \
+	  $(EQUIV_DIR)/eco/report.json, \
+	  export TOP="$(TOP)" RTL_FILES="$(ECO_RTL_FILES)" LIB_FILES="$(LIB_FILES)" \
+	         MACRO_LIB_FILES="$(MACRO_LIB_FILES)" STAGES_DIR="$(ECO_DIR)/synth/stages"; \
+	  $(EQUIV_RUN) $(FLOW_DIR)/7_eco.v $(EQUIV_DIR)/eco > $(EQUIV_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/eco.log; exit 1; })
 
 # ----------------------------------------------------------------------------
 # Hand-off views

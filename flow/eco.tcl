@@ -6,11 +6,9 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 set_thread_count $threads
 
-# This stage repairs timing and limits only. A logic change would need its
-# cones copied in from the patched netlist, which it does not do.
-if {[llength [glob -nocomplain eco/*.patch]] > 0} {
-  error "eco/ holds logic patches, which this stage cannot apply"
-}
+# The stage repairs timing and limits on the routed database that the logic
+# change wrote, or on the release's final database where there is none.
+set start_stage [env_or ECO_START 6_final]
 
 # A hold target in ps counts every end under it as a miss and repairs it up
 # to the target. Without one, only ends under 0 are misses, and they are
@@ -26,7 +24,7 @@ if {$hold_target eq ""} {
   error "ECO_HOLD_TARGET is a hold slack in ps, not '$hold_target'"
 }
 
-read_db $build_dir/6_final.odb
+read_db $build_dir/$start_stage.odb
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
 set ::clock_tree_built 1
@@ -83,7 +81,7 @@ proc extract_and_count {def spef} {
   expr {$::setup_slack < 0 || $::hold_slack < $::hold_floor || $::limit_faults > 0}
 }
 
-set repair_needed [extract_and_count $build_dir/6_final.def $build_dir/7_eco_before.spef]
+set repair_needed [extract_and_count $build_dir/$start_stage.def $build_dir/7_eco_before.spef]
 if {!$repair_needed} {
   puts "eco: nothing to repair"
 }
@@ -100,6 +98,28 @@ if {$repair_needed} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # After a logic change the release's cells stay as they are and where they
+  # are, so the repair only adds buffers and sizes the cells that it brought.
+  set added_file $build_dir/${start_stage}_added.txt
+  if {[file exists $added_file]} {
+    set handle [open $added_file]
+    set added_names [dict create]
+    foreach name [split [string trim [read $handle]] \n] {
+      dict set added_names $name 1
+    }
+    close $handle
+    set kept {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $added_names [$inst getName]] && ![[$inst getMaster] isFiller]} {
+        lappend kept $inst
+      }
+    }
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
+    puts "eco: [llength $kept] release cells kept as they are"
+  }
+
   # Each repair runs only for its own kind of miss, and setup repair changes
   # few cells at a time.
   remove_fillers
@@ -110,8 +130,16 @@ if {$repair_needed} {
   if {$setup_slack < 0} {
     repair_timing -setup {*}$setup_repair_options -setup_margin $setup_margin
   }
-  if {$hold_slack < $hold_floor} {
+  # The repairs above can speed up short paths, such as scan enable buffers,
+  # so hold is timed again before its repair.
+  if {[worst_slack -min] < $hold_floor} {
     repair_timing -hold {*}$hold_repair_options -hold_margin $hold_aim
+  }
+
+  if {[info exists kept]} {
+    foreach inst $kept {
+      $inst setDoNotTouch 0
+    }
   }
 
   set changed {}
