@@ -325,13 +325,19 @@ VIEWS_COMMITTED := views/$(TOP).lef views/$(TOP)_pin_order.txt
 view_step = $(call pnr_script,$(1),$(VIEWS_DIR)/$(2).log) > /dev/null 2>&1 \
   || { tail -30 $(VIEWS_DIR)/$(2).log; exit 1; }
 
-handoff: finish
+# The views are those of the newest database: the ECO's where eco/ holds a
+# change, else the release's final one.
+VIEWS_STAGE := $(if $(ECO_PATCHES),7_eco,6_final)
+VIEWS_DEPS  := $(if $(ECO_PATCHES),eco,finish)
+export VIEWS_STAGE
+
+handoff: $(VIEWS_DEPS)
 	$(call run_keyed,handoff,$(VIEWS_DIR)/handoff.key, \
 	  $(VIEWS_SCRIPTS) $(FLOW_HELPERS) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
-	  $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds, \
+	  $(FLOW_DIR)/$(VIEWS_STAGE).odb $(FLOW_DIR)/$(VIEWS_STAGE).def $(FLOW_DIR)/$(VIEWS_STAGE).gds, \
 	  $(VIEWS_OUTPUTS), \
 	  rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) && \
-	  cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(TOP).gds && \
+	  cp $(FLOW_DIR)/$(VIEWS_STAGE).gds $(VIEWS_DIR)/$(TOP).gds && \
 	  VIEWS_DIR=$(VIEWS_DIR) openroad -no_splash -no_init -threads $(THREADS) -exit views/parasitics.tcl \
 	    > $(VIEWS_DIR)/parasitics.log 2>&1 || { tail -30 $(VIEWS_DIR)/parasitics.log; exit 1; }; \
 	  VIEWS_DIR=$(VIEWS_DIR) $(call view_step,views/abstract.tcl,abstract); \
@@ -369,36 +375,71 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # inside the design, so they run only in the simulator runs here.
 BENCH_BINDS := tb/hlb_bank_checks.sv
 
+# bench_runs DESIGN, FILES, DIR, EXTRA: one simulator run for each test of
+# DESIGN and each of EXTRA, whose words are joined by ~
+define bench_runs
+@mkdir -p $(3)
+@printf '%s\n' $(2) "-v $(CELL_MODELS)" > $(3)/files.f
+@passed=0; failed=0; \
+while read -r arguments; do \
+  if [ "$(origin SEED)" != file ]; then arguments="$$(echo "$$arguments" | sed 's/ *+seed=[0-9]*//') +seed=$(SEED)"; fi; \
+  name=$$(echo "$$arguments" | tr -c 'a-zA-Z0-9_\n' '_'); \
+  if $(call sim_test,$(3)/files.f,$(BENCH_TOP),$$arguments) > $(3)/$$name.log 2>&1; then \
+    echo "PASS bench $$arguments"; passed=$$((passed + 1)); \
+  else \
+    echo "FAIL bench $$arguments (log $(3)/$$name.log)"; failed=$$((failed + 1)); \
+  fi; \
+done < <(python3 -c 'import json; print("\n".join(json.load(open("$(1)"))["bench"]["plusargs"]))'; \
+         for extra in $(4); do echo "$$extra" | tr '~' ' '; done); \
+echo "bench: $$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
 bench:
-	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS) "-v $(CELL_MODELS)" > $(BENCH_DIR)/files.f
-	@passed=0; failed=0; \
-	while read -r arguments; do \
-	  if [ "$(origin SEED)" != file ]; then arguments="$$(echo "$$arguments" | sed 's/ *+seed=[0-9]*//') +seed=$(SEED)"; fi; \
-	  name=$$(echo "$$arguments" | tr -c 'a-zA-Z0-9_\n' '_'); \
-	  if $(call sim_test,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$arguments) > $(BENCH_DIR)/$$name.log 2>&1; then \
-	    echo "PASS bench $$arguments"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL bench $$arguments (log $(BENCH_DIR)/$$name.log)"; failed=$$((failed + 1)); \
-	  fi; \
-	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
-	echo "bench: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+	$(call bench_runs,design.json,$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS),$(BENCH_DIR))
+
+# The ECO's bench runs on the patched copy of the sources.
+ECO_BENCH_FILES = $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS))
+
+# The sign-off bench takes twelve runs. The ring-full run of seed 1 is part of
+# test=seeds there, and the runs below are made here too.
+ECO_EXTRA_RUNS := +test=ring_full +test=random~+seed=2 \
+                  $(addprefix +test=,hold_end hold_bound hold_pause hold_full hold_resets hold_register)
+
+bench-eco: eco-src
+	$(call bench_runs,$(ECO_DESIGN),$(ECO_BENCH_FILES),$(BENCH_DIR)/eco,$(ECO_EXTRA_RUNS))
+
+# Seeds 33 to 96 of the workload and ring-full runs, which took no part in
+# choosing the hold depth, for the record
+bench-seeds-eco: eco-src
+	@mkdir -p $(BENCH_DIR)/eco
+	@printf '%s\n' $(ECO_BENCH_FILES) "-v $(CELL_MODELS)" > $(BENCH_DIR)/eco/seeds.f
+	@$(call sim_test,$(BENCH_DIR)/eco/seeds.f,$(BENCH_TOP),+test=seeds +first_seed=33 +last_seed=96) \
+	  > $(BENCH_DIR)/eco/seeds_33_96.log 2>&1; status=$$?; \
+	grep -E '^(seed|FIGURE)' $(BENCH_DIR)/eco/seeds_33_96.log; exit $$status
 
 # Counters preset near 2^32 by a deposit into the design, which the sign-off
 # bench may not make. A run passes on exit 0 with a BENCH PASS line.
 WRAP_TOP   := hlb_wrap_tb
 WRAP_FILES := tb/hlb_wrap_tb.sv
 
+# bench_wrap FILES, DIR
+define bench_wrap
+@mkdir -p $(2)
+@printf '%s\n' $(1) "-v $(CELL_MODELS)" > $(2)/wrap.f
+@if $(call sim_test,$(2)/wrap.f,$(WRAP_TOP),) > $(2)/wrap.log 2>&1 && \
+    grep -qx 'BENCH PASS' $(2)/wrap.log; then \
+  echo "PASS bench-wrap"; \
+else \
+  echo "FAIL bench-wrap (log $(2)/wrap.log)"; exit 1; \
+fi
+endef
+
 bench-wrap:
-	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS) "-v $(CELL_MODELS)" > $(BENCH_DIR)/wrap.f
-	@if $(call sim_test,$(BENCH_DIR)/wrap.f,$(WRAP_TOP),) > $(BENCH_DIR)/wrap.log 2>&1 && \
-	    grep -qx 'BENCH PASS' $(BENCH_DIR)/wrap.log; then \
-	  echo "PASS bench-wrap"; \
-	else \
-	  echo "FAIL bench-wrap (log $(BENCH_DIR)/wrap.log)"; exit 1; \
-	fi
+	$(call bench_wrap,$(RTL_FILES) $(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS),$(BENCH_DIR))
+
+bench-wrap-eco: eco-src
+	$(call bench_wrap,$(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/eco)
 
 # Equivalence of the placed netlist with the RTL.
 equiv:
@@ -432,6 +473,11 @@ ci-function:
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory bench-wrap || status=1; \
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function || status=1; \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	  $(MAKE) --no-print-directory bench-eco || status=1; \
+	  $(MAKE) --no-print-directory bench-wrap-eco || status=1; \
+	  $(SIGNOFF_ECO) --only lock,design,bench --out build/signoff/ci_eco_function || status=1; \
+	fi; \
 	exit $$status
 
 ci-place: place
@@ -464,38 +510,61 @@ OWN_CHECKS := $(sort $(wildcard scripts/check_*.py scripts/check_*.tcl scripts/c
 CHECKS_DIR := build/checks
 MACRO_MODELS := $(foreach macro,$(MACROS),--model sim/$(macro).v)
 
-# The project's own checks of what sign-off does not measure, on the final
-# layout: restricted cells, SLVT share, plan, scan flush and unknown outputs.
+# own_checks STAGE, DESIGN, CONFIG, OUT: the project's own checks of what
+# sign-off does not measure, on the layout STAGE: restricted cells, SLVT
+# share, plan, scan flush of every chain, and unknown control outputs after
+# reset in a four-state run of its netlist.
+define own_checks
+@passed=0; failed=0; \
+for check in $(OWN_CHECKS); do \
+  echo "---- $$check"; \
+  if $(call run_script,$$check,$(FLOW_DIR)/$(1).def); then \
+    passed=$$((passed + 1)); \
+  else \
+    echo "FAIL $$check"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "---- scripts/scan_flush.py"; \
+if SIM="$(SIM_COMMAND)" python3 scripts/scan_flush.py --netlist $(FLOW_DIR)/$(1).v \
+     $(MACRO_MODELS) --out $(4)/scan_flush; then \
+  passed=$$((passed + 1)); else echo "FAIL scan_flush"; failed=$$((failed + 1)); fi; \
+echo "---- scripts/xcheck.py"; \
+if SIM="$(SIM_COMMAND)" python3 scripts/xcheck.py --design $(2) --config $(3) --out $(4)/xcheck && \
+   SIM="$(SIM_COMMAND)" python3 scripts/xcheck.py --design $(2) --config $(3) --netlist $(FLOW_DIR)/$(1).v \
+     --out $(4)/xcheck_netlist; then \
+  passed=$$((passed + 1)); else echo "FAIL xcheck"; failed=$$((failed + 1)); fi; \
+echo "checks: $$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
+.PHONY: checks-eco bench-eco bench-wrap-eco bench-seeds-eco
+
 checks: finish
-	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  echo "---- $$check"; \
-	  if $(call run_script,$$check,$(FLOW_DIR)/6_final.def); then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$check"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "---- scripts/scan_flush.py"; \
-	if SIM="$(SIM_COMMAND)" python3 scripts/scan_flush.py --netlist $(FLOW_DIR)/6_final.v \
-	     $(MACRO_MODELS) --out $(CHECKS_DIR)/scan_flush; then \
-	  passed=$$((passed + 1)); else echo "FAIL scan_flush"; failed=$$((failed + 1)); fi; \
-	echo "---- scripts/xcheck.py"; \
-	if SIM="$(SIM_COMMAND)" python3 scripts/xcheck.py --out $(CHECKS_DIR)/xcheck; then \
-	  passed=$$((passed + 1)); else echo "FAIL xcheck"; failed=$$((failed + 1)); fi; \
-	echo "checks: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call own_checks,6_final,design.json,signoff/hlb.toml,$(CHECKS_DIR))
+
+checks-eco: eco
+	$(call own_checks,7_eco,$(ECO_DESIGN),signoff/hlb_eco.toml,$(CHECKS_DIR)/eco)
 
 # The whole sign-off run, then the own checks and the simulator runs that
 # look inside the design. All always run. The hand-off views come first,
 # because the sign-off holds the committed abstract and pin order equal to
 # them.
-signoff: finish handoff
+# With a change in eco/, the ECO's database, configuration, checks and
+# benches follow those of the release, and either failing fails the run.
+SIGNOFF_ECO := signoff run signoff/hlb_eco.toml
+
+signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv)
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/hlb || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory bench-wrap || status=1; \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	  $(SIGNOFF_ECO) --out build/signoff/hlb_eco || status=1; \
+	  $(MAKE) --no-print-directory checks-eco || status=1; \
+	  $(MAKE) --no-print-directory bench-eco || status=1; \
+	  $(MAKE) --no-print-directory bench-wrap-eco || status=1; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ set views_dir [env_or VIEWS_DIR build/handoff]
 set corners   [dict create $corner [dict get $corners $corner]]
 file mkdir $views_dir
 
-read_db $build_dir/6_final.odb
+read_db $build_dir/[env_or VIEWS_STAGE 6_final].odb
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
 read_spef $views_dir/$top.spef

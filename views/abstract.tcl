@@ -9,7 +9,7 @@ set_thread_count $threads
 set views_dir [env_or VIEWS_DIR build/handoff]
 file mkdir $views_dir
 
-read_db $build_dir/6_final.odb
+read_db $build_dir/[env_or VIEWS_STAGE 6_final].odb
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]

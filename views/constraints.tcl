@@ -15,7 +15,7 @@ set corners   [dict create $corner [dict get $corners $corner]]
 set sdc_dir   [file dirname $sdc_flow]
 set output    $views_dir/${top}_${mode}_$corner.sdc
 
-read_db $build_dir/6_final.odb
+read_db $build_dir/[env_or VIEWS_STAGE 6_final].odb
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
 read_spef $views_dir/$top.spef

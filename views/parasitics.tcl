@@ -24,7 +24,7 @@ foreach vt $vt_flavours {
 foreach macro $macro_cells {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_def $build_dir/6_final.def
+read_def $build_dir/[env_or VIEWS_STAGE 6_final].def
 
 # ----------------------------------------------------------------------------
 # Extraction
