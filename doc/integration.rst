@@ -15,15 +15,16 @@ provide. The outline is 235.44 x 190.08 um (HLB Specification, section 11.1).
 2 Hand-off files
 ================
 
-``make handoff`` builds the views in the following table from the final
-routed database into ``build/handoff/``. ``make signoff`` builds them before
+Release 1.1 of the block is the ECO database of HLB Specification, section
+14, and ``make handoff`` builds the views in the following table from it
+into ``build/handoff/``. The views of release 1.0 come from its own commit. ``make signoff`` builds them before
 the sign-off run, which holds the committed copies of the abstract and the
 pin order equal to the build.
 
 =========================== ============ ============================== ===================================
 File                        Corner       Generator                      Content
 =========================== ============ ============================== ===================================
-``hlb.gds``                 None         ``make finish``                Merged GDS of the block
+``hlb.gds``                 None         ``make eco``                   Merged GDS of the block
 ``hlb.lef``                 None         ``views/abstract.tcl``         Abstract, committed as ``views/hlb.lef``
 ``hlb_pin_order.txt``       None         ``views/abstract.tcl``         Pin order, committed in ``views/``
 ``hlb.spef``                SS and FF    ``views/parasitics.tcl``       Parasitics of the routed block
@@ -158,8 +159,8 @@ following table gives the chains.
 =========== ============================ =========== ======== =====================
 Chains      Ports                        Clock       Flops    Inversion
 =========== ============================ =========== ======== =====================
-0 to 14     ``scan_in[k]`` to            ``clk``     829 or   Odd length inverts
-            ``scan_out[k]``                          830
+0 to 14     ``scan_in[k]`` to            ``clk``     829 to   Odd length inverts
+            ``scan_out[k]``                          845
 15          ``scan_in[15]`` to           ``reg_clk`` 112      Does not invert
             ``scan_out[15]``
 =========== ============================ =========== ======== =====================
@@ -167,8 +168,10 @@ Chains      Ports                        Clock       Flops    Inversion
 Every flop is an ASAP7 scan flop with only a QN output, so the bit shifted
 in inverts at each flop. A chain of odd length therefore delivers the
 complement of the shifted-in pattern at ``scan_out``, and a chain of even
-length the pattern itself. The chains with 829 flops are 0, 1, 3, 5, 7, 9,
-11 and 13. The spare flops of HLB Specification, section 11.6, are on no
+length the pattern itself. Chain 8 has 839 flops and chain 11 has 845,
+since release 1.1 added its 25 new flops to them. Of the other chains, 0, 1,
+3, 5, 7, 9 and 13 have 829 flops and the rest 830. The chains of odd length,
+which invert, are 0, 1, 3, 5, 7, 8, 9, 11 and 13. The spare flops of HLB Specification, section 11.6, are on no
 chain. In functional operation ``scan_out`` carries no meaning.
 
 8 Timing views
@@ -205,6 +208,15 @@ the frame's last beat, and no later frame continues it. The receiver of the
 write-back stream must clear its beat count and its partial data on the same
 reset. Otherwise it takes the first beats of the next header as the rest of
 the abandoned one, and all later headers are misaligned.
+
+From release 1.1 the write-back keeps a backlog of HOLD_DEPTH headers (HLB
+Interface, section 3.5), so a header leaves about 171 cycles after it
+arrived at the reset values, against about 100 in release 1.0, and the last
+headers of a burst leave HOLD_IDLE + 8 cycles after the last header arrived.
+A receiver that waits for a particular header must allow for this.
+Software that needs release 1.0's timing writes 0 to WRITEBACK_HOLD, which
+then holds from an empty ring on. Software reads the revision in bits 7:0
+of the ID register, 2 for release 1.1.
 
 10 Ticket in header byte 127
 ============================

@@ -298,10 +298,10 @@ it.
        remains after D is lowered or set to 0.
    * - D = 0 or H = 0
      - The hold is always open, and from an empty ring the write-back
-       behaves as in release 1.0 of the block. H of 1 to 4 opens the hold
-       in some cycles between headers at the full rate. H must be at least 5
-       for a one-cycle gap in the ingress at that rate to leave the hold
-       closed.
+       behaves as in release 1.0 of the block. H of 1 to 3 opens the hold
+       in some cycles between headers at the full rate, and H = 4 opens it
+       at any gap of one cycle in the ingress. H must be at least 5 for the
+       hold to stay closed through such a gap.
 
 4 Core port operations
 ======================

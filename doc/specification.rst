@@ -543,7 +543,16 @@ off.
 The following table gives the workload and ring-full figures of release 1.1
 on the bench seeds. The in and out figures are those of section 6.4.
 
-SEEDS_TABLE
+============ ============ ======= ======= ======= ========
+Seeds        Use          In      Out     Full in Full out
+============ ============ ======= ======= ======= ========
+1 to 32      Chose depth  4.000   4.000   4.000   4.000
+33 to 96     Record only  4.000   4.000   4.000   4.000
+============ ============ ======= ======= ======= ========
+
+Each figure is the worst of its seeds, and every seed gave 4.000 in all four
+(``test=seeds``, run r06). The heavy run of seed 1 gives 5.644 in and 5.515
+out, against 5.689 and 5.486 in release 1.0.
 
 7 Clocks
 ========
@@ -1013,3 +1022,88 @@ throughput figures. The project's own scripts report under these keys in
 ``scan_chains`` and ``pin_sides``. Flat timing across a hierarchy is not
 needed while the block is flat. A scan shift simulation through every chain
 and a four-state reset simulation complete the own checks.
+
+14 Release 1.1 ECO
+==================
+
+14.1 Method
+-----------
+
+Release 1.1 is made by a functional ECO on the routed database of release
+1.0. The sources and layout stages of release 1.0 stay as they are, so
+``make`` rebuilds its database. The change stands in ``eco/`` as follows.
+
+==================================== ===============================================
+File                                 Content
+==================================== ===============================================
+``0001-writeback-hold-rtl.patch``    RTL of the hold, WRITEBACK_HOLD and ID revision
+``0002-writeback-hold-bench.patch``  Testbench and reference model of release 1.1
+``writeback_hold_delta.sv``          Netlist change, written against release 1.0
+``writeback_hold_delta.sdc``         Clock and budgets of the delta's synthesis
+``writeback_hold_binding.tcl``       Nets of the release database for each delta port
+``design.json``                      Sources and bench runs of the patched copy
+==================================== ===============================================
+
+``make eco`` applies the patches to a copy of the sources and synthesizes
+the patched RTL with the release's synthesis script. That netlist is the
+reference for the ECO's equivalence check. The delta is synthesized on its
+own from the restricted cell list. Its inputs are nets of the release
+database, mostly inverted register outputs, and its outputs take over the
+loads of two kinds of nets. The first is the issue condition of the release
+unit ("frame closed and next done mark missing"), found as the gate on the
+frame-open register's output whose cone holds the done marks. The second is
+the read value of bits 15:0 at the D pins of the register block's read data
+registers. Each delta input pin joins the net nearest to it among those that
+carry its value uninverted through the buffer trees of the release.
+
+The stage places each new cell at the mean of the pins that it connects,
+with every cell of release 1.0 locked, and legalizes it into a free site.
+The 25 new flops become scan flops and enter the chain link nearest to them,
+16 into chain 11 and 9 into chain 8. The counter and release flops join the
+nearest leaf net of the ungated core clock tree, and the new clock gate of
+WRITEBACK_HOLD joins the net that feeds the CONTROL register's gate, so that
+the gated flops see the same latency as CONTROL. Only the touched nets are
+routed again, by incremental global and detailed routing. Timing and hold
+are then repaired on OpenRCX parasitics, with the release cells untouched,
+and fill and GDS follow.
+
+14.2 Frozen figures
+-------------------
+
+The sign-off configuration of the ECO, ``signoff/hlb_eco.toml``, includes
+the block's limits unchanged and adds a frozen table against the release
+1.0 database. It keeps ports, pin shapes, pin order, outline and placement,
+so that no release cell moves or goes. Netlist, logic, base layers and clock
+tree are left out, because the change adds logic, fill and clock sinks. The
+figures of the ECO are given in run r06.
+
+14.3 Bench runs
+---------------
+
+The sign-off of the ECO runs the bench of release 1.1 on the patched copy.
+The sign-off takes twelve runs, so the ring-full run of seed 1 runs inside
+``test=seeds`` there, and ``make bench-eco`` adds the runs of the following
+table that the sign-off leaves out.
+
+======================= ========================================================================
+Run                     Content
+======================= ========================================================================
+``test=seeds``          Workload and ring-full runs of seeds 1 to 32 (``+first_seed``,
+                        ``+last_seed``), each after both resets, worst figures as goals
+``test=hold``           The six hold runs below, in one simulation
+``test=hold_end``       Steady traffic and end of traffic at three settings of WRITEBACK_HOLD
+``test=hold_bound``     Trickle traffic, the bound of HLB Interface, section 3.5, and the
+                        opening after each header
+``test=hold_pause``     Write-back pause and ingress pause in mid-backlog
+``test=hold_full``      Ring full at HOLD_DEPTH 128 and 255
+``test=hold_resets``    Each reset alone and both in mid-backlog, with an access to
+                        WRITEBACK_HOLD in the first cycle after each
+``test=hold_register``  Reset value, write and read, writes in mid-stream, HOLD_DEPTH and
+                        HOLD_IDLE of 0, HOLD_IDLE of 1 to 5
+``test=ring_full``      As in release 1.0 (``make bench-eco`` only)
+``test=random``         Seed 2 (``make bench-eco`` only)
+======================= ========================================================================
+
+A monitor in the hold runs checks every write-back start against the rule
+of HLB Interface, section 3.5, from the port activity alone.
+``make bench-seeds-eco`` runs seeds 33 to 96 for the record.
