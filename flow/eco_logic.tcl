@@ -400,7 +400,9 @@ dict for {name entry} $delta_insts {
     error "no master $master_name for $name"
   }
   if {[regexp {^(DFF|ICG)} $master_name]} {
-    set inst_name $name
+    # Bus brackets in a name are escaped in the database, as the release's
+    # own registers are, or the timer reads them as a bus bit.
+    set inst_name [string map {[ \\[ ] \\]} $name]
   } else {
     set inst_name $prefix[regsub -all {[^A-Za-z0-9_]} $name _]
   }
