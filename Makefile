@@ -196,13 +196,16 @@ finish: route
 
 # Pictures from the DEFs: the placement, its estimated congestion, and the
 # small layout picture of the README, which shows the macros and the cell
-# density without wires. make picture copies that one to doc/hlb_layout.png,
-# the committed picture.
+# density without wires. make picture copies that one, or the ECO's, to
+# doc/hlb_layout.png, the committed picture.
 PICTURE        = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl >> $(FLOW_DIR)/picture.log 2>&1
 LAYOUT_PICTURE = $(FLOW_DIR)/$(TOP)_layout.png
 
-picture: finish
-	cp $(LAYOUT_PICTURE) doc/$(TOP)_layout.png
+ECO_PICTURE = $(FLOW_DIR)/$(TOP)_eco_layout.png
+
+# The README's picture is that of the newest database.
+picture: $(if $(ECO_PATCHES),eco,finish)
+	cp $(if $(ECO_PATCHES),$(ECO_PICTURE),$(LAYOUT_PICTURE)) doc/$(TOP)_layout.png
 
 # ----------------------------------------------------------------------------
 # ECO
@@ -293,6 +296,13 @@ eco: $(ECO_START_DEPS)
 	  ECO_START=$(ECO_START) $(call pnr_script,flow/eco.tcl,$(FLOW_DIR)/eco.log) > /dev/null 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/eco.log; exit 1; })
 	$(call gds_stage,7_eco)
+	$(call run_keyed,eco-picture,$(FLOW_DIR)/eco_picture.key, \
+	  flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/7_eco.def, \
+	  $(ECO_PICTURE), \
+	  rm -f $(FLOW_DIR)/picture.log && \
+	  PICTURE_DEF=$(FLOW_DIR)/7_eco.def PICTURE_IMAGE=$(ECO_PICTURE) PICTURE_WIDTH=600 \
+	    PICTURE_WIRES=false PICTURE_HEAT="Placement Density" $(PICTURE) \
+	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; })
 
 # Equivalence of the ECO's netlist with the patched RTL
 eco-equiv: eco

@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 # Clock, reset and scan enable
 bind clk      [clock_leaf_nets clk]
 bind gate_clk [list [pin_net [instance u_regs.u_control_gate.u_icg] CLK]]
-bind reset    [true_nets [pin_net [register u_core_reset_sync.stage2] QN]]
-bind scan_en  [true_nets [[$block findBTerm scan_en] getNet]]
+bind reset    [branch_nets [pin_net [register u_core_reset_sync.stage2] QN]]
+bind scan_en  [branch_nets [[$block findBTerm scan_en] getNet]]
 
 # Register block
 bind request_seen_n  [true_nets [pin_net [register u_regs.u_request_sync.stage2] QN]]

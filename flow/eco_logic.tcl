@@ -182,6 +182,16 @@ proc true_nets {net} {
   return $nets
 }
 
+# Nets of a buffer tree behind its root, so that new loads do not slow the
+# root's edge for the whole tree. A source without a tree gives itself.
+proc branch_nets {net} {
+  set nets [lsearch -all -inline -not -exact [true_nets $net] $net]
+  if {![llength $nets]} {
+    return [list $net]
+  }
+  return $nets
+}
+
 proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} {
@@ -533,8 +543,8 @@ foreach inst [$block getInsts] {
 }
 
 # The swap joins SE to the port's net. It moves to the nearest net of the
-# scan enable tree.
-set scan_enable_nets [true_nets [[$block findBTerm scan_en] getNet]]
+# scan enable tree behind the port.
+set scan_enable_nets [branch_nets [[$block findBTerm scan_en] getNet]]
 foreach inst $new_insts {
   foreach pin {SE} {
     set iterm [$inst findITerm $pin]

@@ -16,7 +16,11 @@ r02  0f86bec  placement  -0.056    -0.280    n/a        n/a                  n/a
 r03  40babbf  sign-off   +0.082    0         +0.003     0                    0      9,332            49.7    69,476
 r04  af84b03  sign-off   +0.059    0         +0.009     0                    0      9,443            49.9    71,084
 r05  01210c4  release    +0.059    0         +0.009     0                    0      9,443            49.9    71,084
+r06  df3abcc  ECO        +0.060    0         +0.010     0                    0      9,462            50.0    71,232
 ==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
+
+Run r06 is the ECO of release 1.1 on the release 1.0 database, signed off
+with ``signoff/hlb_eco.toml``.
 
 The synthesis figure in parentheses is the estimate before buffering. Cell
 area counts standard cells without macros, and Cells counts synthesized

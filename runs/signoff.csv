@@ -20,3 +20,29 @@ hlb,setup_slack_ns,0.059323
 hlb,synth_cells,47439
 hlb,timed_endpoints,57250
 hlb,wire_length_um,1.03941e+06
+hlb_eco,bench_full_in_cycles_per_header,4
+hlb_eco,bench_full_out_cycles_per_header,4
+hlb_eco,bench_heavy_in_cycles_per_header,5.644
+hlb_eco,bench_heavy_out_cycles_per_header,5.515
+hlb_eco,bench_hold255_full_out_cycles_per_header,10
+hlb_eco,bench_in_cycles_per_header,4
+hlb_eco,bench_out_cycles_per_header,4
+hlb_eco,bench_read_latency_cycles,5
+hlb_eco,bench_release_latency_cycles,4
+hlb_eco,bench_seeds_worst_full_in_cycles_per_header,4
+hlb_eco,bench_seeds_worst_full_out_cycles_per_header,4
+hlb_eco,bench_seeds_worst_in_cycles_per_header,4
+hlb_eco,bench_seeds_worst_out_cycles_per_header,4
+hlb_eco,cell_area_um2,9462.06
+hlb_eco,core_area_um2,42932.9
+hlb_eco,die_area_um2,44752.4
+hlb_eco,excepted_endpoints,384
+hlb_eco,exceptions,12
+hlb_eco,hold_slack_ns,0.010037
+hlb_eco,max_delays_ns,1.176
+hlb_eco,period_ns,1.176
+hlb_eco,power_mw,97.5057
+hlb_eco,setup_slack_ns,0.059617
+hlb_eco,synth_cells,47481
+hlb_eco,timed_endpoints,57352
+hlb_eco,wire_length_um,1.04368e+06
