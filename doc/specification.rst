@@ -1106,4 +1106,13 @@ Run                     Content
 
 A monitor in the hold runs checks every write-back start against the rule
 of HLB Interface, section 3.5, from the port activity alone.
+
+The bench of release 1.1 also extends three runs of release 1.0. The
+ordering run saturates each of the eight banks in turn from all eight
+ports, alone and beside the ingress stream, and the lock run sends 64
+LOCKs that are all granted at once. In both, a check holds that while one
+port's request waits, no other port is taken more than twice, from the
+first request of each port on (HLB Specification, sections 2.4 and 4.4).
+The core reset run moves both counters of every counter row, resets the
+core and checks that the init sweep cleared each row.
 ``make bench-seeds-eco`` runs seeds 33 to 96 for the record.
