@@ -119,7 +119,7 @@ Mutants
 Three further draws of the sign-off's mutants (``--only mutants --seed``
 2, 3 and 4) passed their bars, with 28 of 30 and 19, 17 and 17 of 20
 caught. One of their mutants lay in the hold logic (the saturation value of
-the idle counter) and ``test=hold`` caught it. The 14 survivors lie in
+the idle counter) and ``test=hold`` caught it. The 13 survivors lie in
 release 1.0's arbiters, register handshake, reset synchronizer and init
 sweep, and stand as listed misses of the bench (section "What went
 unchecked").
@@ -170,7 +170,7 @@ What went unchecked
 * The sign-off draws its mutants over the whole design. The draw of this
   run touched the release unit and the register block, but none of the new
   lines of the hold. Of three further draws, one hit the hold logic.
-* The further draws left 14 mutants that no bench run catches, all in logic
+* The further draws left 13 mutants that no bench run catches, all in logic
   of release 1.0: round-robin state of the lock unit, of FETCH and of banks
   1, 2 and 6; the register port's armed and acknowledge conditions; the
   core reset synchronizer of the register port; the response valid of
