@@ -303,6 +303,70 @@ it.
        at any gap of one cycle in the ingress. H must be at least 5 for the
        hold to stay closed through such a gap.
 
+3.6 Write-back held status
+--------------------------
+
+STATUS bit 14 shows when the write-back hold keeps a finished header back, so
+that software can see the backlog and tune WRITEBACK_HOLD. The bit is 1 in
+cycle t exactly when all of the following hold in cycle t:
+
+- The oldest stored header whose write-back has not started is done (its
+  thread has sent DONE for it).
+- No write-back frame is being read. A frame is being read from the cycle
+  after its start until the cycle in which its last chunk is read for
+  write-back.
+- The hold of section 3.5 is closed in cycle t.
+
+The bit looks neither at CONTROL bit 1 nor at ``hdr_out_ready``. In a cycle
+in which the bit is 1, the header would start but for the hold. A read whose
+value is taken at the ``clk`` edge that ends cycle t + 1 returns the bit of
+cycle t, in the same way as the other STATUS fields. The bit is in the ``clk``
+domain and is cleared by the core reset.
+
+The following table gives the bit in each case of section 3.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - STATUS bit 14
+   * - Backlog building at the reset values
+     - From an empty ring the bit rises once the first header is done and
+       stays 1 until the hold opens, when the occupancy exceeds D.
+       It then falls and is 0 while that header's frame is read.
+   * - Steady traffic at the full rate
+     - 1 in the cycles between frames in which the occupancy has not yet
+       exceeded D, and 0 while a frame is read and while the hold is open.
+   * - End of traffic
+     - 1 from the cycle after the last frame read before the end, while the
+       next header is done, until the hold opens H + 3 cycles after the last
+       header is taken. It is then 0 while the backlog is written back, and
+       stays 0 once the ring is empty.
+   * - Write-back paused (CONTROL bit 1)
+     - The bit does not look at the pause. It is 1 while the hold is closed
+       and the next header is done, and 0 while the hold is open, so it stays
+       0 while only the pause holds the stream.
+   * - Ingress paused (CONTROL bit 0)
+     - The hold opens H + 3 cycles after the last header taken, and the bit
+       falls then.
+   * - Ring full
+     - 0, because the hold is open.
+   * - A frame being read
+     - 0, whatever the hold.
+   * - Core reset, alone or with the register reset
+     - 0 during the reset, because the ring, the done marks and the hold are
+       cleared, and after it until a header is stored and done again. The
+       first read that completes after the reset returns 0.
+   * - Register reset alone
+     - Unchanged, because the core domain keeps running.
+   * - WRITEBACK_HOLD written in mid-stream
+     - The bit follows the hold, with the new value in effect from the second
+       ``clk`` cycle after the write (section 3.5).
+   * - D = 0 or H = 0
+     - 0, because the hold is always open. H of 1 to 4 gives 1 in the cycles
+       in which the hold is closed.
+
 4 Core port operations
 ======================
 
@@ -461,9 +525,10 @@ table gives the register map.
 ======== ================== ====== ========== ======================================================
 Address  Name               Access Reset      Content
 ======== ================== ====== ========== ======================================================
-0x00     ID                 RO     0x484C4202 Block identifier, revision in bits 7:0
+0x00     ID                 RO     0x484C4203 Block identifier, revision in bits 7:0
 0x01     STATUS             RO     0          Bit 0 init done, bit 1 ring full, bits 12:4 ring
-                                              occupancy (0 to 256), bit 13 ingress discarding
+                                              occupancy (0 to 256), bit 13 ingress discarding,
+                                              bit 14 write-back held (section 3.6)
 0x02     CONTROL            RW     0          Bit 0 ingress pause, bit 1 write-back pause
 0x03     HEADERS_IN         RO     0          Headers stored
 0x04     HEADERS_OUT        RO     0          Headers written back
@@ -479,8 +544,9 @@ Address  Name               Access Reset      Content
                                               (section 3.5)
 ======== ================== ====== ========== ======================================================
 
-The revision in the ID register is 1 for release 1.0 of the block and 2 for
-release 1.1, which adds WRITEBACK_HOLD. STATUS, CONTROL, WRITEBACK_HOLD and
+The revision in the ID register is 1 for release 1.0 of the block, 2 for
+release 1.1, which adds WRITEBACK_HOLD, and 3 for release 1.2, which adds
+STATUS bit 14. STATUS, CONTROL, WRITEBACK_HOLD and
 the counters sit in the ``clk`` domain and are reset by ``rst_n``. SCRATCH sits in the ``reg_clk`` domain and is reset by
 ``reg_rst_n``. Unused STATUS, CONTROL and WRITEBACK_HOLD bits read 0. Ring occupancy counts
 the slots that hold a stored header and have not been freed. HEADERS_IN
