@@ -315,6 +315,75 @@ eco-equiv: eco
 	    || { tail -20 $(EQUIV_DIR)/eco.log; exit 1; })
 
 # ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+# A metal-only change runs on the routed database of the logic ECO and uses
+# only the spare cells that release 1.0 placed. Its RTL and bench patches in
+# eco/metal/ apply on top of those of eco/ to a copy of their own, and the
+# patched RTL is synthesized again for the equivalence check. The mapping of
+# the change onto spare cells is the stage's script, eco/metal/*_spares.tcl,
+# sourced by flow/eco_metal.tcl.
+METAL_PATCHES  := $(sort $(wildcard eco/metal/*.patch))
+METAL_SPARES   := $(firstword $(wildcard eco/metal/*_spares.tcl))
+METAL_DIR      := build/metal
+METAL_SRC      := $(METAL_DIR)/src
+METAL_NETLIST  := $(METAL_DIR)/synth/$(TOP).v
+METAL_DESIGN   := eco/metal/design.json
+METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+METAL_PICTURE  := $(FLOW_DIR)/$(TOP)_metal_layout.png
+
+.PHONY: metal-src metal-synth eco-metal metal-equiv
+
+metal-src:
+	$(call run_keyed,metal-src,$(METAL_DIR)/src.key, \
+	  $(ECO_PATCHES) $(METAL_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(WRAP_FILES) $(BENCH_BINDS) $(SIM_MODELS) design.json, \
+	  $(METAL_RTL_FILES), \
+	  rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC) && \
+	  tar cf - rtl tb sim design.json | tar xf - -C $(METAL_SRC) && \
+	  for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -s -d $(METAL_SRC) -p1 < $$patch || exit 1; done)
+
+metal-synth: metal-src cells
+	$(call run_keyed,metal-synth,$(METAL_DIR)/synth.key, \
+	  tools/synth.tcl tools/tools.mk $(METAL_RTL_FILES) $(SDC_FILES) $(DONT_USE) $(LIB_FILES) $(MACRO_LIB_FILES), \
+	  $(METAL_NETLIST) $(METAL_DIR)/synth/stages, \
+	  mkdir -p $(METAL_DIR)/synth && \
+	  export TOP="$(TOP)" SYNTH_DIR="$(METAL_DIR)/synth" RTL_FILES="$(METAL_RTL_FILES)" \
+	         LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+	         DONT_USE_FILE="$(DONT_USE)" SDC_FLOW="$(SDC_FLOW)"; \
+	  $(SYNTH_RUN) > $(METAL_DIR)/synth/synth.log 2>&1 || { tail -20 $(METAL_DIR)/synth/synth.log; exit 1; }; \
+	  $(call synth_summary,$(METAL_DIR)/synth))
+
+# The stage rewires spare cells on the logic ECO's routed database, routes the
+# touched nets, and writes 8_metal with its GDS and picture.
+eco-metal: eco metal-synth
+	@[ -n "$(METAL_SPARES)" ] || { echo "eco-metal: eco/metal/ needs a *_spares.tcl"; exit 1; }
+	$(call run_keyed,eco-metal,$(FLOW_DIR)/eco_metal.key, \
+	  flow/eco_metal.tcl $(METAL_SPARES) $(FLOW_HELPERS) tools/tools.mk $(PNR_OPTIONS) $(SDC_FILES) $(DONT_USE) \
+	  $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def, \
+	  $(FLOW_DIR)/8_metal.odb $(FLOW_DIR)/8_metal.def $(FLOW_DIR)/8_metal.v $(FLOW_DIR)/8_metal_spares.txt, \
+	  METAL_SPARES=$(METAL_SPARES) $(call pnr_script,flow/eco_metal.tcl,$(FLOW_DIR)/eco_metal.log) > /dev/null 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/eco_metal.log; exit 1; })
+	$(call gds_stage,8_metal)
+	$(call run_keyed,metal-picture,$(FLOW_DIR)/metal_picture.key, \
+	  flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/8_metal.def $(FLOW_DIR)/8_metal_spares.txt, \
+	  $(METAL_PICTURE), \
+	  rm -f $(FLOW_DIR)/picture.log && \
+	  PICTURE_DEF=$(FLOW_DIR)/8_metal.def PICTURE_IMAGE=$(METAL_PICTURE) PICTURE_WIDTH=600 \
+	    PICTURE_WIRES=false PICTURE_HEAT="Placement Density" $(PICTURE) \
+	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; })
+
+# Equivalence of the metal ECO's netlist with the patched RTL
+metal-equiv: eco-metal
+	$(call run_keyed,metal-equiv,$(EQUIV_DIR)/metal.key, \
+	  tools/equiv.sh tools/tools.mk $(METAL_RTL_FILES) $(FLOW_DIR)/8_metal.v $(METAL_DIR)/synth.key, \
+	  $(EQUIV_DIR)/metal/report.json, \
+	  export TOP="$(TOP)" RTL_FILES="$(METAL_RTL_FILES)" LIB_FILES="$(LIB_FILES)" \
+	         MACRO_LIB_FILES="$(MACRO_LIB_FILES)" STAGES_DIR="$(METAL_DIR)/synth/stages"; \
+	  $(EQUIV_RUN) $(FLOW_DIR)/8_metal.v $(EQUIV_DIR)/metal > $(EQUIV_DIR)/metal.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/metal.log; exit 1; })
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -450,6 +519,24 @@ bench-wrap:
 
 bench-wrap-eco: eco-src
 	$(call bench_wrap,$(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/eco)
+
+# The metal ECO's bench runs on its own patched copy, with the runs of the
+# logic ECO and its own directed runs.
+METAL_BENCH_FILES = $(METAL_RTL_FILES) $(addprefix $(METAL_SRC)/,$(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS))
+METAL_EXTRA_RUNS := $(ECO_EXTRA_RUNS)
+
+bench-metal: metal-src
+	$(call bench_runs,$(METAL_DESIGN),$(METAL_BENCH_FILES),$(BENCH_DIR)/metal,$(METAL_EXTRA_RUNS))
+
+bench-seeds-metal: metal-src
+	@mkdir -p $(BENCH_DIR)/metal
+	@printf '%s\n' $(METAL_BENCH_FILES) "-v $(CELL_MODELS)" > $(BENCH_DIR)/metal/seeds.f
+	@$(call sim_test,$(BENCH_DIR)/metal/seeds.f,$(BENCH_TOP),+test=seeds +first_seed=33 +last_seed=96) \
+	  > $(BENCH_DIR)/metal/seeds_33_96.log 2>&1; status=$$?; \
+	grep -E '^(seed|FIGURE)' $(BENCH_DIR)/metal/seeds_33_96.log; exit $$status
+
+bench-wrap-metal: metal-src
+	$(call bench_wrap,$(METAL_RTL_FILES) $(addprefix $(METAL_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/metal)
 
 # Equivalence of the placed netlist with the RTL.
 equiv:
