@@ -233,7 +233,7 @@ occupancy from cycle a + 5 on, or later if its bank writes wait for the
 write-back, and until two cycles after its slot is freed. A header therefore
 starts when about D - 1 headers are counted behind it. The write-back's
 first beat follows its start by five cycles. With a full ring (256)
-the hold is always open, because D is at most 255. The reset values are
+the hold is open from the next cycle on, because D is at most 255. The reset values are
 D = 40 and H = 32 (HLB Specification, section 6.5).
 
 At the full rate each header starts about 4D + 6 cycles after its beat 3 was
@@ -310,20 +310,30 @@ STATUS bit 14 shows when the write-back hold keeps a finished header back, so
 that software can see the backlog and tune WRITEBACK_HOLD. The bit is 1 in
 cycle t exactly when all of the following hold in cycle t:
 
-- The oldest stored header whose write-back has not started is done (its
-  thread has sent DONE for it).
+- The slot of the oldest stored header whose write-back has not started is
+  marked done (section 4.2).
 - No write-back frame is being read. A frame is being read from the cycle
-  after its start until the cycle in which its last chunk is read for
-  write-back.
+  after its start until the cycle in which its last chunk is read.
 - The hold of section 3.5 is closed in cycle t.
 
-The bit looks neither at CONTROL bit 1 nor at ``hdr_out_ready``. In a cycle
-in which the bit is 1, the header would start but for the hold. A read whose
-value is taken at the ``clk`` edge that ends cycle t + 1 returns the bit of
-cycle t, in the same way as the other STATUS fields. The bit is in the ``clk``
-domain and is cleared by the core reset.
+The release unit reads a frame's chunks one per cycle, the first in the
+cycle of the start. A chunk is read only in a cycle in which fewer than five
+chunks read before it are still to be taken on ``hdr_out``, or one of them
+is taken in that cycle. At the full rate a frame started in cycle s is
+therefore read in cycles s to s + 3. While ``hdr_out`` is stopped by
+``hdr_out_ready`` or by CONTROL bit 1, up to five chunks are read ahead, so
+that a frame can stay in the state of being read until the output moves.
 
-The following table gives the bit in each case of section 3.5.
+The bit looks neither at CONTROL bit 1 nor at ``hdr_out_ready``. In a cycle
+in which the bit is 1, the header would start but for the hold, unless five
+chunks already wait for ``hdr_out``. A read whose value is taken at the
+``clk`` edge that ends cycle t + 1 returns the bit of cycle t, together with
+the other STATUS fields of cycle t. The hold of cycle t uses the occupancy of
+cycle t - 1, so a read can show an occupancy above D with the bit still 1.
+The bit is in the ``clk`` domain and is cleared by the core reset.
+
+The following table gives the bit in each case of section 3.5. Where a row
+gives 1, the other conditions of the definition hold as well.
 
 .. list-table::
    :header-rows: 1
@@ -332,40 +342,59 @@ The following table gives the bit in each case of section 3.5.
    * - Case
      - STATUS bit 14
    * - Backlog building at the reset values
-     - From an empty ring the bit rises once the first header is done and
-       stays 1 until the hold opens, when the occupancy exceeds D.
-       It then falls and is 0 while that header's frame is read.
+     - From an empty ring the bit rises once the first header is marked done
+       and stays 1 until the hold opens, in the cycle after the occupancy
+       first exceeds D. It then falls, and it stays 0 while the full rate
+       lasts.
    * - Steady traffic at the full rate
-     - 1 in the cycles between frames in which the occupancy has not yet
-       exceeded D, and 0 while a frame is read and while the hold is open.
+     - 0 in every cycle, because the occupancy stays above D and the hold
+       stays open. The backlog is seen in bits 12:4.
    * - End of traffic
      - 1 from the cycle after the last frame read before the end, while the
-       next header is done, until the hold opens H + 3 cycles after the last
-       header is taken. It is then 0 while the backlog is written back, and
-       stays 0 once the ring is empty.
+       next header is marked done, until the hold opens H + 3 cycles after
+       the last header is taken. It is then 0 while the backlog is written
+       back, and stays 0 once the ring is empty.
+   * - Any traffic
+     - The bit is 1 only while the hold is closed, so it falls within the
+       bound of section 3.5 less the five cycles from start to beat 0, that
+       is within (D + 2) x H + 6 cycles.
    * - Write-back paused (CONTROL bit 1)
-     - The bit does not look at the pause. It is 1 while the hold is closed
-       and the next header is done, and 0 while the hold is open, so it stays
-       0 while only the pause holds the stream.
+     - The bit does not look at the pause. It is 1 while the hold is closed,
+       the next header is marked done and no frame is being read, and 0
+       while the hold is open, so it stays 0 while only the pause holds the
+       stream. A frame that the pause stops part-way is being read, and the
+       bit is then 0.
    * - Ingress paused (CONTROL bit 0)
      - The hold opens H + 3 cycles after the last header taken, and the bit
-       falls then.
+       falls then. When the ingress resumes, the hold closes three cycles
+       after the first header taken if the occupancy is at most D, and the
+       bit is 1 again once the next header is marked done and no frame is
+       being read.
    * - Ring full
-     - 0, because the hold is open.
+     - 0 from the cycle after the occupancy reaches 256, because the hold is
+       open. With D = 255 the bit can be 1 in the cycle in which the
+       occupancy reaches 256, and a read can then show bits 1 and 14
+       together.
    * - A frame being read
      - 0, whatever the hold.
    * - Core reset, alone or with the register reset
-     - 0 during the reset, because the ring, the done marks and the hold are
-       cleared, and after it until a header is stored and done again. The
-       first read that completes after the reset returns 0.
+     - 0 within three ``clk`` cycles after a ``clk`` edge at which ``rst_n``
+       is low (section 6.1), during the reset, and after it until the first header stored after the reset
+       is marked done. A ``reg_ack`` within four ``reg_clk`` cycles after the
+       reset's start belongs to an access completed before it (section 6.1)
+       and can carry the bit from before the reset. A read whose value is
+       taken after the reset and before that first header is marked done
+       returns 0, the first read after the reset ends among them.
    * - Register reset alone
-     - Unchanged, because the core domain keeps running.
+     - Not affected. The bit keeps following its definition, because the
+       core domain keeps running.
    * - WRITEBACK_HOLD written in mid-stream
-     - The bit follows the hold, with the new value in effect from the second
-       ``clk`` cycle after the write (section 3.5).
+     - The bit follows the hold, which uses the new value from the second
+       ``clk`` cycle after the write takes effect (section 3.5).
    * - D = 0 or H = 0
-     - 0, because the hold is always open. H of 1 to 4 gives 1 in the cycles
-       in which the hold is closed.
+     - 0, because the hold is always open. With H of 1 to 4 the bit can be 1
+       in cycles in which the hold is closed. At the full rate those cycles
+       fall within frame reads, so the bit stays 0 there.
 
 4 Core port operations
 ======================
