@@ -126,7 +126,7 @@ synth: cells
 
 # Scripts that no stage sources are left out of the helpers, so that an edit
 # of them reruns no stage.
-STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl eco.tcl eco_logic.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl eco.tcl eco_logic.tcl eco_metal.tcl)
 FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS) flow/handoff.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
 
 export FLOW_HOME
@@ -202,10 +202,6 @@ PICTURE        = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/pictur
 LAYOUT_PICTURE = $(FLOW_DIR)/$(TOP)_layout.png
 
 ECO_PICTURE = $(FLOW_DIR)/$(TOP)_eco_layout.png
-
-# The README's picture is that of the newest database.
-picture: $(if $(ECO_PATCHES),eco,finish)
-	cp $(if $(ECO_PATCHES),$(ECO_PICTURE),$(LAYOUT_PICTURE)) doc/$(TOP)_layout.png
 
 # ----------------------------------------------------------------------------
 # ECO
@@ -332,6 +328,7 @@ METAL_NETLIST  := $(METAL_DIR)/synth/$(TOP).v
 METAL_DESIGN   := eco/metal/design.json
 METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 METAL_PICTURE  := $(FLOW_DIR)/$(TOP)_metal_layout.png
+METAL_CHANGE_PICTURE := $(FLOW_DIR)/$(TOP)_metal_change.png
 
 .PHONY: metal-src metal-synth eco-metal metal-equiv
 
@@ -372,6 +369,13 @@ eco-metal: eco metal-synth
 	  PICTURE_DEF=$(FLOW_DIR)/8_metal.def PICTURE_IMAGE=$(METAL_PICTURE) PICTURE_WIDTH=600 \
 	    PICTURE_WIRES=false PICTURE_HEAT="Placement Density" $(PICTURE) \
 	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; })
+	$(call run_keyed,metal-change-picture,$(FLOW_DIR)/metal_change_picture.key, \
+	  flow/metal_picture.py $(FLOW_DIR)/8_metal.gds $(FLOW_DIR)/8_metal.def $(FLOW_DIR)/8_metal_spares.txt, \
+	  $(METAL_CHANGE_PICTURE), \
+	  klayout -zz -rd gds=$(FLOW_DIR)/8_metal.gds -rd def_path=$(FLOW_DIR)/8_metal.def \
+	    -rd spares=$(FLOW_DIR)/8_metal_spares.txt -rd png=$(METAL_CHANGE_PICTURE) \
+	    -r flow/metal_picture.py > $(FLOW_DIR)/metal_change_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/metal_change_picture.log; exit 1; })
 
 # Equivalence of the metal ECO's netlist with the patched RTL
 metal-equiv: eco-metal
@@ -382,6 +386,13 @@ metal-equiv: eco-metal
 	         MACRO_LIB_FILES="$(MACRO_LIB_FILES)" STAGES_DIR="$(METAL_DIR)/synth/stages"; \
 	  $(EQUIV_RUN) $(FLOW_DIR)/8_metal.v $(EQUIV_DIR)/metal > $(EQUIV_DIR)/metal.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/metal.log; exit 1; })
+
+# The README's picture is that of the newest database. The metal ECO adds
+# the picture of its spares and nets.
+NEWEST_PICTURE = $(if $(METAL_PATCHES),$(METAL_PICTURE),$(if $(ECO_PATCHES),$(ECO_PICTURE),$(LAYOUT_PICTURE)))
+picture: $(if $(METAL_PATCHES),eco-metal,$(if $(ECO_PATCHES),eco,finish))
+	cp $(NEWEST_PICTURE) doc/$(TOP)_layout.png
+	$(if $(METAL_PATCHES),cp $(METAL_CHANGE_PICTURE) doc/$(TOP)_metal_change.png)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -404,10 +415,11 @@ VIEWS_COMMITTED := views/$(TOP).lef views/$(TOP)_pin_order.txt
 view_step = $(call pnr_script,$(1),$(VIEWS_DIR)/$(2).log) > /dev/null 2>&1 \
   || { tail -30 $(VIEWS_DIR)/$(2).log; exit 1; }
 
-# The views are those of the newest database: the ECO's where eco/ holds a
-# change, else the release's final one.
-VIEWS_STAGE := $(if $(ECO_PATCHES),7_eco,6_final)
-VIEWS_DEPS  := $(if $(ECO_PATCHES),eco,finish)
+# The views are those of the newest database: the metal ECO's where
+# eco/metal/ holds a change, else the logic ECO's where eco/ holds one, else
+# the release's final one.
+VIEWS_STAGE := $(if $(METAL_PATCHES),8_metal,$(if $(ECO_PATCHES),7_eco,6_final))
+VIEWS_DEPS  := $(if $(METAL_PATCHES),eco-metal,$(if $(ECO_PATCHES),eco,finish))
 export VIEWS_STAGE
 
 handoff: $(VIEWS_DEPS)
@@ -575,6 +587,11 @@ ci-function:
 	  $(MAKE) --no-print-directory bench-wrap-eco || status=1; \
 	  $(SIGNOFF_ECO) --only lock,design,bench --out build/signoff/ci_eco_function || status=1; \
 	fi; \
+	if [ -n "$(METAL_PATCHES)" ]; then \
+	  $(MAKE) --no-print-directory bench-metal || status=1; \
+	  $(MAKE) --no-print-directory bench-wrap-metal || status=1; \
+	  $(SIGNOFF_METAL) --only lock,design,bench --out build/signoff/ci_metal_function || status=1; \
+	fi; \
 	exit $$status
 
 ci-place: place
@@ -634,7 +651,7 @@ echo "checks: $$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ]
 endef
 
-.PHONY: checks-eco bench-eco bench-wrap-eco bench-seeds-eco
+.PHONY: checks-eco bench-eco bench-wrap-eco bench-seeds-eco checks-metal bench-metal bench-wrap-metal bench-seeds-metal
 
 checks: finish
 	$(call own_checks,6_final,design.json,signoff/hlb.toml,$(CHECKS_DIR))
@@ -642,15 +659,20 @@ checks: finish
 checks-eco: eco
 	$(call own_checks,7_eco,$(ECO_DESIGN),signoff/hlb_eco.toml,$(CHECKS_DIR)/eco)
 
+checks-metal: eco-metal
+	$(call own_checks,8_metal,$(METAL_DESIGN),signoff/hlb_metal.toml,$(CHECKS_DIR)/metal)
+
 # The whole sign-off run, then the own checks and the simulator runs that
 # look inside the design. All always run. The hand-off views come first,
 # because the sign-off holds the committed abstract and pin order equal to
 # them.
 # With a change in eco/, the ECO's database, configuration, checks and
-# benches follow those of the release, and either failing fails the run.
-SIGNOFF_ECO := signoff run signoff/hlb_eco.toml
+# benches follow those of the release, and with one in eco/metal/, those of
+# the metal ECO follow. Any of them failing fails the run.
+SIGNOFF_ECO   := signoff run signoff/hlb_eco.toml
+SIGNOFF_METAL := signoff run signoff/hlb_metal.toml
 
-signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv)
+signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv) $(if $(METAL_PATCHES),eco-metal metal-equiv)
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/hlb || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -661,6 +683,12 @@ signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv)
 	  $(MAKE) --no-print-directory checks-eco || status=1; \
 	  $(MAKE) --no-print-directory bench-eco || status=1; \
 	  $(MAKE) --no-print-directory bench-wrap-eco || status=1; \
+	fi; \
+	if [ -n "$(METAL_PATCHES)" ]; then \
+	  $(SIGNOFF_METAL) --out build/signoff/hlb_metal || status=1; \
+	  $(MAKE) --no-print-directory checks-metal || status=1; \
+	  $(MAKE) --no-print-directory bench-metal || status=1; \
+	  $(MAKE) --no-print-directory bench-wrap-metal || status=1; \
 	fi; \
 	exit $$status
 

@@ -646,16 +646,25 @@ proc scan_sinks {net} {
   return $sinks
 }
 
+set used_spare_flops [dict create]
 run_check scan_chains {
   set problems {}
 
-  # Spare flops join no chain, and their scan pins are tied low.
+  # Unused spare flops join no chain, and their scan pins are tied low. A
+  # spare flop that a metal change uses has its D off the tie net and joins
+  # a chain like any other scan flop.
   set scan_flops 0
   set spare_flops 0
+  set used_spares 0
   set plain_flops {}
   foreach inst [$block getInsts] {
     set role [cell_role [$inst getMaster]]
-    if {$role eq "scan_flop" && [string match spare_* [plain [$inst getName]]]} {
+    set spare [string match spare_* [plain [$inst getName]]]
+    if {$role eq "scan_flop" && $spare} {
+      set d_net [[$inst findITerm D] getNet]
+      set used [expr {$d_net ne "NULL" && ![string match spare_tie_* [plain [$d_net getName]]]}]
+    }
+    if {$role eq "scan_flop" && $spare && !$used} {
       incr spare_flops
       foreach pin {SE SI} {
         set net [[$inst findITerm $pin] getNet]
@@ -663,6 +672,10 @@ run_check scan_chains {
           lappend problems "spare flop [plain [$inst getName]] has $pin off its tie net"
         }
       }
+    } elseif {$role eq "scan_flop" && $spare} {
+      incr used_spares
+      incr scan_flops
+      dict set ::used_spare_flops $inst 1
     } elseif {$role eq "scan_flop"} {
       incr scan_flops
     } elseif {$role eq "flop"} {
@@ -712,8 +725,8 @@ run_check scan_chains {
         }
         break
       }
-      if {[string match spare_* [plain [$target getName]]]} {
-        lappend problems "chain $chain reaches spare flop [plain [$target getName]]"
+      if {[string match spare_* [plain [$target getName]]] && ![dict exists $::used_spare_flops $target]} {
+        lappend problems "chain $chain reaches unused spare flop [plain [$target getName]]"
         break
       }
       if {[dict exists $on_chains $target]} {
@@ -746,7 +759,7 @@ run_check scan_chains {
   }
 
   verdict scan_chains $problems \
-    "$chain_count chains, $stitched scan flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] a chain, 0 to [expr {$reg_chain - 1}] on clk and $reg_chain on reg_clk, none ends on one of $first_stages synchronizer first stages, $spare_flops spare flops on no chain"
+    "$chain_count chains, $stitched scan flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] a chain, 0 to [expr {$reg_chain - 1}] on clk and $reg_chain on reg_clk, none ends on one of $first_stages synchronizer first stages, $used_spares used spare flops on chains, $spare_flops unused spare flops on no chain"
 }
 
 exit $status
