@@ -32,11 +32,22 @@ gatesyn ref --top "$TOP" ${libraries[@]/#/--lib } --remove-port scan_out \
 # Netlist copy without scan_out
 # ----------------------------------------------------------------------------
 
-python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+# A register that a metal ECO made from a spare flop keeps the spare's name in
+# the layout. EQUIV_RENAMES names a file of "instance register" lines, and
+# the copy gives each such instance the register's name.
+python3 - "$netlist" "$work/in/net.v" "${EQUIV_RENAMES:-}" <<'PYTHON'
 import re
 import sys
 
 text = open(sys.argv[1]).read()
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        if not line.strip():
+            continue
+        instance, register = line.split()
+        text, count = re.subn(r"(\s)" + re.escape(instance) + r"(\s*\()", r"\1\\" + register.replace("\\", "\\\\") + r" \2", text)
+        if count != 1:
+            sys.exit(f"equiv.sh: instance {instance} found {count} times in the netlist")
 header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
 ports = [port.strip() for port in header.group(1).split(",")]
 if "scan_out" not in ports:
