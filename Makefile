@@ -358,7 +358,8 @@ eco-metal: eco metal-synth
 	$(call run_keyed,eco-metal,$(FLOW_DIR)/eco_metal.key, \
 	  flow/eco_metal.tcl $(METAL_SPARES) $(FLOW_HELPERS) tools/tools.mk $(PNR_OPTIONS) $(SDC_FILES) $(DONT_USE) \
 	  $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def, \
-	  $(FLOW_DIR)/8_metal.odb $(FLOW_DIR)/8_metal.def $(FLOW_DIR)/8_metal.v $(FLOW_DIR)/8_metal_spares.txt, \
+	  $(FLOW_DIR)/8_metal.odb $(FLOW_DIR)/8_metal.def $(FLOW_DIR)/8_metal.v $(FLOW_DIR)/8_metal_spares.txt \
+	    $(FLOW_DIR)/8_metal_registers.txt, \
 	  METAL_SPARES=$(METAL_SPARES) $(call pnr_script,flow/eco_metal.tcl,$(FLOW_DIR)/eco_metal.log) > /dev/null 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/eco_metal.log; exit 1; })
 	$(call gds_stage,8_metal)
@@ -377,13 +378,16 @@ eco-metal: eco metal-synth
 	    -r flow/metal_picture.py > $(FLOW_DIR)/metal_change_picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/metal_change_picture.log; exit 1; })
 
-# Equivalence of the metal ECO's netlist with the patched RTL
+# Equivalence of the metal ECO's netlist with the patched RTL. The spare flops
+# that the change uses take their registers' names in the checker's copy.
 metal-equiv: eco-metal
 	$(call run_keyed,metal-equiv,$(EQUIV_DIR)/metal.key, \
-	  tools/equiv.sh tools/tools.mk $(METAL_RTL_FILES) $(FLOW_DIR)/8_metal.v $(METAL_DIR)/synth.key, \
+	  tools/equiv.sh tools/tools.mk $(METAL_RTL_FILES) $(FLOW_DIR)/8_metal.v $(FLOW_DIR)/8_metal_registers.txt \
+	    $(METAL_DIR)/synth.key, \
 	  $(EQUIV_DIR)/metal/report.json, \
 	  export TOP="$(TOP)" RTL_FILES="$(METAL_RTL_FILES)" LIB_FILES="$(LIB_FILES)" \
-	         MACRO_LIB_FILES="$(MACRO_LIB_FILES)" STAGES_DIR="$(METAL_DIR)/synth/stages"; \
+	         MACRO_LIB_FILES="$(MACRO_LIB_FILES)" STAGES_DIR="$(METAL_DIR)/synth/stages" \
+	         EQUIV_RENAMES="$(FLOW_DIR)/8_metal_registers.txt"; \
 	  $(EQUIV_RUN) $(FLOW_DIR)/8_metal.v $(EQUIV_DIR)/metal > $(EQUIV_DIR)/metal.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/metal.log; exit 1; })
 

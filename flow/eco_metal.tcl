@@ -212,8 +212,8 @@ puts "eco: $spare_count spare cells, [llength [concat {*}[dict values $free_spar
 
 # The change file names each gate with its kind and the source of each
 # input (net NETS, a list of nets of equal value, or gate NAME), the pins
-# that a gate's output takes over (drive), and the flops that join a chain
-# (scan).
+# that a gate's output takes over (drive), the flops that join a chain
+# (scan), and the RTL register that a spare flop implements (implements).
 set gates      [dict create]
 set gate_order {}
 set drives     [dict create]
@@ -246,6 +246,10 @@ proc drive {name iterms} {
 proc scan {name} {
   lappend ::scanned $name
 }
+proc implements {name register} {
+  dict set ::implemented $name $register
+}
+set implemented [dict create]
 source $change_file
 
 dict for {name entry} $gates {
@@ -652,6 +656,18 @@ dict for {name inst} $chosen {
 }
 foreach entry $stitched {
   puts $handle "scan [join $entry { }]"
+}
+close $handle
+
+# Spare flops keep their names in the layout. The equivalence check reads a
+# copy of the netlist in which each takes the name of the register that it
+# implements, as synthesis of the patched RTL names it.
+set handle [open $build_dir/8_metal_registers.txt w]
+dict for {name register} $implemented {
+  if {![dict exists $chosen $name]} {
+    error "implements names gate $name, which the change does not have"
+  }
+  puts $handle "[[dict get $chosen $name] getName] $register"
 }
 close $handle
 

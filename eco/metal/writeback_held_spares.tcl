@@ -73,6 +73,7 @@ gate held            NOR2  [list A [list net $no_issue] B {gate held_frame_hold}
 # complement.
 gate held_sampled SDFH [list D {gate held}]
 scan held_sampled
+implements held_sampled {u_regs.sampled_writeback_held$_DFF_P_}
 
 # ----------------------------------------------------------------------------
 # Read value
