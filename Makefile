@@ -539,7 +539,7 @@ bench-wrap-eco: eco-src
 # The metal ECO's bench runs on its own patched copy, with the runs of the
 # logic ECO and its own directed runs.
 METAL_BENCH_FILES = $(METAL_RTL_FILES) $(addprefix $(METAL_SRC)/,$(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS))
-METAL_EXTRA_RUNS := $(ECO_EXTRA_RUNS)
+METAL_EXTRA_RUNS := $(ECO_EXTRA_RUNS) $(addprefix +test=,hold_status hold_status_resets)
 
 bench-metal: metal-src
 	$(call bench_runs,$(METAL_DESIGN),$(METAL_BENCH_FILES),$(BENCH_DIR)/metal,$(METAL_EXTRA_RUNS))
