@@ -15,6 +15,9 @@ without that effect.
 The write-back hold of release 1.1 (HLB Specification, section 6.5) changed
 the architecture, so its plan was reviewed in the same way before its RTL was
 written, by a reviewer who had no part in it. That review gave R34 to R41.
+The status bit of release 1.2 (HLB Interface, section 3.6) was reviewed from
+HLB Interface and the change alone, by working cases through the text. That
+review gave R42 to R48, which changed the text and not the RTL.
 The following table gives each finding, the fix now in HLB Specification and
 HLB Interface or the reason for none, and the test or run that covers it.
 
@@ -374,3 +377,68 @@ changed the RTL. The following table gives each finding in the same form.
      - HLB Interface, section 3.5, requires H of at least 5 for a one-cycle
        gap in the ingress to leave the hold closed.
      - Bench run test=hold_register (recorded)
+
+   * - R42
+     - A long ``hdr_out_ready`` stall, or the write-back pause, with D raised
+       to 255. Whether frames start and their chunks are read while the
+       output is stopped was not stated, so one reading gives bit 14 = 1 and
+       another 0. "The header would start but for the hold" is false then.
+     - Minor
+     - Section 3.6 gives the chunk reads (one per cycle from the start, at
+       most five ahead of ``hdr_out``) and the exception of five waiting
+       chunks.
+     - Bench runs test=hold_status (pause) and the STATUS monitor; the case
+       of a frame stopped part-way is left out of the monitor
+   * - R43
+     - D = 255 and a full ring. The hold uses the occupancy of the cycle
+       before, so a read can show occupancy 256, ring full and bit 14 = 1
+       together, against the row "Ring full: 0".
+     - Minor
+     - The row now gives 0 from the cycle after the occupancy reaches 256,
+       and 1 possible in that cycle at D = 255. The one-cycle lag between
+       the occupancy field and the hold is stated.
+     - Bench run test=hold_status (full ring at D = H = 255 and at the reset
+       values)
+   * - R44
+     - Steady traffic at the full rate. Section 3.5 gives an occupancy of
+       D + 1 or D + 2, so the hold is open in every cycle and the row's "1
+       between frames" describes no cycle.
+     - Minor
+     - The row gives 0 in every cycle, and the backlog row says that the
+       bit stays 0 while the full rate lasts.
+     - STATUS monitor in every run, test=seeds
+   * - R45
+     - A core reset, traffic resumed at one header every 20 cycles, and a
+       first read 500 ns later. "The first read that completes after the
+       reset returns 0" is false, and "0 during the reset" ignored the three
+       cycles before the reset takes effect.
+     - Minor
+     - The row gives 0 from within three cycles of the reset until the first
+       header stored after it is marked done, and says which acknowledge can
+       carry the earlier value.
+     - Bench run test=hold_status_resets, with a read in the first cycle
+       after each reset
+   * - R46
+     - A DONE held behind a contended WRITE, or sent from another port.
+       "Its thread has sent DONE" and "its slot is marked done" give
+       different rise cycles.
+     - Minor
+     - The condition is the done mark of the slot (section 4.2).
+     - STATUS monitor, which allows the marking delay
+   * - R47
+     - H = 2 with a header taken and not done, and the pause with a frame
+       started. Two rows gave 1 on fewer conditions than the definition.
+     - Minor
+     - Each row that gives 1 now names the other conditions or refers to
+       the definition.
+     - Bench runs test=hold_status and test=hold_register with the STATUS
+       monitor
+   * - R48
+     - The table lacked "any traffic", the ingress resume, and read "Register
+       reset alone: unchanged" as if the bit were frozen. The WRITEBACK_HOLD
+       row dropped "takes effect".
+     - Minor
+     - Rows added and reworded. The bound of section 3.5 less five cycles
+       is stated for any traffic, and not derived further.
+     - Bench run test=hold_status_resets (register reset); the bound of the
+       any-traffic row is not tested

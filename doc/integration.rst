@@ -15,16 +15,18 @@ provide. The outline is 235.44 x 190.08 um (HLB Specification, section 11.1).
 2 Hand-off files
 ================
 
-Release 1.1 of the block is the ECO database of HLB Specification, section
-14, and ``make handoff`` builds the views in the following table from it
-into ``build/handoff/``. The views of release 1.0 come from its own commit. ``make signoff`` builds them before
-the sign-off run, which holds the committed copies of the abstract and the
-pin order equal to the build.
+Release 1.2 of the block is the metal ECO database of HLB Specification,
+section 15, and ``make handoff`` builds the views in the following table
+from it into ``build/handoff/``. Release 1.2 changes metal layers only, so
+the base layers of release 1.1 serve both. The views of releases 1.0 and 1.1
+come from their own commits. ``make signoff`` builds them before the
+sign-off runs, which hold the committed copies of the abstract and the pin
+order equal to the build.
 
 =========================== ============ ============================== ===================================
 File                        Corner       Generator                      Content
 =========================== ============ ============================== ===================================
-``hlb.gds``                 None         ``make eco``                   Merged GDS of the block
+``hlb.gds``                 None         ``make eco-metal``             Merged GDS of the block
 ``hlb.lef``                 None         ``views/abstract.tcl``         Abstract, committed as ``views/hlb.lef``
 ``hlb_pin_order.txt``       None         ``views/abstract.tcl``         Pin order, committed in ``views/``
 ``hlb.spef``                SS and FF    ``views/parasitics.tcl``       Parasitics of the routed block
@@ -169,10 +171,13 @@ Every flop is an ASAP7 scan flop with only a QN output, so the bit shifted
 in inverts at each flop. A chain of odd length therefore delivers the
 complement of the shifted-in pattern at ``scan_out``, and a chain of even
 length the pattern itself. Chain 8 has 839 flops and chain 11 has 845,
-since release 1.1 added its 25 new flops to them. Of the other chains, 0, 1,
-3, 5, 7, 9 and 13 have 829 flops and the rest 830. The chains of odd length,
-which invert, are 0, 1, 3, 5, 7, 8, 9, 11 and 13. The spare flops of HLB Specification, section 11.6, are on no
-chain. In functional operation ``scan_out`` carries no meaning.
+since release 1.1 added its 25 new flops to them. Chain 6 has 831, since
+release 1.2 put the spare flop of STATUS bit 14 into it, and so it inverts
+from release 1.2 on. Of the other chains, 0, 1, 3, 5, 7, 9 and 13 have 829
+flops and the rest 830. The chains of odd length, which invert, are 0, 1,
+3, 5, 6, 7, 8, 9, 11 and 13. The other spare flops of HLB Specification,
+section 11.6, are on no chain. In functional operation ``scan_out`` carries
+no meaning.
 
 8 Timing views
 ==============
@@ -215,8 +220,13 @@ arrived at the reset values, against about 100 in release 1.0, and the last
 headers of a burst leave HOLD_IDLE + 8 cycles after the last header arrived.
 A receiver that waits for a particular header must allow for this.
 Software that needs release 1.0's timing writes 0 to WRITEBACK_HOLD, which
-then holds from an empty ring on. Software reads the revision in bits 7:0
-of the ID register, 2 for release 1.1.
+then holds from an empty ring on. From release 1.2, STATUS bit 14 reads 1
+while a finished header waits for the hold alone (HLB Interface, section
+3.6), so software can sample it to see how often the hold keeps headers
+back. Software reads the revision in bits 7:0 of the ID register: 1 for
+release 1.0, 2 for release 1.1 and 3 for release 1.2. The two later
+releases differ only in STATUS bit 14 and the revision, so software that
+reads bit 14 checks for revision 3 first.
 
 10 Ticket in header byte 127
 ============================

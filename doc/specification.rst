@@ -1116,3 +1116,139 @@ first request of each port on (HLB Specification, sections 2.4 and 4.4).
 The core reset run moves both counters of every counter row, resets the
 core and checks that the init sweep cleared each row.
 ``make bench-seeds-eco`` runs seeds 33 to 96 for the record.
+
+15 Release 1.2 metal ECO
+========================
+
+15.1 Method
+-----------
+
+Release 1.2 adds STATUS bit 14 (write-back held) and raises the ID revision
+to 3 (HLB Interface, sections 3.6 and 5.2). The base layers of release 1.1
+are taken as fixed, so the change is made in metal alone, on the spare cells
+of section 11.6. No cell is added, moved, removed or resized, and the fill
+stays. The sources, patches and stages of releases 1.0 and 1.1 are
+unchanged, and ``make`` still rebuilds both databases. The change stands in
+``eco/metal/`` as follows.
+
+============================================ ================================================
+File                                         Content
+============================================ ================================================
+``0003-writeback-held-status-rtl.patch``     RTL of the status bit and the ID revision
+``0004-writeback-held-status-bench.patch``   Testbench and reference model of release 1.2
+``writeback_held_spares.tcl``                The change as spare gates, with their sources
+``design.json``                              Sources and bench runs of the patched copy
+============================================ ================================================
+
+``make metal-src`` applies the release 1.1 patches and then those of
+``eco/metal/`` to a copy of its own, and ``make metal-synth`` synthesizes it
+with the release's script. That netlist is the reference of the metal ECO's
+equivalence check. In the RTL the release unit gives the condition "frame
+closed, next done mark set and hold closed" to the register block, which
+samples it once, as it samples the other STATUS fields, and reads it as bit
+14. The ID constant's bit 0 becomes 1.
+
+The change is mapped by hand onto the spare masters as nine gates and one
+flop. Their inputs are nets of the release 1.1 database, found by query.
+
+* The write-back held condition is NOR2(no issue, NAND2(frame open inverted,
+  hold release inverted)), where "no issue" is the release 1.0 issue
+  condition found as in section 14.1.
+* A spare flop samples it. Its QN gives the complement.
+* The address decode of bits 5:1 at 0, shared by ID and STATUS, takes two
+  NAND2, a NOR2 and an AND2 on the inverted outputs of the request address
+  registers.
+* Read bit 0 becomes AO22(decode, address bit 0 inverted, old bit 0, old
+  bit 0), which sets the revision's bit 0 for address 0x00.
+* Read bit 14 becomes AO22(decode, NOR2(address bit 0 inverted, QN), old bit
+  14, old bit 14), which adds the sampled bit for address 0x01.
+
+Both AO22 gates take the old read value on both inputs of their second
+term, so no input of a used spare is left tied. ``flow/eco_metal.tcl`` gives
+each gate the free spare of its kind that lies nearest, in wire, to the
+pins it joins, choosing first the gates with the most known ends and then
+again until no choice changes. Each used input leaves its cluster's tie net
+and joins, among the nets that carry its value through the release's buffer
+trees, the one nearest to the spare. Each output drives a new net, and the
+two AO22 outputs take over the D pins of read data registers 0 and 14. The
+spare flop joins the nearest net of the scan enable tree and the chain link
+of the core clock whose detour through it is shortest. Its clock pin has
+been on the ``clk`` tree since release 1.0.
+
+Only the 27 touched nets lose their wires. The router takes them up again by
+incremental global and detailed routing, with nothing else rerouted. The
+stage then extracts the layout with OpenRCX and times the functional and
+shift modes at SS and FF, each in a session of its own, and fails on any
+negative slack or limit fault. A miss would be mended with another spare or
+by routing, since the repair commands that buffer or resize cannot run
+here. None was needed. The flow's fill is filler cells, which stay in place,
+and it has no metal fill, so only the GDS is merged again.
+
+15.2 Spare cells used
+---------------------
+
+The following table gives every spare that the change uses, with the
+routed length of the net on its output and of each net on its inputs, from
+run r08. The lengths of nets of release 1.1 are their whole lengths after
+the change.
+
+============== ======================== ======= ======================================== ======= ==================
+Instance       Master                   Cluster Function                                 Output  Inputs (um)
+                                                                                         (um)
+============== ======================== ======= ======================================== ======= ==================
+``spare_15_1`` ``NAND2x1_ASAP7_75t_R``  15      Frame closed and hold closed, inverted   0.2     35.5, 30.8
+``spare_15_2`` ``NOR2x1_ASAP7_75t_R``   15      Write-back held                          18.9    20.4, 0.2
+``spare_4_10`` ``SDFHx1_ASAP7_75t_R``   4       Sampled write-back held (STATUS bit 14)  125.3   18.9 (D), 40.3
+                                                                                                 (SE), 9.8 (SI)
+``spare_9_0``  ``NAND2x1_ASAP7_75t_R``  9       Address bits 2:1 at 0, inverted          0.7     23.3, 48.6
+``spare_9_1``  ``NAND2x1_ASAP7_75t_R``  9       Address bits 4:3 at 0, inverted          0.2     23.3, 21.5
+``spare_9_2``  ``NOR2x1_ASAP7_75t_R``   9       Address bits 4:1 at 0                    2.4     0.7, 0.2
+``spare_9_9``  ``AND2x2_ASAP7_75t_R``   9       Address bits 5:1 at 0                    18.8    2.4, 13.6
+``spare_9_7``  ``AO22x1_ASAP7_75t_R``   9       Read bit 0, ID revision 3                5.8     18.8, 20.2, 28.6
+``spare_9_3``  ``NOR2x1_ASAP7_75t_R``   9       Address bit 0 and sampled bit 14         20.0    20.2, 125.3
+``spare_10_7`` ``AO22x1_ASAP7_75t_R``   10      Read bit 14                              11.5    18.8, 20.0, 61.8
+============== ======================== ======= ======================================== ======= ==================
+
+The spare flop stands in chain 6, between ``u_port[4].rsp_data[49]`` and
+``u_port[5].tag_c_slot[5]``, which now has 831 flops and inverts. Cluster 9 lies beside the register block at
+the south edge, and clusters 15 and 4 beside the release unit's registers,
+so the longest new net is the sampled bit's QN, 125 um from the release unit
+to the register block, which has a whole cycle. Of the 748 spare gates and
+flops, 738 remain free.
+
+15.3 Frozen figures
+-------------------
+
+The sign-off configuration of the metal ECO, ``signoff/hlb_metal.toml``,
+includes the block's limits unchanged and adds a frozen table against the
+release 1.1 database. It keeps ports, pin shapes, pin order, outline,
+placement, base layers and clock tree. Netlist and logic are left out,
+because the spares' connections change. Its goals hold cells added, moved,
+removed and resized at 0 and record the nets rerouted, beside the goals of
+release 1.1 on the seeds' worst figures and both latencies. Run r08 gives
+0, 0, 0, 0 and 27.
+
+15.4 Bench runs
+---------------
+
+The sign-off of the metal ECO runs the bench of release 1.2 on its patched
+copy, with the twelve runs of release 1.1. The reference model gives the ID
+revision 3 and STATUS bit 14. A STATUS monitor in every run works out, for
+each cycle of a read's window, the occupancy bounds and bit 14 as 0, 1 or
+unknown from the arrivals, DONEs and write-back beats seen at the ports, and
+passes a read that matches one cycle of its window. Each run prints how
+many STATUS reads it compared, how many it compared with bit 14 left out,
+and how many it left out. The directed runs of the following table run
+inside ``test=hold`` in the sign-off, and ``make bench-metal`` runs them
+again alone, beside the extra runs of release 1.1.
+
+============================ ======================================================================
+Run                          Content
+============================ ======================================================================
+``test=hold_status``         Bit 14 at 0 with the ring empty and with no header done, at 1 while
+                             the backlog builds at the reset values and 0 once the hold opens, at
+                             0 with D = 0, with H = 0, with a full ring, and while only the pause
+                             holds the stream
+``test=hold_status_resets``  Each reset alone and both with a held backlog, with a read raised
+                             during the reset and one in the first cycle after it
+============================ ======================================================================
