@@ -46,3 +46,29 @@ hlb_eco,setup_slack_ns,0.059617
 hlb_eco,synth_cells,47481
 hlb_eco,timed_endpoints,57352
 hlb_eco,wire_length_um,1.04368e+06
+hlb_metal,bench_full_in_cycles_per_header,4
+hlb_metal,bench_full_out_cycles_per_header,4
+hlb_metal,bench_heavy_in_cycles_per_header,5.644
+hlb_metal,bench_heavy_out_cycles_per_header,5.515
+hlb_metal,bench_hold255_full_out_cycles_per_header,10
+hlb_metal,bench_in_cycles_per_header,4
+hlb_metal,bench_out_cycles_per_header,4
+hlb_metal,bench_read_latency_cycles,5
+hlb_metal,bench_release_latency_cycles,4
+hlb_metal,bench_seeds_worst_full_in_cycles_per_header,4
+hlb_metal,bench_seeds_worst_full_out_cycles_per_header,4
+hlb_metal,bench_seeds_worst_in_cycles_per_header,4
+hlb_metal,bench_seeds_worst_out_cycles_per_header,4
+hlb_metal,cell_area_um2,9460.63
+hlb_metal,core_area_um2,42932.9
+hlb_metal,die_area_um2,44752.4
+hlb_metal,excepted_endpoints,384
+hlb_metal,exceptions,12
+hlb_metal,hold_slack_ns,0.008684
+hlb_metal,max_delays_ns,1.176
+hlb_metal,period_ns,1.176
+hlb_metal,power_mw,97.505
+hlb_metal,setup_slack_ns,0.059534
+hlb_metal,synth_cells,47478
+hlb_metal,timed_endpoints,57356
+hlb_metal,wire_length_um,1.04375e+06
