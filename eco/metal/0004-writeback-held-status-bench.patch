@@ -1,5 +1,5 @@
 diff --git a/tb/hlb_ref_model.sv b/tb/hlb_ref_model.sv
-index d3a5e68..c5d5148 100644
+index d3a5e68..fab1530 100644
 --- a/tb/hlb_ref_model.sv
 +++ b/tb/hlb_ref_model.sv
 @@ -34,7 +34,7 @@ package hlb_ref_model_pkg;
@@ -92,27 +92,39 @@ index d3a5e68..c5d5148 100644
    // ==========================================================================
    // Expected chunk value
    // ==========================================================================
-@@ -90,6 +164,9 @@ package hlb_ref_model_pkg;
+@@ -90,6 +164,15 @@ package hlb_ref_model_pkg;
      longint      stored_cycle;
      longint      done_cycle;
      longint      first_beat_cycle;
 +    longint      last_beat_cycle;
 +    longint      start_low;
 +    int          done_settle;
++    longint      first_taken;
++    longint      sure_start;
++    longint      open_from;
++    longint      open_search;
++    longint      closed_from;
++    longint      closed_upto;
  
      function new();
        serial           = 0;
-@@ -103,6 +180,9 @@ package hlb_ref_model_pkg;
+@@ -103,6 +186,15 @@ package hlb_ref_model_pkg;
        stored_cycle     = 0;
        done_cycle       = -1;
        first_beat_cycle = -1;
 +      last_beat_cycle  = -1;
 +      start_low        = -1;
 +      done_settle      = 0;
++      first_taken      = -1;
++      sure_start       = -1;
++      open_from        = -1;
++      open_search      = -1;
++      closed_from      = -1;
++      closed_upto      = -1;
        for (int c = 0; c < CHUNKS; c++) begin
          chunk[c]            = '0;
          other[c]            = '0;
-@@ -595,12 +675,15 @@ package hlb_ref_model_pkg;
+@@ -595,12 +687,15 @@ package hlb_ref_model_pkg;
      // Registers
      // ------------------------------------------------------------------------
  
@@ -129,7 +141,7 @@ index d3a5e68..c5d5148 100644
      endfunction
  
 diff --git a/tb/hlb_tb.sv b/tb/hlb_tb.sv
-index b5b881d..5092dca 100644
+index b5b881d..45d70d7 100644
 --- a/tb/hlb_tb.sv
 +++ b/tb/hlb_tb.sv
 @@ -35,6 +35,16 @@ module hlb_tb;
@@ -221,7 +233,7 @@ index b5b881d..5092dca 100644
        if (rsp_thread[p] !== request.thread[2:0])
          fail($sformatf("core%0d response for thread %0d, expected thread %0d (responses in request order)",
                         p, rsp_thread[p], request.thread));
-@@ -783,6 +837,362 @@ module hlb_tb;
+@@ -783,6 +837,458 @@ module hlb_tb;
      return longint'($ceil((moment + clk_period / 2.0) / clk_period));
    endfunction
  
@@ -379,8 +391,99 @@ index b5b881d..5092dca 100644
 +    return UNKNOWN;
 +  endfunction
 +
++  // True when the header was not done or met a closed hold in every cycle
++  // from from to upto. The closed span found is kept with the header.
++  function automatic bit held_back_throughout(hlb_header header, longint from, longint upto);
++    longint moment;
++
++    if (upto - from > STATUS_HISTORY / 2)
++      return 0;
++    if (header.closed_from < 0 || from < header.closed_from) begin
++      header.closed_from = from;
++      header.closed_upto = from - 1;
++    end
++    for (moment = header.closed_upto + 1; moment <= upto; moment++) begin
++      if (done_by(header, moment) != 0 && hold_closed_at(moment) != 1)
++        break;
++      header.closed_upto = moment;
++    end
++    return header.closed_upto >= upto;
++  endfunction
++
 +  function automatic bit may_have_started(hlb_header header, longint moment);
-+    return done_by(header, moment) != 0 && header.start_low <= moment;
++    if (done_by(header, moment) == 0 || header.start_low > moment)
++      return 0;
++    return !held_back_throughout(header, header.start_low, moment);
++  endfunction
++
++  // First cycle from from to upto in which the header was done for certain
++  // and the hold open for certain, or -1. With no frame being read and no
++  // chunk waiting for hdr_out, the header has started by that cycle.
++  function automatic longint sure_start_of(hlb_header header, longint from, longint upto);
++    longint moment;
++
++    if (header.open_from != from) begin
++      header.open_from   = from;
++      header.open_search = from;
++      header.sure_start  = -1;
++    end
++    if (header.sure_start >= 0)
++      return header.sure_start <= upto ? header.sure_start : -1;
++    if (header.open_search < upto - STATUS_HISTORY / 2)
++      header.open_search = upto - STATUS_HISTORY / 2;
++    for (moment = header.open_search; moment <= upto; moment++)
++      if (done_by(header, moment) == 1 && hold_closed_at(moment) == 0) begin
++        header.sure_start = moment;
++        return moment;
++      end
++    header.open_search = moment;
++    return -1;
++  endfunction
++
++  // A frame is being read for certain in cycle t when hdr_out has taken no
++  // beat of the oldest header not written back, that header has started, and
++  // the header after it was done with the hold open four or more cycles after
++  // that start. The release unit has then read five chunks ahead and stopped
++  // part-way through the first frame, or read the first frame whole and
++  // started the second. Both readings of HLB Interface, section 3.6, are
++  // accepted, because it gives one chunk per cycle and also a whole frame in
++  // cycles s to s + 3.
++  function automatic bit frame_surely_read(longint moment);
++    int        i = 0;
++    hlb_header first;
++    hlb_header second;
++    longint    from;
++    longint    first_start;
++
++    while (i < status_headers.size() && status_headers[i].last_beat_cycle >= 0 &&
++           status_headers[i].last_beat_cycle < moment)
++      i++;
++    if (i + 1 >= status_headers.size())
++      return 0;
++    first  = status_headers[i];
++    second = status_headers[i + 1];
++    if (first.first_taken >= 0 && first.first_taken <= moment)
++      return 0;
++    if (second.stored_cycle > moment || first.done_cycle < 0 || second.done_cycle < 0)
++      return 0;
++
++    // The first header starts once nothing before it waits for hdr_out
++    from = i > 0 ? status_headers[i - 1].last_beat_cycle + 1 : cycle - STATUS_HISTORY / 2;
++    if (from < first.done_cycle + 1)
++      from = first.done_cycle + 1;
++    if (from < status_known_from + 4)
++      from = status_known_from + 4;
++    first_start = sure_start_of(first, from, moment - 1);
++    if (first.first_beat_cycle >= 0 && first.first_beat_cycle <= moment &&
++        (first_start < 0 || first.first_beat_cycle - 1 < first_start))
++      first_start = first.first_beat_cycle - 1;
++    if (first_start < 0)
++      return 0;
++
++    from = first_start + 4;
++    if (from < second.done_cycle + 1)
++      from = second.done_cycle + 1;
++    return sure_start_of(second, from, moment - 1) >= 0;
 +  endfunction
 +
 +  // Whether the oldest header not yet started is done, and whether a frame is
@@ -391,6 +494,11 @@ index b5b881d..5092dca 100644
 +    hlb_header header;
 +    int        first_done;
 +
++    if (frame_surely_read(moment)) begin
++      next_done  = UNKNOWN;
++      frame_read = 1;
++      return;
++    end
 +    frame_read = 0;
 +    while (i < status_headers.size() && status_headers[i].first_beat_cycle >= 0 &&
 +           status_headers[i].first_beat_cycle <= moment + 5) begin
@@ -584,7 +692,7 @@ index b5b881d..5092dca 100644
    function automatic int stores_upto(longint moment);
      int count = stored_cycles.size() - hold_first_store;
      for (int i = stored_cycles.size() - 1; i >= hold_first_store && stored_cycles[i] > moment; i--)
-@@ -853,8 +1263,10 @@ module hlb_tb;
+@@ -853,8 +1359,10 @@ module hlb_tb;
      if (hdr_out_valid === 1'b1 && out_beat == 0 && !first_beat_seen) begin
        first_beat_cycles.push_back(cycle);
        first_beat_seen = 1;
@@ -596,7 +704,16 @@ index b5b881d..5092dca 100644
        if (hold_watch && ready_mode == READY_ALWAYS && !egress_paused)
          check_hold_start(cycle - 5);
      end
-@@ -872,8 +1284,10 @@ module hlb_tb;
+@@ -863,6 +1371,8 @@ module hlb_tb;
+ 
+     for (int b = 0; b < CHUNKS; b++)
+       stream_busy[slot_of(cycle)][b] = 1;
++    if (out_beat == 0 && model.ring.size() > 0)
++      model.ring[0].first_taken = cycle;
+     out_frame[out_beat] = hdr_out_data;
+     if (hdr_out_last !== (out_beat == 3))
+       fail($sformatf("hdr_out_last is %0d on write-back beat %0d", hdr_out_last, out_beat));
+@@ -872,8 +1382,10 @@ module hlb_tb;
        out_held      = 1;
      end
      if (out_beat == 3 || hdr_out_last === 1'b1) begin
@@ -608,7 +725,7 @@ index b5b881d..5092dca 100644
        model.writeback(out_frame);
        written_cycles.push_back(cycle);
        first_beat_seen = 0;
-@@ -896,8 +1310,10 @@ module hlb_tb;
+@@ -896,8 +1408,10 @@ module hlb_tb;
      stream_busy[slot_of(cycle)][2*beat]   = 1;
      stream_busy[slot_of(cycle)][2*beat+1] = 1;
      header = model.ingress_beat(hdr_in_data, hdr_in_last);
@@ -620,7 +737,7 @@ index b5b881d..5092dca 100644
      if (model.beat == hold_in_beat && !model.discarding) begin
        ingress_hold = 1;
        hold_in_beat = -1;
-@@ -914,11 +1330,13 @@ module hlb_tb;
+@@ -914,11 +1428,13 @@ module hlb_tb;
      bit         quiet = outstanding[p].items.size() == 0;
      bit         taken;
      int         waiter;
@@ -634,7 +751,7 @@ index b5b881d..5092dca 100644
      rule_request(request);
  
      case (request.op)
-@@ -966,8 +1384,14 @@ module hlb_tb;
+@@ -966,8 +1482,14 @@ module hlb_tb;
            end
          end
        end
@@ -650,7 +767,7 @@ index b5b881d..5092dca 100644
        default:
          model.unused_op();
      endcase
-@@ -1193,6 +1617,8 @@ module hlb_tb;
+@@ -1193,6 +1715,8 @@ module hlb_tb;
          watch_requests();
          check_deadlines();
        end
@@ -659,7 +776,7 @@ index b5b881d..5092dca 100644
        sample_outputs();
  
        drive_ports();
-@@ -1266,6 +1692,8 @@ module hlb_tb;
+@@ -1266,6 +1790,8 @@ module hlb_tb;
          reg_done_count++;
          reg_last_rdata = reg_rdata;
          reg_ack_time   = $realtime - 1.5 * REG_PERIOD;
@@ -668,7 +785,7 @@ index b5b881d..5092dca 100644
          reg_req        = 1'b0;
          reg_write      = 1'(random32());
          reg_addr       = 6'(random32());
-@@ -1299,6 +1727,8 @@ module hlb_tb;
+@@ -1299,6 +1825,8 @@ module hlb_tb;
      real figure_in     = 0.0;
      real figure_out    = 0.0;
      bit  print_figures = 1;
@@ -677,7 +794,7 @@ index b5b881d..5092dca 100644
  
      // ==========================================================================
      // Register transfers
-@@ -1320,6 +1750,7 @@ module hlb_tb;
+@@ -1320,6 +1848,7 @@ module hlb_tb;
        reg_write = write;
        reg_addr  = address;
        reg_wdata = wdata;
@@ -685,7 +802,7 @@ index b5b881d..5092dca 100644
        reg_req   = 1'b1;
        while (reg_done_count == count && generation == reg_generation) begin
          @(negedge reg_clk);
-@@ -3548,6 +3979,260 @@ module hlb_tb;
+@@ -3548,6 +4077,318 @@ module hlb_tb;
        reg_read_check(REG_HEADERS_OUT);
      endtask
  
@@ -842,21 +959,79 @@ index b5b881d..5092dca 100644
 +        drain(20000);
 +      end
 +
-+      // Write-back paused with a held backlog. Once the hold opens on
-+      // HOLD_IDLE, only the pause holds the stream and the bit is 0.
++      // hdr_out_ready low with frames read ahead. With the hold open the
++      // release unit reads five chunks ahead and stops inside a frame. When
++      // the hold closes with the next header done, that frame is still being
++      // read and the bit is 0. Once hdr_out moves again the frames read ahead
++      // go out, and the next header is held, so the bit is 1. The hold
++      // monitor is off here because those frames started before their gap.
++      where = "hdr_out_ready low, frames read ahead";
++      hold_watch = 0;
++      hold_write(40, 32);
++      start_light();
++      ready_mode = READY_HOLD;
++      first      = written_headers.size();
++      send_headers(3);
++      wait_ingress_empty(400);
++      taken = last_taken();
++      while (model.done_not_written() < 3 && cycle < taken + 4000)
++        @(posedge clk);
++      if (model.done_not_written() < 3)
++        fail($sformatf("%s: only %0d of 3 headers done", where, model.done_not_written()));
++      wait_until(taken + hold_idle() + 3 + 40);
++      if (hdr_out_valid !== 1'b1)
++        fail($sformatf("%s: no write-back beat offered with the hold open", where));
++      expect_held(0, "hdr_out_ready low with the hold open");
++      first_store = stored_cycles.size();
++      keep_hold_closed(20);
++      while (stored_cycles.size() == first_store)
++        @(posedge clk);
++      wait_cycles(4);
++      repeat (3)
++        expect_held(0, $sformatf("%s, hold closed, next header done", where));
++      if (written_headers.size() != first)
++        fail($sformatf("%s: %0d frames written back with hdr_out_ready low", where, written_headers.size() - first));
++      ready_mode = READY_ALWAYS;
++      wait_cycles(40);
++      expect_held(1, "hdr_out_ready high again with the hold closed");
++      keep_alive = 0;
++      wait_ingress_empty(2000);
++      drain(4000);
++      hold_watch = 1;
++
++      // Write-back paused with a held backlog. The bit stays 1 while the hold
++      // is closed, because no frame has started. Once the hold opens on
++      // HOLD_IDLE, only the pause holds the stream and the bit is 0. When the
++      // hold closes again, frames read ahead during the pause are being read
++      // and the bit stays 0.
 +      where = "write-back pause";
 +      hold_write(40, 32);
++      wait_cycles(FLUX_TAIL);
 +      start_light();
 +      keep_hold_closed(20);
 +      wait_next_settled(where);
 +      expect_held(1, "backlog held before the write-back pause");
 +      set_control(0, 1, acknowledged);
++      wait_cycles(FLUX_TAIL);
++      repeat (2)
++        expect_held(1, "write-back pause with the hold closed");
 +      keep_alive = 0;
 +      wait_ingress_empty(2000);
 +      taken = last_taken();
 +      wait_until(taken + hold_idle() + 3 + FLUX_TAIL);
 +      repeat (3)
 +        expect_held(0, "hold open while the write-back pause holds the stream");
++      first_store = stored_cycles.size();
++      keep_hold_closed(20);
++      while (stored_cycles.size() == first_store)
++        @(posedge clk);
++      wait_cycles(4);
++      repeat (3)
++        expect_held(0, "write-back pause, frames read ahead, hold closed");
++      keep_alive = 0;
++      wait_ingress_empty(2000);
++      taken = last_taken();
++      wait_until(taken + hold_idle() + 3 + 8);
 +      set_control(0, 0, acknowledged);
 +      drain(4000);
 +      expect_held(0, "ring empty after the write-back pause");
@@ -946,7 +1121,7 @@ index b5b881d..5092dca 100644
      // ==========================================================================
      // Hold runs
      // ==========================================================================
-@@ -4142,6 +4827,10 @@ module hlb_tb;
+@@ -4142,6 +4983,10 @@ module hlb_tb;
        run_hold_resets();
        restart(seed);
        run_hold_register();
@@ -957,7 +1132,7 @@ index b5b881d..5092dca 100644
      endtask
  
      task run_seeds();
-@@ -4262,6 +4951,8 @@ module hlb_tb;
+@@ -4262,6 +5107,8 @@ module hlb_tb;
    task automatic finish_run();
      if (hold_misses > 3)
        fail($sformatf("%0d write-back starts with the hold closed in all, the first three listed", hold_misses));
@@ -966,7 +1141,7 @@ index b5b881d..5092dca 100644
      note($sformatf("run %s ends", test_name));
      if (model.errors == 0) begin
        $display("BENCH PASS");
-@@ -4280,6 +4971,7 @@ module hlb_tb;
+@@ -4280,6 +5127,7 @@ module hlb_tb;
        outstanding[p]     = new();
        presented[p]       = null;
        fetch_token[p]     = -1;
@@ -974,7 +1149,7 @@ index b5b881d..5092dca 100644
        ready_seen_port[p] = 0;
        read_samples[p]    = 0;
        read_worst[p]      = 0;
-@@ -4311,6 +5003,8 @@ module hlb_tb;
+@@ -4311,6 +5159,8 @@ module hlb_tb;
      end
      for (int i = 0; i < 3; i++)
        pt_history[i] = '0;
@@ -983,7 +1158,7 @@ index b5b881d..5092dca 100644
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -4341,6 +5035,8 @@ module hlb_tb;
+@@ -4341,6 +5191,8 @@ module hlb_tb;
        "hold_full":     runs.run_hold_full();
        "hold_resets":   runs.run_hold_resets();
        "hold_register": runs.run_hold_register();
