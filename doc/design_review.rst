@@ -387,8 +387,8 @@ changed the RTL. The following table gives each finding in the same form.
      - Section 3.6 gives the chunk reads (one per cycle from the start, at
        most five ahead of ``hdr_out``) and the exception of five waiting
        chunks.
-     - Bench runs test=hold_status (pause) and the STATUS monitor; the case
-       of a frame stopped part-way is left out of the monitor
+     - Bench run test=hold_status: ``hdr_out_ready`` low with beats read
+       ahead, and the pause with the hold closed
    * - R43
      - D = 255 and a full ring. The hold uses the occupancy of the cycle
        before, so a read can show occupancy 256, ring full and bit 14 = 1

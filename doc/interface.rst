@@ -313,20 +313,20 @@ cycle t exactly when all of the following hold in cycle t:
 - The slot of the oldest stored header whose write-back has not started is
   marked done (section 4.2).
 - No write-back frame is being read. A frame is being read from the cycle
-  after its start until the cycle in which its last chunk is read.
+  after its start until the cycle in which its last beat is read.
 - The hold of section 3.5 is closed in cycle t.
 
-The release unit reads a frame's chunks one per cycle, the first in the
-cycle of the start. A chunk is read only in a cycle in which fewer than five
-chunks read before it are still to be taken on ``hdr_out``, or one of them
-is taken in that cycle. At the full rate a frame started in cycle s is
-therefore read in cycles s to s + 3. While ``hdr_out`` is stopped by
-``hdr_out_ready`` or by CONTROL bit 1, up to five chunks are read ahead, so
+The release unit reads a frame's four beats one per cycle, each beat being
+two chunks (section 3.2), the first in the cycle of the start. A beat is read
+only in a cycle in which fewer than five beats read before it are still to
+be taken on ``hdr_out``, or one of them is taken in that cycle. At the full
+rate a frame started in cycle s is therefore read in cycles s to s + 3. While ``hdr_out`` is stopped by
+``hdr_out_ready`` or by CONTROL bit 1, up to five beats are read ahead, so
 that a frame can stay in the state of being read until the output moves.
 
 The bit looks neither at CONTROL bit 1 nor at ``hdr_out_ready``. In a cycle
 in which the bit is 1, the header would start but for the hold, unless five
-chunks already wait for ``hdr_out``. A read whose value is taken at the
+beats already wait for ``hdr_out``. A read whose value is taken at the
 ``clk`` edge that ends cycle t + 1 returns the bit of cycle t, together with
 the other STATUS fields of cycle t. The hold of cycle t uses the occupancy of
 cycle t - 1, so a read can show an occupancy above D with the bit still 1.

@@ -1248,7 +1248,9 @@ Run                          Content
 ``test=hold_status``         Bit 14 at 0 with the ring empty and with no header done, at 1 while
                              the backlog builds at the reset values and 0 once the hold opens, at
                              0 with D = 0, with H = 0, with a full ring, and while only the pause
-                             holds the stream
+                             holds the stream. With ``hdr_out_ready`` low and beats read ahead,
+                             and in the pause with the hold closed, a frame left part-read gives
+                             0 and a header not started gives 1
 ``test=hold_status_resets``  Each reset alone and both with a held backlog, with a read raised
                              during the reset and one in the first cycle after it
 ============================ ======================================================================

@@ -132,7 +132,9 @@ or the done mark left out of it, with the sampled register held at 0, and
 with ID revision 2 each failed ``test=hold_status``, ``test=hold_status_resets``
 or ``test=registers``. A copy without the "no frame being read" term passed
 every run: the interface gives no cycle for a frame's last chunk read that a
-window of 30 to 70 cycles could resolve. It is a listed miss.
+window of 30 to 70 cycles could resolve. It was a listed miss at the
+release commit, and the bench patch after the release catches it (see
+below).
 
 Mutants
 =======
@@ -242,9 +244,10 @@ block.
 What went unchecked
 ===================
 
-* The bench does not check the "no frame being read" term of bit 14, nor
-  bit 14 during the write-back pause with the hold closed, where a frame may
-  have started with valid low. Both are listed misses.
+* At the release commit the bench did not check the "no frame being read"
+  term of bit 14, nor bit 14 during the write-back pause with the hold
+  closed. The bench patch after the release checks both (see the end of
+  this record).
 * The bench's STATUS monitor rests on margins that the interface does not
   give: a DONE marking delay of up to 12 cycles plus queued requests, 8
   cycles for a header's late count in the occupancy, and a sampling window
@@ -259,3 +262,20 @@ What went unchecked
   run.
 * Timing, power and drop through the memories rest on their typical-only
   views and are estimates. DRC ran on 96 of the 480 windows.
+
+After the release
+=================
+
+Section 3.6 of HLB Interface now gives the read-ahead in beats, which the
+release text had called chunks, and the bench patch gained two cases built
+from it. With ``hdr_out_ready`` held low, one frame is read ahead whole and
+the next stays part-read, so once the hold closes again and the following
+header is done, bit 14 must read 0. In the write-back pause with the hold
+closed and no frame started, it must read 1, and after the hold has opened
+and beats are read ahead, 0. ``make bench-metal`` passed 22 of 22 runs with
+this patch, ``signoff run signoff/hlb_metal.toml --only lock,design,bench``
+passed, and seeds 33 to 96 and the counter-wrap bench passed. The hand-made
+copy without the "no frame being read" term now fails ``test=hold_status``
+and ``test=hold`` with 6 errors each, in the simulator and in Verilator, and
+a copy that adds the pause to the bit fails with 2. The read-ahead depth of
+five is itself checked only where it changes bit 14 in these cases.
