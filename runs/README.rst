@@ -19,12 +19,14 @@ r05  01210c4  release    +0.059    0         +0.009     0                    0  
 r06  df3abcc  ECO        +0.060    0         +0.010     0                    0      9,462            50.0    71,232
 r07  5a85223  release    +0.060    0         +0.009     0                    0      9,461            50.0    71,208
 r08  a468d59  metal ECO  +0.060    0         +0.009     0                    0      9,461            50.0    71,208
+r09  b8a996e  release    +0.060    0         +0.009     0                    0      9,461            50.0    71,208
 ==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
 
 Runs r06 and r07 are the ECO of release 1.1 on the release 1.0 database,
 signed off with ``signoff/hlb_eco.toml``, and r07 is the release run of
 release 1.1. Run r08 is the metal-only ECO of release 1.2 on the release 1.1
-database, signed off with ``signoff/hlb_metal.toml``.
+database, signed off with ``signoff/hlb_metal.toml``, and r09 is the
+release run of release 1.2.
 
 The synthesis figure in parentheses is the estimate before buffering. Cell
 area counts standard cells without macros, and Cells counts synthesized

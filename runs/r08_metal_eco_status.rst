@@ -88,7 +88,7 @@ Hold, FF (ns)                   +0.0087      +0.0087
 Cells added, moved, removed     134, 0, 0    0, 0, 0
 Cells resized                   0            0
 Nets rerouted                   344          27
-Wire length (um)                1,043,680    1,043,751
+Wire length (um)                1,043,509    1,043,751
 Scan flops, chain 6             830          831
 Spare cells free                748          738
 =============================== ============ ============
@@ -279,3 +279,9 @@ copy without the "no frame being read" term now fails ``test=hold_status``
 and ``test=hold`` with 6 errors each, in the simulator and in Verilator, and
 a copy that adds the pause to the bit fails with 2. The read-ahead depth of
 five is itself checked only where it changes bit 14 in these cases.
+
+A draw of the sign-off's mutants with the final bench patch (``--only
+mutants --seed 6``) caught 27 of 30 and 20 of 20, the mutant of
+``u_regs.sampled_writeback_held`` among them. Its three survivors are those
+of the earlier draw of that seed, in release 1.0 logic (FETCH priority, a
+bit of counter 5, LOCK_DROPPED, and an OP_DROPPED count bit).
