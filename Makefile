@@ -399,6 +399,99 @@ picture: $(if $(METAL_PATCHES),eco-metal,$(if $(ECO_PATCHES),eco,finish))
 	$(if $(METAL_PATCHES),cp $(METAL_CHANGE_PICTURE) doc/$(TOP)_metal_change.png)
 
 # ----------------------------------------------------------------------------
+# 1 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade is a new layout of release 1.2's function at 1 GHz, in the same
+# outline and pins. Its RTL patches in grade/ apply on top of those of eco/
+# and eco/metal/ to a copy of their own. Its stages are the release's
+# scripts, run in a folder of their own with the grade's constraints and
+# with grade/settings.tcl after flow/settings.tcl.
+GRADE_PATCHES   := $(sort $(wildcard grade/*.patch))
+GRADE_DIR       := build/grade
+GRADE_SRC       := $(GRADE_DIR)/src
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_FLOW_DIR  := $(GRADE_DIR)/flow
+GRADE_NETLIST   := $(GRADE_SYNTH_DIR)/$(TOP).v
+GRADE_DESIGN    := grade/design.json
+GRADE_SETTINGS  := grade/settings.tcl
+GRADE_SDC_FLOW  := constraints/flow_1g.sdc
+GRADE_SDC_FILES := $(SDC_FILES) constraints/grade_1g.sdc $(GRADE_SDC_FLOW)
+GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+SIGNOFF_GRADE   := signoff run signoff/hlb_1g.toml
+
+.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-finish \
+        grade-eco grade-equiv grade-placed-equiv grade-early grade-plan
+
+grade-src:
+	$(call run_keyed,grade-src,$(GRADE_DIR)/src.key, \
+	  $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(WRAP_FILES) $(BENCH_BINDS) \
+	    $(SIM_MODELS) design.json, \
+	  $(GRADE_RTL_FILES), \
+	  rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC) && \
+	  tar cf - rtl tb sim design.json | tar xf - -C $(GRADE_SRC) && \
+	  for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES); do \
+	    patch -s -d $(GRADE_SRC) -p1 < $$patch || exit 1; \
+	  done)
+
+grade-synth: grade-src cells
+	$(call run_keyed,grade-synth,$(GRADE_SYNTH_DIR)/synth.key, \
+	  tools/synth.tcl tools/tools.mk $(GRADE_RTL_FILES) $(GRADE_SDC_FILES) $(DONT_USE) $(LIB_FILES) $(MACRO_LIB_FILES), \
+	  $(GRADE_NETLIST) $(GRADE_SYNTH_DIR)/stages, \
+	  mkdir -p $(GRADE_SYNTH_DIR) && \
+	  export TOP="$(TOP)" SYNTH_DIR="$(GRADE_SYNTH_DIR)" RTL_FILES="$(GRADE_RTL_FILES)" \
+	         LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+	         DONT_USE_FILE="$(DONT_USE)" SDC_FLOW="$(GRADE_SDC_FLOW)"; \
+	  $(SYNTH_RUN) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(GRADE_SYNTH_DIR)/synth.log; exit 1; }; \
+	  $(call synth_summary,$(GRADE_SYNTH_DIR)))
+
+# grade_stage NAME, PREVIOUS_DATABASE, OUTPUTS: a stage of the release's
+# flow, run in the grade's folder
+grade_stage = $(call run_keyed,grade-$(1),$(GRADE_FLOW_DIR)/$(1).key, \
+  flow/$(1).tcl $(FLOW_HELPERS) $(GRADE_SETTINGS) tools/tools.mk $(PNR_OPTIONS) $(GRADE_SDC_FILES) $(DONT_USE) $(2), \
+  $(3), \
+  BUILD_DIR=$(GRADE_FLOW_DIR) NETLIST=$(GRADE_NETLIST) SDC_FLOW=$(GRADE_SDC_FLOW) GRADE_SETTINGS=$(GRADE_SETTINGS) \
+    $(call pnr_script,flow/$(1).tcl,$(GRADE_FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
+    || { tail -30 $(GRADE_FLOW_DIR)/$(1).log; exit 1; })
+
+grade-floorplan: grade-synth
+	$(call grade_stage,floorplan,$(GRADE_NETLIST),$(GRADE_FLOW_DIR)/2_floorplan.odb)
+
+grade-place: grade-floorplan
+	$(call grade_stage,place,$(GRADE_FLOW_DIR)/2_floorplan.odb, \
+	  $(GRADE_FLOW_DIR)/3_place.odb $(GRADE_FLOW_DIR)/3_place.def $(GRADE_FLOW_DIR)/3_place.v)
+
+grade-cts: grade-place
+	$(call grade_stage,cts,$(GRADE_FLOW_DIR)/3_place.odb,$(GRADE_FLOW_DIR)/4_cts.odb)
+
+grade-route: grade-cts
+	$(call grade_stage,route,$(GRADE_FLOW_DIR)/4_cts.odb,$(GRADE_FLOW_DIR)/5_route.odb)
+
+grade-finish: grade-route
+	$(call grade_stage,finish,$(GRADE_FLOW_DIR)/5_route.odb, \
+	  $(GRADE_FLOW_DIR)/6_final.odb $(GRADE_FLOW_DIR)/6_final.def $(GRADE_FLOW_DIR)/6_final.v)
+
+# The grade's bench is release 1.2's with the grade's bench patch, on its
+# own copy of the sources.
+GRADE_BENCH_FILES = $(GRADE_RTL_FILES) $(addprefix $(GRADE_SRC)/,$(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS))
+GRADE_EXTRA_RUNS = $(METAL_EXTRA_RUNS)
+
+.PHONY: bench-grade bench-seeds-grade bench-wrap-grade
+
+bench-grade: grade-src
+	$(call bench_runs,$(GRADE_DESIGN),$(GRADE_BENCH_FILES),$(BENCH_DIR)/grade,$(GRADE_EXTRA_RUNS))
+
+bench-seeds-grade: grade-src
+	@mkdir -p $(BENCH_DIR)/grade
+	@printf '%s\n' $(GRADE_BENCH_FILES) "-v $(CELL_MODELS)" > $(BENCH_DIR)/grade/seeds.f
+	@$(call sim_test,$(BENCH_DIR)/grade/seeds.f,$(BENCH_TOP),+test=seeds +first_seed=33 +last_seed=96) \
+	  > $(BENCH_DIR)/grade/seeds_33_96.log 2>&1; status=$$?; \
+	grep -E '^(seed|FIGURE)' $(BENCH_DIR)/grade/seeds_33_96.log; exit $$status
+
+bench-wrap-grade: grade-src
+	$(call bench_wrap,$(GRADE_RTL_FILES) $(addprefix $(GRADE_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/grade)
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

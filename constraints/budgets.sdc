@@ -2,7 +2,8 @@
 # budgets.sdc : functional port budgets by interface
 # ============================================================================
 
-# Budgets count from the mean clock arrival at the port registers.
+# Budgets count from the mean clock arrival at the port registers. Their
+# values are those of speed.sdc.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set reg_clock  [at_mean_arrival reg_clk]
@@ -14,9 +15,9 @@ set reg_clock  [at_mean_arrival reg_clk]
 set core_inputs  [get_ports core* -filter "direction == input"]
 set core_outputs [get_ports core* -filter "direction == output"]
 
-set_input_delay  {*}$core_clock -max 590 $core_inputs
+set_input_delay  {*}$core_clock -max $core_budget $core_inputs
 set_input_delay  {*}$core_clock -min 0   $core_inputs
-set_output_delay {*}$core_clock -max 590 $core_outputs
+set_output_delay {*}$core_clock -max $core_budget $core_outputs
 set_output_delay {*}$core_clock -min 0   $core_outputs
 
 # ----------------------------------------------------------------------------
@@ -26,9 +27,9 @@ set_output_delay {*}$core_clock -min 0   $core_outputs
 set header_inputs  [get_ports hdr_* -filter "direction == input"]
 set header_outputs [get_ports hdr_* -filter "direction == output"]
 
-set_input_delay  {*}$core_clock -max 470 $header_inputs
+set_input_delay  {*}$core_clock -max $header_budget $header_inputs
 set_input_delay  {*}$core_clock -min 0   $header_inputs
-set_output_delay {*}$core_clock -max 470 $header_outputs
+set_output_delay {*}$core_clock -max $header_budget $header_outputs
 set_output_delay {*}$core_clock -min 0   $header_outputs
 
 # ----------------------------------------------------------------------------
@@ -38,9 +39,9 @@ set_output_delay {*}$core_clock -min 0   $header_outputs
 set pass_inputs  [get_ports pt_in_*]
 set pass_outputs [get_ports pt_out_*]
 
-set_input_delay  {*}$core_clock -max 640 $pass_inputs
+set_input_delay  {*}$core_clock -max $pass_budget $pass_inputs
 set_input_delay  {*}$core_clock -min 0   $pass_inputs
-set_output_delay {*}$core_clock -max 640 $pass_outputs
+set_output_delay {*}$core_clock -max $pass_budget $pass_outputs
 set_output_delay {*}$core_clock -min 0   $pass_outputs
 
 # ----------------------------------------------------------------------------

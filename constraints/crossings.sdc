@@ -2,8 +2,8 @@
 # crossings.sdc : reset pins and clock-domain crossings
 # ============================================================================
 
-# The bound is one core clock period, in every mode.
-set crossing_bound 1176
+# The bound is one core clock period, in every mode (crossing_bound of
+# speed.sdc).
 
 # ----------------------------------------------------------------------------
 # Reset pins

@@ -4,7 +4,7 @@
 
 set constraints [file dirname [info script]]
 
-set clk_period     1176
+source $constraints/speed.sdc
 set reg_clk_period 10000
 source $constraints/clocks.sdc
 

@@ -4,6 +4,7 @@
 
 set constraints [file dirname [info script]]
 
+source $constraints/speed.sdc
 set clk_period     10000
 set reg_clk_period 10000
 source $constraints/clocks.sdc

@@ -184,3 +184,14 @@ foreach vt $vt_flavours {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade's own settings follow, where the Makefile names them.
+# Without them every value above is that of release 1.0.
+set grade_settings [env_or GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}

@@ -1,0 +1,135 @@
+# ------------------------------------------------------------------
+# hlb_1g.toml -- sign-off configuration of the 1 GHz grade
+# ------------------------------------------------------------------
+
+include = "signoff/hlb_1g.limits.toml"
+design  = "grade/design.json"
+
+[vars]
+synth_dir = "build/grade/synth"
+flow_dir  = "build/grade/flow"
+
+[files]
+synth = "$synth_dir/hlb.v"
+def   = "$flow_dir/7_eco.def"
+gds   = "$flow_dir/7_eco.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1g.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift_1g.sdc"]
+
+# ------------------------------------------------------------------
+# Macros and their simulation models
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["build/grade/src/sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["build/grade/src/sim/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------
+# Scan, inserted in layout
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement; scan_en is 0 in the functional mode"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_level", "u_regs.ack_level", "u_core_reset_sync.stage2"]
+reason = "request and acknowledge levels of the register handshake, and the core reset state seen by the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.request_write", "u_regs.request_address", "u_regs.request_data"]
+reason = "request word held stable by the register domain while its request level is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_read_data"]
+to     = ["u_regs.reg_rdata"]
+reason = "read word held stable by the core domain while its acknowledge level is high"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["core*_grant_retry"]
+reason = "the grant retry bit is reserved and always 0, because the waiter table has one entry per port and thread and never fills"
+
+# ------------------------------------------------------------------
+# Drop-in: the grade's abstract and pin order equal release 1.2's
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/hlb.lef"
+built     = "build/grade/handoff/hlb.lef"
+
+[[rebuilt]]
+committed = "views/hlb_pin_order.txt"
+built     = "build/grade/handoff/hlb_pin_order.txt"
+
+# ------------------------------------------------------------------
+# Goals of the specification and of the grade that the bench measures
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_full_in_cycles_per_header"
+max    = 4.0
+
+[[goal]]
+figure = "bench_full_out_cycles_per_header"
+max    = 4.0
+
+# Worst workload and ring-full figures over the bench seeds 1 to 32
+[[goal]]
+figure = "bench_seeds_worst_in_cycles_per_header"
+max    = 4.0
+
+[[goal]]
+figure = "bench_seeds_worst_out_cycles_per_header"
+max    = 4.0
+
+[[goal]]
+figure = "bench_seeds_worst_full_in_cycles_per_header"
+max    = 4.0
+
+[[goal]]
+figure = "bench_seeds_worst_full_out_cycles_per_header"
+max    = 4.0
+
+# Latencies of the grade, HLB Interface, section 4.4
+[[goal]]
+figure = "bench_max_read_latency_cycles"
+min    = 5
+max    = 5
+
+[[goal]]
+figure = "bench_max_release_latency_cycles"
+min    = 4
+max    = 4
