@@ -46,7 +46,7 @@ SIM_MODELS  := $(wildcard sim/*.v sim/*.sv)
 
 # The flow constraints and the files that they source.
 SDC_FLOW  := constraints/flow.sdc
-SDC_FILES := $(addprefix constraints/,flow.sdc clocks.sdc ports.sdc budgets.sdc crossings.sdc) \
+SDC_FILES := $(addprefix constraints/,flow.sdc speed.sdc clocks.sdc ports.sdc budgets.sdc crossings.sdc) \
              /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
@@ -92,6 +92,7 @@ run_script = case $(1) in *.py) python3 $(1) $(2) ;; *.tcl) tclsh $(1) $(2) ;; *
 
 .PHONY: cells synth floorplan place cts route finish picture eco handoff model bench bench-wrap \
         equiv early plan ci ci-function ci-place ci-equiv ci-early ci-plan \
+        ci-grade-place ci-grade-equiv ci-grade-early ci-grade-plan \
         checks signoff clean versions
 
 # ----------------------------------------------------------------------------
@@ -160,23 +161,26 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# gds_stage NAME: the GDS of database NAME, merged from its DEF and the kit's
-# cell layouts, with its port pins as drawn metal and a picture. The
-# memories are abstracts without layout, so their empty cells are allowed.
+# gds_stage NAME, DIR: the GDS of database NAME in DIR (the release's
+# folder when DIR is empty), merged from its DEF and the kit's cell layouts,
+# with its port pins as drawn metal and a picture. The memories are
+# abstracts without layout, so their empty cells are allowed.
 gds_key = $(if $(filter 6_final,$(1)),gds,gds_$(1))
+gds_dir = $(if $(2),$(2),$(FLOW_DIR))
 define gds_stage
-$(call run_keyed,$(call gds_key,$(1)),$(FLOW_DIR)/$(call gds_key,$(1)).key, \
-	  $(FLOW_DIR)/$(1).def flow/gds_finish.py $(GDS_FILES) $(CELL_LEFS), \
-	  $(FLOW_DIR)/$(1).gds $(FLOW_DIR)/$(1).png, \
+$(call run_keyed,$(call gds_key,$(1)),$(call gds_dir,$(1),$(2))/$(call gds_key,$(1)).key, \
+	  $(call gds_dir,$(1),$(2))/$(1).def flow/gds_finish.py $(GDS_FILES) $(CELL_LEFS), \
+	  $(call gds_dir,$(1),$(2))/$(1).gds $(call gds_dir,$(1),$(2))/$(1).png, \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_DIR) \
-	    > $(FLOW_DIR)/$(call gds_key,$(1)).log 2>&1 && \
-	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/$(1).def \
-	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/$(1).gds \
-	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/$(call gds_key,$(1)).log 2>&1 && \
-	  klayout -zz -rd gds=$(FLOW_DIR)/$(1).gds -rd png=$(FLOW_DIR)/$(1).png \
-	    -r flow/gds_finish.py >> $(FLOW_DIR)/$(call gds_key,$(1)).log 2>&1 || { tail -20 $(FLOW_DIR)/$(call gds_key,$(1)).log; exit 1; })
+	    --output $(call gds_dir,$(1),$(2))/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(call gds_dir,$(1),$(2)) \
+	    > $(call gds_dir,$(1),$(2))/$(call gds_key,$(1)).log 2>&1 && \
+	  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(call gds_dir,$(1),$(2))/$(1).def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(call gds_dir,$(1),$(2))/$(1).gds \
+	    -rd tech_file=$(call gds_dir,$(1),$(2))/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(call gds_dir,$(1),$(2))/$(call gds_key,$(1)).log 2>&1 && \
+	  klayout -zz -rd gds=$(call gds_dir,$(1),$(2))/$(1).gds -rd png=$(call gds_dir,$(1),$(2))/$(1).png \
+	    -r flow/gds_finish.py >> $(call gds_dir,$(1),$(2))/$(call gds_key,$(1)).log 2>&1 \
+	    || { tail -20 $(call gds_dir,$(1),$(2))/$(call gds_key,$(1)).log; exit 1; })
 endef
 
 finish: route
@@ -421,7 +425,7 @@ GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 SIGNOFF_GRADE   := signoff run signoff/hlb_1g.toml
 
 .PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-finish \
-        grade-eco grade-equiv grade-placed-equiv grade-early grade-plan
+        grade-eco grade-equiv grade-placed-equiv grade-early grade-plan grade-picture checks-grade handoff-grade
 
 grade-src:
 	$(call run_keyed,grade-src,$(GRADE_DIR)/src.key, \
@@ -470,6 +474,98 @@ grade-route: grade-cts
 grade-finish: grade-route
 	$(call grade_stage,finish,$(GRADE_FLOW_DIR)/5_route.odb, \
 	  $(GRADE_FLOW_DIR)/6_final.odb $(GRADE_FLOW_DIR)/6_final.def $(GRADE_FLOW_DIR)/6_final.v)
+
+# The last violations are repaired by the release's ECO stage on the
+# grade's routed database, which writes 7_eco with its GDS.
+GRADE_ECO_SETTINGS := $(GRADE_FLOW_DIR)/eco_settings.txt
+GRADE_PICTURE      := $(GRADE_FLOW_DIR)/$(TOP)_1g_layout.png
+
+grade-eco: grade-finish
+	@mkdir -p $(GRADE_FLOW_DIR) && echo "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)" > $(GRADE_ECO_SETTINGS)
+	$(call run_keyed,grade-eco,$(GRADE_FLOW_DIR)/eco.key, \
+	  flow/eco.tcl $(FLOW_HELPERS) $(GRADE_SETTINGS) tools/tools.mk $(PNR_OPTIONS) $(GRADE_SDC_FILES) $(DONT_USE) \
+	    $(GRADE_FLOW_DIR)/6_final.odb $(GRADE_FLOW_DIR)/6_final.def $(GRADE_ECO_SETTINGS), \
+	  $(GRADE_FLOW_DIR)/7_eco.odb $(GRADE_FLOW_DIR)/7_eco.def $(GRADE_FLOW_DIR)/7_eco.v, \
+	  ECO_START=6_final BUILD_DIR=$(GRADE_FLOW_DIR) NETLIST=$(GRADE_NETLIST) SDC_FLOW=$(GRADE_SDC_FLOW) \
+	    GRADE_SETTINGS=$(GRADE_SETTINGS) $(call pnr_script,flow/eco.tcl,$(GRADE_FLOW_DIR)/eco.log) > /dev/null 2>&1 \
+	    || { tail -30 $(GRADE_FLOW_DIR)/eco.log; exit 1; })
+	$(call gds_stage,7_eco,$(GRADE_FLOW_DIR))
+
+# Equivalence of the grade's final netlist, and in CI of its placed one,
+# with the grade's RTL
+grade-equiv: grade-eco
+	$(call run_keyed,grade-equiv,$(EQUIV_DIR)/grade.key, \
+	  tools/equiv.sh tools/tools.mk $(GRADE_RTL_FILES) $(GRADE_FLOW_DIR)/7_eco.v $(GRADE_SYNTH_DIR)/synth.key, \
+	  $(EQUIV_DIR)/grade/report.json, \
+	  export TOP="$(TOP)" RTL_FILES="$(GRADE_RTL_FILES)" LIB_FILES="$(LIB_FILES)" \
+	         MACRO_LIB_FILES="$(MACRO_LIB_FILES)" STAGES_DIR="$(GRADE_SYNTH_DIR)/stages"; \
+	  $(EQUIV_RUN) $(GRADE_FLOW_DIR)/7_eco.v $(EQUIV_DIR)/grade > $(EQUIV_DIR)/grade.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/grade.log; exit 1; })
+
+grade-placed-equiv: grade-place
+	$(call run_keyed,grade-placed-equiv,$(EQUIV_DIR)/grade_placed.key, \
+	  tools/equiv.sh tools/tools.mk $(GRADE_RTL_FILES) $(GRADE_FLOW_DIR)/3_place.v $(GRADE_SYNTH_DIR)/synth.key, \
+	  $(EQUIV_DIR)/grade_placed/report.json, \
+	  export TOP="$(TOP)" RTL_FILES="$(GRADE_RTL_FILES)" LIB_FILES="$(LIB_FILES)" \
+	         MACRO_LIB_FILES="$(MACRO_LIB_FILES)" STAGES_DIR="$(GRADE_SYNTH_DIR)/stages"; \
+	  $(EQUIV_RUN) $(GRADE_FLOW_DIR)/3_place.v $(EQUIV_DIR)/grade_placed > $(EQUIV_DIR)/grade_placed.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/grade_placed.log; exit 1; })
+
+# Constraints and taps, and the floorplan and scan targets, of the grade's
+# placed design
+grade-early: grade-place
+	$(SIGNOFF_GRADE) --early $(GRADE_FLOW_DIR)/3_place.def --out build/signoff/ci_grade_early
+
+GRADE_CHECK_ENV := NETLIST=$(GRADE_NETLIST) GRADE_SETTINGS=$(GRADE_SETTINGS)
+
+grade-plan: grade-place
+	@[ -n "$(PLAN_CHECK)" ] || { echo "grade-plan: no scripts/check_plan.* script"; exit 1; }
+	$(GRADE_CHECK_ENV) $(call run_script,$(PLAN_CHECK),$(GRADE_FLOW_DIR)/3_place.def)
+
+# The grade's picture names the macros and units.
+grade-picture: grade-eco
+	$(call run_keyed,grade-picture,$(GRADE_FLOW_DIR)/picture.key, \
+	  flow/grade_picture.py $(GRADE_FLOW_DIR)/7_eco.def, \
+	  $(GRADE_PICTURE), \
+	  klayout -zz -rd def_path=$(GRADE_FLOW_DIR)/7_eco.def -rd lef_dir=$(PLATFORM_DIR)/lef \
+	    -rd png=$(GRADE_PICTURE) -r flow/grade_picture.py > $(GRADE_FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(GRADE_FLOW_DIR)/picture.log; exit 1; })
+	cp $(GRADE_PICTURE) doc/$(TOP)_1g_layout.png
+
+checks-grade: grade-eco
+	$(call own_checks,7_eco,$(GRADE_DESIGN),signoff/hlb_1g.toml,$(CHECKS_DIR)/grade,$(GRADE_FLOW_DIR),$(GRADE_CHECK_ENV))
+
+# The grade's hand-off views, in a folder of their own. The abstract and pin
+# order must equal release 1.2's committed ones, which the grade's sign-off
+# compares.
+GRADE_VIEWS_DIR     := $(GRADE_DIR)/handoff
+GRADE_VIEWS_OUTPUTS = $(subst $(VIEWS_DIR)/,$(GRADE_VIEWS_DIR)/,$(VIEWS_OUTPUTS))
+
+handoff-grade: grade-eco
+	$(call run_keyed,handoff-grade,$(GRADE_VIEWS_DIR)/handoff.key, \
+	  $(VIEWS_SCRIPTS) $(FLOW_HELPERS) $(GRADE_SETTINGS) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
+	  $(GRADE_FLOW_DIR)/7_eco.odb $(GRADE_FLOW_DIR)/7_eco.def $(GRADE_FLOW_DIR)/7_eco.gds, \
+	  $(GRADE_VIEWS_OUTPUTS), \
+	  rm -rf $(GRADE_VIEWS_DIR) && mkdir -p $(GRADE_VIEWS_DIR) && \
+	  cp $(GRADE_FLOW_DIR)/7_eco.gds $(GRADE_VIEWS_DIR)/$(TOP).gds && \
+	  export VIEWS_STAGE=7_eco VIEWS_DIR=$(GRADE_VIEWS_DIR) BUILD_DIR=$(GRADE_FLOW_DIR) NETLIST=$(GRADE_NETLIST) \
+	         SDC_FLOW=$(GRADE_SDC_FLOW) GRADE_SETTINGS=$(GRADE_SETTINGS); \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit views/parasitics.tcl \
+	    > $(GRADE_VIEWS_DIR)/parasitics.log 2>&1 || { tail -30 $(GRADE_VIEWS_DIR)/parasitics.log; exit 1; }; \
+	  $(call grade_view_step,views/abstract.tcl,abstract); \
+	  for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner $(call grade_view_step,views/constraints.tcl,constraints_$${mode}_$$corner); \
+	  done; done; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    CORNER=$$corner $(call grade_view_step,flow/handoff.tcl,handoff_$$corner); \
+	  done)
+	@for file in $(VIEWS_COMMITTED); do \
+	  cmp -s $$file $(GRADE_VIEWS_DIR)/$$(basename $$file) \
+	    || echo "handoff-grade: $(GRADE_VIEWS_DIR)/$$(basename $$file) differs from release 1.2's $$file"; \
+	done
+
+grade_view_step = $(call pnr_script,$(1),$(GRADE_VIEWS_DIR)/$(2).log) > /dev/null 2>&1 \
+  || { tail -30 $(GRADE_VIEWS_DIR)/$(2).log; exit 1; }
 
 # The grade's bench is release 1.2's with the grade's bench patch, on its
 # own copy of the sources.
@@ -671,8 +767,9 @@ plan:
 # ----------------------------------------------------------------------------
 
 # Each check runs on its own, in this order. Those after place need the
-# placed design and fail without it.
-CI_CHECKS := function place equiv early plan
+# placed design and fail without it, and those after grade-place need the
+# grade's placed design.
+CI_CHECKS := function place equiv early plan grade-place grade-equiv grade-early grade-plan
 
 ci-function:
 	@status=0; \
@@ -689,17 +786,29 @@ ci-function:
 	  $(MAKE) --no-print-directory bench-wrap-metal || status=1; \
 	  $(SIGNOFF_METAL) --only lock,design,bench --out build/signoff/ci_metal_function || status=1; \
 	fi; \
+	$(MAKE) --no-print-directory bench-grade || status=1; \
+	$(MAKE) --no-print-directory bench-wrap-grade || status=1; \
+	$(SIGNOFF_GRADE) --only lock,design,bench --out build/signoff/ci_grade_function || status=1; \
 	exit $$status
 
 ci-place: place
 ci-equiv: equiv
 ci-early: early
 ci-plan: plan
+ci-grade-place: grade-place
+ci-grade-equiv: grade-placed-equiv
+ci-grade-early: grade-early
+ci-grade-plan: grade-plan
 
 ci:
-	@passed=0; failed=0; placed=1; \
+	@passed=0; failed=0; placed=1; grade_placed=1; \
 	for check in $(CI_CHECKS); do \
-	  if [ $$check != function ] && [ $$check != place ] && [ $$placed = 0 ]; then \
+	  case $$check in \
+	    function|place|grade-place) ready=1 ;; \
+	    grade-*) ready=$$grade_placed ;; \
+	    *) ready=$$placed ;; \
+	  esac; \
+	  if [ $$ready = 0 ]; then \
 	    echo "FAIL $$check (no placed design)"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  echo "---- $$check"; \
@@ -708,6 +817,7 @@ ci:
 	  else \
 	    echo "FAIL $$check"; failed=$$((failed + 1)); \
 	    [ $$check = place ] && placed=0; \
+	    [ $$check = grade-place ] && grade_placed=0; \
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -721,27 +831,28 @@ OWN_CHECKS := $(sort $(wildcard scripts/check_*.py scripts/check_*.tcl scripts/c
 CHECKS_DIR := build/checks
 MACRO_MODELS := $(foreach macro,$(MACROS),--model sim/$(macro).v)
 
-# own_checks STAGE, DESIGN, CONFIG, OUT: the project's own checks of what
-# sign-off does not measure, on the layout STAGE: restricted cells, SLVT
-# share, plan, scan flush of every chain, and unknown control outputs after
-# reset in a four-state run of its netlist.
+# own_checks STAGE, DESIGN, CONFIG, OUT, DIR, ENVIRONMENT: the project's own
+# checks of what sign-off does not measure, on the layout STAGE in DIR (the
+# release's folder when empty): restricted cells, SLVT share, plan, scan
+# flush of every chain, and unknown control outputs after reset in a
+# four-state run of its netlist. ENVIRONMENT prefixes the check scripts.
 define own_checks
 @passed=0; failed=0; \
 for check in $(OWN_CHECKS); do \
   echo "---- $$check"; \
-  if $(call run_script,$$check,$(FLOW_DIR)/$(1).def); then \
+  if $(6) $(call run_script,$$check,$(if $(5),$(5),$(FLOW_DIR))/$(1).def); then \
     passed=$$((passed + 1)); \
   else \
     echo "FAIL $$check"; failed=$$((failed + 1)); \
   fi; \
 done; \
 echo "---- scripts/scan_flush.py"; \
-if SIM="$(SIM_COMMAND)" python3 scripts/scan_flush.py --netlist $(FLOW_DIR)/$(1).v \
+if SIM="$(SIM_COMMAND)" python3 scripts/scan_flush.py --netlist $(if $(5),$(5),$(FLOW_DIR))/$(1).v \
      $(MACRO_MODELS) --out $(4)/scan_flush; then \
   passed=$$((passed + 1)); else echo "FAIL scan_flush"; failed=$$((failed + 1)); fi; \
 echo "---- scripts/xcheck.py"; \
 if SIM="$(SIM_COMMAND)" python3 scripts/xcheck.py --design $(2) --config $(3) --out $(4)/xcheck && \
-   SIM="$(SIM_COMMAND)" python3 scripts/xcheck.py --design $(2) --config $(3) --netlist $(FLOW_DIR)/$(1).v \
+   SIM="$(SIM_COMMAND)" python3 scripts/xcheck.py --design $(2) --config $(3) --netlist $(if $(5),$(5),$(FLOW_DIR))/$(1).v \
      --out $(4)/xcheck_netlist; then \
   passed=$$((passed + 1)); else echo "FAIL xcheck"; failed=$$((failed + 1)); fi; \
 echo "checks: $$passed passed, $$failed failed"; \
@@ -765,11 +876,13 @@ checks-metal: eco-metal
 # them.
 # With a change in eco/, the ECO's database, configuration, checks and
 # benches follow those of the release, and with one in eco/metal/, those of
-# the metal ECO follow. Any of them failing fails the run.
+# the metal ECO follow. Those of the 1 GHz grade come last. Any of them
+# failing fails the run.
 SIGNOFF_ECO   := signoff run signoff/hlb_eco.toml
 SIGNOFF_METAL := signoff run signoff/hlb_metal.toml
 
-signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv) $(if $(METAL_PATCHES),eco-metal metal-equiv)
+signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv) $(if $(METAL_PATCHES),eco-metal metal-equiv) \
+         grade-eco grade-equiv handoff-grade
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/hlb || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -787,6 +900,10 @@ signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv) $(if $(METAL_PATCHES)
 	  $(MAKE) --no-print-directory bench-metal || status=1; \
 	  $(MAKE) --no-print-directory bench-wrap-metal || status=1; \
 	fi; \
+	$(SIGNOFF_GRADE) --out build/signoff/hlb_1g || status=1; \
+	$(MAKE) --no-print-directory checks-grade || status=1; \
+	$(MAKE) --no-print-directory bench-grade || status=1; \
+	$(MAKE) --no-print-directory bench-wrap-grade || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -797,4 +914,4 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(ECO_DIR) $(VIEWS_DIR)
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(ECO_DIR) $(VIEWS_DIR) $(METAL_DIR) $(GRADE_DIR)

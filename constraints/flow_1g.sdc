@@ -2,5 +2,7 @@
 # flow_1g.sdc : synthesis and layout constraints at 1 GHz
 # ============================================================================
 
-source [file dirname [info script]]/grade_1g.sdc
-source [file dirname [info script]]/flow.sdc
+set constraints [file dirname [info script]]
+
+source $constraints/grade_1g.sdc
+source $constraints/flow.sdc

@@ -2,5 +2,7 @@
 # func_1g.sdc : functional mode at 1 GHz
 # ============================================================================
 
-source [file dirname [info script]]/grade_1g.sdc
-source [file dirname [info script]]/func.sdc
+set constraints [file dirname [info script]]
+
+source $constraints/grade_1g.sdc
+source $constraints/func.sdc

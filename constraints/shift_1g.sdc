@@ -2,5 +2,7 @@
 # shift_1g.sdc : scan shift mode of the 1 GHz grade
 # ============================================================================
 
-source [file dirname [info script]]/grade_1g.sdc
-source [file dirname [info script]]/shift.sdc
+set constraints [file dirname [info script]]
+
+source $constraints/grade_1g.sdc
+source $constraints/shift.sdc

@@ -5,9 +5,18 @@
 #         -r flow/metal_picture.py
 
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+
+# klayout exits with status 0 on SystemExit with a message, so a failure
+# prints its message and exits with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 
 # ----------------------------------------------------------------------------
 # Spares and nets of the change
@@ -26,11 +35,11 @@ for line in open(spares):
     for word in words[6:]:
         match = re.match(r"[A-Z0-9]+=(.+):[0-9.]+$", word)
         if not match:
-            raise SystemExit(f"metal_picture: unread spare entry '{word}'")
+            fail(f"metal_picture: unread spare entry '{word}'")
         name = match.group(1)
         nets[name] = "new" if name.startswith("eco_metal_") else "joined"
 if not used:
-    raise SystemExit(f"metal_picture: no spare in {spares}")
+    fail(f"metal_picture: no spare in {spares}")
 
 # ----------------------------------------------------------------------------
 # Routed segments and cell boxes from the DEF
@@ -92,10 +101,10 @@ with open(def_path) as handle:
 
 missing = [name for name in used if name not in cells]
 if missing:
-    raise SystemExit(f"metal_picture: spares not in the DEF: {missing}")
+    fail(f"metal_picture: spares not in the DEF: {missing}")
 unrouted = [name for name, paths in segments.items() if not paths]
 if unrouted:
-    raise SystemExit(f"metal_picture: nets without routing in the DEF: {unrouted}")
+    fail(f"metal_picture: nets without routing in the DEF: {unrouted}")
 
 # ----------------------------------------------------------------------------
 # Picture

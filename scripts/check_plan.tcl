@@ -236,11 +236,26 @@ run_check utilization {
   set outline [expr {100.0 * ($synthesized_area + $tap_area + $macro_area) / $core_area}]
   set placed [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
   set planned [expr {100.0 * [setting core_utilization]}]
-  set passed [expr {abs($outline - $utilization_target) <= $utilization_tolerance
-                    && abs($planned - $utilization_target) < 0.05}]
-  report utilization $passed \
-    [format "%.1f%% at synthesis size, %.1f%% as placed (netlist cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2; setting %.1f%%, plan %.0f%% +- %.0f)" \
-      $outline $placed $synthesized_area $tap_area $macro_area $core_area $planned $utilization_target $utilization_tolerance]
+  set sizes [format "netlist cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2" \
+    $synthesized_area $tap_area $macro_area $core_area]
+
+  # A speed grade keeps release 1.0's outline, so its utilization is what
+  # that outline gives. It is recorded, and the core must be the frozen one.
+  set fixed_outline [$::settings_interp eval {expr {[info exists grade_outline_fixed] && $grade_outline_fixed}}]
+  if {$fixed_outline} {
+    lassign [setting core_frozen] frozen_width frozen_height
+    set passed [expr {abs([microns [$core dx]] - $frozen_width) < 0.001
+                      && abs([microns [$core dy]] - $frozen_height) < 0.001}]
+    report utilization $passed \
+      [format "%.1f%% at synthesis size, %.1f%% as placed, recorded (%s; core %.2f x %.2f um, frozen %.2f x %.2f um)" \
+        $outline $placed $sizes [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
+  } else {
+    set passed [expr {abs($outline - $utilization_target) <= $utilization_tolerance
+                      && abs($planned - $utilization_target) < 0.05}]
+    report utilization $passed \
+      [format "%.1f%% at synthesis size, %.1f%% as placed (%s; setting %.1f%%, plan %.0f%% +- %.0f)" \
+        $outline $placed $sizes $planned $utilization_target $utilization_tolerance]
+  }
 }
 
 # ----------------------------------------------------------------------------

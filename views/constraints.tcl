@@ -15,13 +15,19 @@ set corners   [dict create $corner [dict get $corners $corner]]
 set sdc_dir   [file dirname $sdc_flow]
 set output    $views_dir/${top}_${mode}_$corner.sdc
 
+# A grade's mode files carry the suffix of its flow constraints, as
+# func_1g.sdc goes with flow_1g.sdc.
+set grade_suffix ""
+regexp {^flow(.*)\.sdc$} [file tail $sdc_flow] -> grade_suffix
+set mode_file $sdc_dir/$mode$grade_suffix.sdc
+
 read_db $build_dir/[env_or VIEWS_STAGE 6_final].odb
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
 read_spef $views_dir/$top.spef
 
 set ::clock_tree_built 1
-read_constraints $sdc_dir/$mode.sdc
+read_constraints $mode_file
 set_propagated_clock [all_clocks]
 
 # A load set after the parasitics is timed wrongly until they are read again.
@@ -103,6 +109,32 @@ proc emit {output line} {
 }
 set last_blank 0
 
+# The files of the period and budgets set only variables. They are read into
+# an interpreter of their own, and where speed.sdc is sourced their values
+# are written as plain set lines.
+set values [interp create]
+
+proc copy_values {file output} {
+  $::values eval [list source $file]
+  if {[file tail $file] ne "speed.sdc"} {
+    return
+  }
+  set names [interp create]
+  set before [$names eval {info globals}]
+  $names eval [list source $file]
+  set added {}
+  foreach name [lsort [$names eval {info globals}]] {
+    if {$name ni $before} {
+      lappend added $name
+    }
+  }
+  interp delete $names
+  emit $output "# Core clock period, crossing bound and port budgets, in ps"
+  foreach name $added {
+    emit $output [format "set %-15s %s" $name [$::values eval [list set $name]]]
+  }
+}
+
 # Copies one constraint file, with the files it sources in its place. The
 # helper and its clock variables go, each delay that counted from them gets
 # its number, and lists built by collection commands are written out.
@@ -124,7 +156,11 @@ proc copy_constraints {file output} {
       continue
     }
     if {[regexp {^\s*source\s+\$constraints/(\S+)} $line -> name]} {
-      copy_constraints [file join [file dirname $file] $name] $output
+      if {$name eq "speed.sdc" || [string match grade_*.sdc $name]} {
+        copy_values [file join [file dirname $file] $name] $output
+      } else {
+        copy_constraints [file join [file dirname $file] $name] $output
+      }
       continue
     }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]} $line -> variable clock]} {
@@ -141,6 +177,7 @@ proc copy_constraints {file output} {
     if {[regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(\S+)\s+(.*)$} \
            $line -> command variable bound budget rest]} {
       set clock $::clock_words($variable)
+      set budget [$::values eval [list subst $budget]]
       set delay [resolved_delay $command $bound $budget $clock]
       emit $output [format "%-16s -clock %-7s %s %7s %s" $command $clock $bound $delay $rest]
       continue
@@ -160,7 +197,7 @@ puts $handle "# nearest the mean arrival of the final layout at this corner, so 
 puts $handle "# apply with propagated clocks and this corner's parasitics only."
 puts $handle ""
 set last_blank 1
-copy_constraints $sdc_dir/$mode.sdc $handle
+copy_constraints $mode_file $handle
 puts $handle ""
 puts $handle "# [string repeat - 76]"
 puts $handle "# Clock tree"
