@@ -11,6 +11,8 @@ to east. One instance serves each of the four processing clusters. Its
 function, ports and registers are defined in HLB Specification and HLB
 Interface. These notes give what the chip level receives and what it must
 provide. The outline is 235.44 x 190.08 um (HLB Specification, section 11.1).
+Release 2.0 runs the same function at 1 GHz in the same outline and pins
+(section 14).
 
 2 Hand-off files
 ================
@@ -19,9 +21,10 @@ Release 1.2 of the block is the metal ECO database of HLB Specification,
 section 15, and ``make handoff`` builds the views in the following table
 from it into ``build/handoff/``. Release 1.2 changes metal layers only, so
 the base layers of release 1.1 serve both. The views of releases 1.0 and 1.1
-come from their own commits. ``make signoff`` builds them before the
-sign-off runs, which hold the committed copies of the abstract and the pin
-order equal to the build.
+come from their own commits, and those of release 2.0 from its own layout
+(section 14). ``make signoff`` builds them before the sign-off runs, which
+hold the committed copies of the abstract and the pin order equal to the
+build.
 
 =========================== ============ ============================== ===================================
 File                        Corner       Generator                      Content
@@ -224,9 +227,9 @@ then holds from an empty ring on. From release 1.2, STATUS bit 14 reads 1
 while a finished header waits for the hold alone (HLB Interface, section
 3.6), so software can sample it to see how often the hold keeps headers
 back. Software reads the revision in bits 7:0 of the ID register: 1 for
-release 1.0, 2 for release 1.1 and 3 for release 1.2. The two later
-releases differ only in STATUS bit 14 and the revision, so software that
-reads bit 14 checks for revision 3 first.
+release 1.0, 2 for release 1.1, 3 for release 1.2 and 4 for release 2.0.
+Releases 1.1 and 1.2 differ only in STATUS bit 14 and the revision, so
+software that reads bit 14 first checks that the revision is 3 or above.
 
 10 Ticket in header byte 127
 ============================
@@ -279,3 +282,101 @@ derate their timing by 10% at every corner, and their power is the assumed
 figure of section 5. The following rest on these views and are estimates:
 timing through the macros in the sign-off and in the Liberty models, the
 block's power and its static drop.
+
+14 1 GHz grade
+==============
+
+14.1 Drop-in
+------------
+
+Release 2.0 is a 1 GHz grade of release 1.2 (HLB Specification, section
+16). It has the function, ports, registers and cycle counts of release 1.2,
+and its layout keeps the outline, the pins, the abstract and the pin order,
+so it takes the place of release 1.2 in the chip without a change at the
+top level. Its sign-off configuration holds the built abstract and pin
+order equal to ``views/hlb.lef`` and ``views/hlb_pin_order.txt``. The
+supply pins of section 5, the routing over the block of section 4 and the
+R0 placement of section 3 are unchanged.
+
+14.2 Clock and port budgets
+---------------------------
+
+``clk`` runs at 1.000 ns (1 GHz) in the functional mode. ``reg_clk``, scan
+shift at 100 MHz and the resets with their minimum length of 40 ns are as
+in section 6. Each port budget keeps its share of the period, so the chip
+level owns less time outside the block. The following table gives the
+external delay that the chip level may take at each interface.
+
+=============================== ================ ================
+Interface                       Release 1.2      Release 2.0
+=============================== ================ ================
+Core ports                      590 ps           502 ps
+Header streams                  470 ps           400 ps
+Pass-through bus, each side     640 ps           545 ps
+Register port                   4 ns             4 ns
+=============================== ================ ================
+
+The register handshake's crossing paths and the reset inputs are bounded
+by one core period, 1.000 ns. The grade is signed off at 1 GHz only. Its
+paths inside the block would also fit the budgets of release 1.2 at
+850 MHz, but no run has checked it there.
+
+14.3 Latencies and registers
+----------------------------
+
+Every latency and count in cycles is that of release 1.2. A READ gets its
+data in 5 cycles and a release gives the next grant in 4, within the limits
+of 6 and 5 of HLB Interface, section 4.4, and the block takes and writes
+back one header every four cycles. The counts of the write-back hold and of
+STATUS in HLB Interface, sections 3.5 and 3.6, are unchanged. At 1 GHz
+each count takes less time. The following table gives some of them in time,
+at the reset values of WRITEBACK_HOLD.
+
+==================================== ====== ============ ============
+Figure                               Cycles Release 1.2  Release 2.0
+==================================== ====== ============ ============
+READ accepted to response data       5      5.9 ns       5.0 ns
+UNLOCK to the grant it releases      4      4.7 ns       4.0 ns
+Header time at the full rate         4      4.7 ns       4.0 ns
+Beat 3 in to beat 0 out, about       171    201 ns       171 ns
+HOLD_IDLE at its reset value         32     37.6 ns      32 ns
+==================================== ====== ============ ============
+
+WRITEBACK_HOLD counts headers and cycles, so its values keep their meaning
+in headers, and a setting chosen as a time must be scaled by 1,176/1,000.
+The ID register reads 0x484C4204, revision 4 (section 9).
+
+14.4 Power
+----------
+
+The macros' assumed power rises with the clock to 4.71 mW for each bank
+and 1.77 mW for each counter macro, 41.2 mW for the ten. Scaled with the
+clock, the block's power at the workload of the bench rises from 97.5 mW
+(release 1.2, run r08) to at most about 115 mW, an estimate until the
+grade's own run. The block's static drop is held to 12.6 mV at its M9
+pins, so the chip's grid keeps at least 6.3 mV of the 18.9 mV (3% of the
+0.63 V supply at SS) down to those pins. The following table gives the
+figures of both releases.
+
+=============================== ===================== =====================
+Figure                          Release 1.2           Release 2.0
+=============================== ===================== =====================
+Power, workload at TT           97.5 mW (run r08)     See run record
+Block's drop, worse rail        11.2 mV (run r04)     See run record
+Block's drop, limit             12.6 mV, planned      12.6 mV, goal
+=============================== ===================== =====================
+
+These figures rest on the typical-only views of the macros and are
+estimates (section 13).
+
+14.5 Views and scan
+-------------------
+
+The views of the grade are built into ``build/grade/handoff/``, a folder of
+their own, with the files of section 2. The abstract and the pin order equal
+those of release 1.2. The Liberty models and the constraint files are made
+at 1 GHz with the budgets of section 14.2, and the netlists and parasitics
+are those of the grade's layout. The notes of section 8 on the timing views
+apply to them. The grade's 16 scan chains are stitched anew by location, so
+their lengths, and with them the chains that invert, differ from section 7
+(see run record).

@@ -505,6 +505,11 @@ UNLOCK accepted to the grant of the waiter it releases     5 cycles  4 cycles
 LOCK accepted to its grant, when granted at once           5 cycles  4 cycles
 ========================================================== ========= =========
 
+The planned counts are those of every release, the 1 GHz grade (release
+2.0) included. In the grade a cycle is 1,000 ps instead of 1,176 ps, so the
+READ response is visible 5,000 ps after acceptance instead of 5,880 ps. Every
+other count in cycles that this document gives holds for the grade unchanged.
+
 4.5 Lock usage rule
 -------------------
 
@@ -554,7 +559,7 @@ table gives the register map.
 ======== ================== ====== ========== ======================================================
 Address  Name               Access Reset      Content
 ======== ================== ====== ========== ======================================================
-0x00     ID                 RO     0x484C4203 Block identifier, revision in bits 7:0
+0x00     ID                 RO     0x484C4204 Block identifier, revision in bits 7:0
 0x01     STATUS             RO     0          Bit 0 init done, bit 1 ring full, bits 12:4 ring
                                               occupancy (0 to 256), bit 13 ingress discarding,
                                               bit 14 write-back held (section 3.6)
@@ -574,8 +579,10 @@ Address  Name               Access Reset      Content
 ======== ================== ====== ========== ======================================================
 
 The revision in the ID register is 1 for release 1.0 of the block, 2 for
-release 1.1, which adds WRITEBACK_HOLD, and 3 for release 1.2, which adds
-STATUS bit 14. STATUS, CONTROL, WRITEBACK_HOLD and
+release 1.1, which adds WRITEBACK_HOLD, 3 for release 1.2, which adds
+STATUS bit 14, and 4 for release 2.0, the 1 GHz grade, which has the
+function of release 1.2. The reset value in the table is that of release
+2.0, and release 1.2 reads 0x484C4203. STATUS, CONTROL, WRITEBACK_HOLD and
 the counters sit in the ``clk`` domain and are reset by ``rst_n``. SCRATCH sits in the ``reg_clk`` domain and is reset by
 ``reg_rst_n``. Unused STATUS, CONTROL and WRITEBACK_HOLD bits read 0. Ring occupancy counts
 the slots that hold a stored header and have not been freed. HEADERS_IN

@@ -58,6 +58,11 @@ unchanged, so release 1.0 can be rebuilt from its sources. The change stands
 as patches to a copy of the RTL and testbench, and as a delta netlist that a
 scripted stage places and routes into the release 1.0 database (section 14).
 
+Release 2.0 is a grade of release 1.2 at 1 GHz (section 16). Its RTL is
+that of release 1.2 with the changes of section 16.3, laid out anew in the
+same outline and pins. Releases 1.0, 1.1 and 1.2 keep rebuilding from their
+own sources.
+
 2 Units and pipelines
 =====================
 
@@ -1254,3 +1259,465 @@ Run                          Content
 ``test=hold_status_resets``  Each reset alone and both with a held backlog, with a read raised
                              during the reset and one in the first cycle after it
 ============================ ======================================================================
+
+16 1 GHz grade
+==============
+
+16.1 Grade
+----------
+
+Release 2.0 is a 1 GHz grade of the block. It has the function, ports,
+registers and cycle counts of release 1.2 and runs ``clk`` at 1,000 ps. Its
+layout is new, inside the outline of release 1.2 (235.44 x 190.08 um) and
+with the same pins, abstract and pin order, so that it replaces release 1.2
+in the chip without a change at the top level. The register port, scan
+shift, uncertainty, derates, corners, restricted cell list, SLVT share,
+spare cells, scan chains, routing layers and header rate are as in release
+1.2.
+
+The following table gives the limits of the grade that differ from those of
+release 1.2. They are locked in ``signoff/hlb_1g.limits.toml``.
+
+====================================== ================== ==================
+Limit                                  Release 1.2        Grade
+====================================== ================== ==================
+``clk`` period, mode ``func``          1,176 ps           1,000 ps
+Bound on crossings and reset inputs    1,176 ps           1,000 ps
+Core ports, external delay             590 ps             502 ps
+Header streams, external delay         470 ps             400 ps
+Pass-through bus, external delay       640 ps             545 ps
+Power of each bank for the drop        4 mW               4.71 mW
+Power of each counter macro            1.5 mW             1.77 mW
+Static drop of the block               12.6 mV, planned   12.6 mV, goal
+Die width and height, goals            None               235.44 x 190.08 um
+====================================== ================== ==================
+
+Each port budget keeps its share of the period, rounded up to the next
+picosecond, and the register port keeps its 4 ns. The memory power is the
+assumed power of section 12.2 scaled with the clock and rounded up, and the
+analysis of the drop adds it to the macros' Liberty power. The drop goal is
+the block's share of section 12.2, 2% of the 0.63 V supply at SS.
+
+16.2 Release 1.2 at 1,000 ps
+----------------------------
+
+Run r10 synthesized the RTL of release 1.2 at 1,000 ps and placed it with
+the layout settings of release 1.0. At SS, with ideal clocks and before
+timing repair, 75 functional endpoints missed setup and the worst slack was
+-111 ps. The following table groups them by their start and end registers
+and gives the grade's answer to each group.
+
+================================================ ========= ======= =================
+Start and end                                    Endpoints Slack   Answer
+================================================ ========= ======= =================
+Port head to lock stage 2, lock cycle 1          3         -111 ps RTL, 16.3
+Response tag to return register, read cycle 3    3         -90 ps  RTL, 16.3
+Port head to bank write data, read cycle 1       15        -89 ps  RTL, 16.3
+Lock stage 2 to waiter entry, lock cycle 2       42        -46 ps  Repair, 16.5
+Pass-through stage 2 to ``pt_out``               3         -39 ps  Placement, 16.9
+``pt_in`` to pass-through stage 1                2         -21 ps  Placement, 16.9
+Waiter match to port grant, lock cycle 3         6         -16 ps  Repair, 16.5
+DONE check slot to dropped count                 1         -16 ps  Repair, 16.8
+================================================ ========= ======= =================
+
+The full flow with the settings of release 1.0 took the same netlist on to a
+routed layout with +29.5 ps setup and +7.4 ps hold in the flow's own report
+on extracted parasitics, and the sign-off's slack, electrical, parasitics
+and corners checks passed on that layout (run r10). Its worst endpoint was
+bit 31 of the FRAMES_DROPPED counter (section 16.8). Release 1.2 therefore
+reaches 1 GHz only after repair, from -111 ps at placement to +29.5 ps. The
+grade changes the RTL of the three worst groups, so that placed timing is
+within 5% of the period before repair, and leaves the groups that are
+already within 5% to placement and repair.
+
+16.3 Changes against release 1.2
+--------------------------------
+
+The following table gives each change of the grade's RTL and its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - Each port holds its LOCK request and its UNLOCK request in two
+       registers loaded with the head.
+     - The lock arbiter formed them from the head's valid and kind bits
+       through about 100 ps of gates, on the path of lock cycle 1 that was
+       111 ps short (run r10).
+   * - The response tags carry the bank of a READ one-hot, taken from the
+       head's bank field, and the band's return mux selects with these bits.
+     - The band decoded a 3-bit bank number ahead of the fan-out to the 128
+       mux inputs of each bank, about 190 ps of the path that was 90 ps
+       short (run r10). The head's bank field is already one-hot.
+   * - Each port holds its eight bank requests and its write flag in
+       registers loaded with the head.
+     - The bank arbiter took them from the head's valid, kind and bank bits
+       through about 80 ps of gates, on the path to the bank write data that
+       was 89 ps short and on the port head loop, which had 0.1 ps left (run
+       r10).
+   * - The ID register reads 0x484C4204, revision 4 (HLB Interface, section
+       5.2).
+     - Software tells the grade from release 1.2 by the revision.
+
+No change adds a register stage. Each new register is loaded on the edge
+that loads the head, from the same request, and is cleared when the head
+is taken, so it holds in every cycle the value that the gates of release
+1.2 formed from the head. The decode moves to the load side of the head,
+where a request's kind and bank bits reached the head with 72 to 90 ps to
+spare in run r10. Only the select between a new request and the old value
+follows the grant, as for the head's other fields. Every
+count of section 16.4 therefore stays as in release 1.2. The lock pipeline
+keeps its stages, and the models of section 5 stand unchanged.
+
+The groups that were within 5% of the period at placement get no RTL change,
+because repair made up more than that in run r10. Sections 16.5 to 16.8 give
+for each of them the restructure that would follow if the grade's placement
+left it short.
+
+16.4 Cycle counts
+-----------------
+
+The grade keeps every cycle count of release 1.2. The following table gives
+the latencies of HLB Interface, section 4.4, and the header rate of section
+6.4.
+
+============================================== =========== =========== =====
+Path                                           Limit       Grade       Spare
+============================================== =========== =========== =====
+READ accepted to response data                 6 cycles    5 cycles    1
+UNLOCK accepted to the grant it releases       5 cycles    4 cycles    1
+LOCK accepted to its grant, granted at once    5 cycles    4 cycles    1
+Header in and header out, sustained            4.0 cycles  4.0 cycles  n/a
+============================================== =========== =========== =====
+
+Each latency keeps its one spare cycle, so a later change may add a register
+to one of these paths only by taking that cycle. In time the counts shrink
+with the period, for example to 5 ns from a READ to its data against 5.9 ns
+in release 1.2.
+
+The following counts are given exactly in HLB Interface, and the bench of
+release 1.2 checks them to the cycle. The grade keeps them all.
+
+=============================================== ======= ===================================
+Count                                           Section Value
+=============================================== ======= ===================================
+Hold decided from the cycle before              3.5     Conditions of cycle t - 1
+Idle window of the hold                         3.5     Cycles t - H - 2 to t - 3
+Header counted in the ring occupancy            3.5     From cycle a + 5
+Hold open after the last header taken           3.5     Cycle a + H + 3
+Write-back start to beat 0 on ``hdr_out``       3.5     5 cycles
+STATUS sampling                                 3.6     Value of cycle t, taken at the edge
+                                                        that ends cycle t + 1
+STATUS bit 14                                   3.6     Conditions of the same cycle
+Frame read at the full rate                     3.6     Cycles s to s + 3
+Ready low after the core reset starts           6.1     Within 3 cycles
+Ready high after the core reset ends            6.1     130 to 136 cycles
+=============================================== ======= ===================================
+
+16.5 Lock pipeline at 1,000 ps
+------------------------------
+
+The lock pipeline keeps the stages of section 2.6. The following table gives
+the planned allowance of each of its paths at placement, at SS with ideal
+clocks and before repair, as in run r10. Every figure is an estimate, built
+from the paths of run r10 with the changes of section 16.3, and the last
+row gives the slack of the same path in run r10. A path planned over
+1,000 ps belongs to a group that was within 5% of the period in run r10 and
+is left to repair (section 16.3).
+
+============================================= ========= ========= ========= ========= =========
+Item                                          Cycle 1   Cycle 2   Cycle 2   Cycle 2   Cycle 3
+                                                        read      release   match     grant
+============================================= ========= ========= ========= ========= =========
+Macro clock to output, 218 ps with 10% derate           240 ps
+Register clock to output                      60 ps               60 ps     90 ps     100 ps
+Wires from the north ports across the row     100 ps
+Lock arbiter, UNLOCK first, round robin       200 ps
+Fan-out of the pick, head select of 8         240 ps
+Wires to stage 2 and the macro's address      100 ps
+Row select with forwarding, lane select                 170 ps
+Wires in the lock unit                                  80 ps
+Entry index decode and fan-out                                    250 ps
+Entry select over 64 entries                                      300 ps
+Ticket or holder compare, 8 or 18 bits                  90 ps     110 ps
+Acceptance and grant decision                           70 ps     40 ps
+Fan-out to 64 entries                                   130 ps    120 ps    540 ps
+Entry state update                                      90 ps     90 ps
+Match compare, 18 bits per entry                                            240 ps
+Pick of the lowest port and thread                                                    540 ps
+Grant select and wires to the ports                                                   300 ps
+Setup (macro 55 ps) and uncertainty (35 ps)   90 ps     80 ps     80 ps     70 ps     80 ps
+**Planned total (ps)**                        **790**   **950**   **1,050** **940**   **1,020**
+Slack in run r10, release 1.2                 -111 ps   +56 ps    -46 ps    +64 ps    -16 ps
+============================================= ========= ========= ========= ========= =========
+
+Cycle 1 is planned on the condition that the head select is placed at the
+lock unit. The head fields then cross the bank row early in the cycle, and
+only the requests cross it ahead of the arbiter. In run r10 the placer put
+the select beside the ports, so the pick crossed the bank row twice, to
+the head of port 3 and back. With that placement the request registers
+alone leave cycle 1 at about 1,010 ps.
+
+Cycle 2 keeps the three paths of section 2.6. The allowances there were made
+before any run, and in run r10 the release path took about 1,000 ps to the
+macro's write enable against 660 ps planned, and the match path 940 ps
+against 430 ps. Most of the difference lies in the decode and fan-out of the
+stage 2 fields to the 64 waiter entries. In run r10 the waiter table was
+placed in the south-west corner of the die, between 6 and 52 um from the
+west edge, while section 11.4 plans it at the centre of the south band
+beside the now-serving macro. The release path to the waiter entries is the
+longest path left in the lock unit. If it stays short after placement, the
+entry of the port and thread can be decoded in cycle 1 beside the head
+select and held one-hot in stage 2, which takes the decode and most of its
+fan-out out of cycle 2 without a stage.
+
+Cycle 3 picks the woken waiter from the 64 match bits, encodes its port and
+thread, and decodes the port again for the grant registers in the ports of
+both bands. If it stays short after placement, the port grants can be
+driven from the one-hot pick without the encode and the decode.
+
+16.6 Read pipeline at 1,000 ps
+------------------------------
+
+The read pipeline keeps the stages of section 2.5. The following table gives
+the planned allowance of cycle 1, from the port's bank request to the bank
+register, and of the two paths of cycle 3 into the return register in the
+band, on the basis of section 16.5.
+
+============================================= ========== ========== ==========
+Item                                          Cycle 1    Cycle 3    Cycle 3
+                                              write data read data  select
+============================================= ========== ========== ==========
+Macro clock to output, 218 ps with 10% derate            240 ps
+Register clock to output                      60 ps                 80 ps
+Wires from the port to the bank's arbiter     100 ps
+Bank arbiter, streams first, round robin      165 ps
+Fan-out of the grant to 128 bits              290 ps
+Premux in the band and final write mux        110 ps
+Wires to the bank register                    130 ps
+Wires from the banks to the return mux                   270 ps
+Fan-out of the select to 128 bits of a bank                         380 ps
+Return mux, 8 to 1                                       150 ps     220 ps
+Wires to the return register                             130 ps     130 ps
+Setup and uncertainty (35 ps)                 105 ps     90 ps      80 ps
+**Planned total (ps)**                        **960**    **880**    **890**
+Slack in run r10, release 1.2                 -89 ps     +121 ps    -90 ps
+============================================= ========== ========== ==========
+
+In cycle 1 the bank request registers take the head's gates out of the
+path, and the fan-out of the grant to the 128 write data bits of the premux
+remains its largest item. Its setup is 70 ps, because the write data
+reaches the bank register at a slow slew. Cycle 3 has two paths into the
+return register. The read data leaves the SRAM 240 ps after the edge and
+crosses to the band, and the select leaves the port's tag register and fans
+out to the 128 mux inputs of each bank. Without the decode, the select
+arrives about 10 ps after the data.
+
+16.7 Port head loop at 1,000 ps
+-------------------------------
+
+A port's head advances in one cycle. The head presents its request, the bank
+or lock arbiter grants it, and the port takes the head and loads the next
+request into it on the next edge. The loop must stay in one cycle, because a
+register in it would halve the rate at which a port issues requests. Clock
+skew cannot lend it time either, since time given to one edge of a loop is
+taken from the next. The following table gives the planned allowance of
+the loop through a bank and through the lock unit, on the basis of section
+16.5.
+
+============================================= ============ ============
+Item                                          Through a    Through the
+                                              bank         lock unit
+============================================= ============ ============
+Request register clock to output              60 ps        60 ps
+Wires to the arbiter                          100 ps       100 ps
+Arbiter                                       220 ps       200 ps
+Grant wires back to the port                  110 ps       110 ps
+Head taken, head free                         200 ps       200 ps
+Next head select                              50 ps        50 ps
+Setup and uncertainty (35 ps)                 70 ps        70 ps
+**Planned total (ps)**                        **810**      **790**
+Slack in run r10, release 1.2                 +0.1 ps      +75 ps
+============================================= ============ ============
+
+The worst loop of run r10 ran from the head of port 4 through the round
+robin of a bank to the head of port 5. The request registers take about
+180 ps of gates out of it. If the loop is short after placement, the next
+head can be computed for both grant outcomes, so that only a 2:1 select
+follows the grant.
+
+16.8 Dispatcher, release unit and register block
+------------------------------------------------
+
+The ingress skid enables, the claim pointer, the ingress ready and the
+egress retire pointer decide counts that HLB Interface gives exactly
+(section 16.4). A register on one of these paths would move such a count and
+fail the bench, so they keep the structure of release 1.2 while they meet
+at placement. The following table gives the planned
+allowance of the dispatcher's paths, which start at the ingress pins with
+the grade's external delay of 400 ps.
+
+============================================= ========== ========== ==========
+Item                                          Skid       Claim      Ready from
+                                              enable     pointer    valid
+============================================= ========== ========== ==========
+External delay                                400 ps     400 ps     400 ps
+Input buffer and wires to the dispatcher      100 ps     100 ps     80 ps
+Frame check and accept                        100 ps     110 ps     150 ps
+Fan-out of the enable to 256 bits             250 ps
+Load select                                   30 ps
+Pointer update, 9 bits                                   270 ps
+Ready condition, skid and ring full                                 220 ps
+Wires to the register                                               80 ps
+Setup and uncertainty (35 ps)                 80 ps      90 ps      70 ps
+**Planned total (ps)**                        **960**    **970**    **1,000**
+Slack in run r10, release 1.2                 +38 ps     +31 ps     +2 ps
+============================================= ========== ========== ==========
+
+The skid enable and the claim pointer start at ``hdr_in_last``, and the
+ready at ``hdr_in_valid``. The ready had 2 ps to spare in run r10 and is the
+path of this group to watch. If one of these paths falls short, it is
+restructured without a register. The skid entry can load on valid and
+ready alone, with the frame check applied behind it, and the claim pointer
+can compute its next slot a cycle ahead.
+
+The following table gives the planned allowance of the release unit's
+paths and of the register block's counters.
+
+============================================= ========== ========== ==========
+Item                                          Retire     DONE       32-bit
+                                              pointer    check      counter
+============================================= ========== ========== ==========
+Register clock to output                      70 ps      140 ps     80 ps
+Fan-out of the retire pointer                 140 ps
+Done mark select, 256 to 1                    360 ps
+Issue decision                                190 ps
+Bank request and wires                        130 ps
+Slot offset and compare with handed-out                  440 ps
+Dropped count over 8 ports                               250 ps
+Wires to the count register                              90 ps
+Carry over 32 bits                                                  700 ps
+Load select                                                         60 ps
+Setup and uncertainty (35 ps)                 75 ps      100 ps     85 ps
+**Planned total (ps)**                        **965**    **1,020**  **925**
+Slack in run r10, release 1.2                 +40 ps     -16 ps     +74 ps
+============================================= ========== ========== ==========
+
+The retire pointer selects the done mark of the next slot and decides the
+issue of the next bank read pair. The DONE check compares the slot of each of
+the eight DONEs with the retire pointer and the handed-out count, and counts
+the drops. Its slot register drives a large load slowly, in about 140 ps,
+and the path is left to repair.
+
+A counter adds the step that the register block sampled in the cycle
+before, through a 32-bit carry. In the routed layout of run r10 the gated
+clock of the FRAMES_DROPPED counter reached bit 31 about 51 ps before the
+ungated clock reached the sampled step, and that endpoint became the worst
+of the layout at +29.5 ps. The clock tree of the grade should not let the
+counters' gated clocks run ahead of the registers that feed them.
+
+16.9 Port budgets and crossings
+-------------------------------
+
+Input and output delays count from the mean clock arrival at the port
+registers, as in section 7.2. The following table gives the external delay
+of each interface at 1,000 ps, the part of the period left inside the block
+after setup uncertainty, and the worst placed slack of run r10.
+
+============================ ============ ============ ============ ===========
+Interface                    Clock        External     Left inside  Run r10
+============================ ============ ============ ============ ===========
+Core ports                   ``clk``      502 ps       463 ps       +10 ps
+Header streams               ``clk``      400 ps       565 ps       +2 ps
+Pass-through                 ``clk``      545 ps       420 ps       -39 ps
+Register port                ``reg_clk``  4 ns         5.965 ns     Over 150 ps
+Scan, mode ``shift`` only    both         4 ns         5.965 ns     n/a
+============================ ============ ============ ============ ===========
+
+The worst core port path runs from the request data to the head register
+through the skid select, and the worst header path is the ready of section
+16.8.
+
+The pass-through has no logic, so its stage registers, the pin buffers and
+the wires between them must fit the 420 ps left inside. In run r10 the
+placer left some stage registers at the far end of the die. Stage 1 of
+``pt_in_data[288]`` and stage 2 of ``pt_out_data[94]`` each sat about
+184 um from their pins. The grade keeps stage 1 in the
+west strip and stage 2 in the east strip, as section 11.4 plans. The full
+flow of run r10 met both paths after repair.
+
+The register handshake's data paths and the reset inputs are bounded by one
+core period, 1,000 ps (section 7.3). The minimum reset length of section 8.2
+stays 40 ns, because its only term in ``clk`` periods falls from 1.2 ns to
+1.0 ns.
+
+16.10 Floorplan, grid and clock
+-------------------------------
+
+The grade keeps the outline of section 11.1, the pins of section 11.2 and
+the macro placement method of section 11.3, so its abstract and pin order
+are those of release 1.2. Its utilization as placed is whatever the fixed
+outline gives the grade's netlist (see run record). The power straps over
+the bank row are widened so that the static drop at 1 GHz stays within
+12.6 mV (widths, see run record), with the M9 supply pins unchanged. The
+clock tree is built anew for the grade's placement (insertion delay, skew
+and slew, see run record).
+
+16.11 Power and static drop
+---------------------------
+
+At 1 GHz the ten macros are assumed to draw 41.2 mW, of which the bank row
+holds 37.7 mW. The drop of release 1.2, 11.2 mV on VSS in run r04 and
+unchanged through run r09, scaled by 1,000/850 gives about 13.2 mV. That is
+over the block's share of 12.6 mV, although under 3% of the supply, and the
+grid of section 16.10 is designed for it. Scaled in the same way, the 97.5
+mW of release 1.2 gives at most about 115 mW, an upper estimate because
+leakage does not grow with the clock. The following table compares the
+figures of the grade with those of release 1.2.
+
+=================================== ===================== =====================
+Figure                              Release 1.2           Grade
+=================================== ===================== =====================
+Macro power assumed for the drop    35.0 mW               41.2 mW
+Power, workload at TT               97.5 mW (run r08)     See run record
+Static drop, worse rail             11.2 mV (run r04)     See run record
+=================================== ===================== =====================
+
+Power and drop rest on the typical-only views of the macros and on the
+activity of the workload run, and are estimates.
+
+16.12 Sources and sign-off
+--------------------------
+
+The grade stands in ``grade/`` as patches that apply after those of ``eco/``
+and ``eco/metal/`` to a copy of its own, beside its settings and
+constraints. The sources, patches and stages of releases 1.0, 1.1 and 1.2
+are unchanged, and ``make`` keeps rebuilding their databases. The following
+table gives the files of the grade.
+
+==================================== ==================================================
+File                                 Content
+==================================== ==================================================
+``grade/0005-grade-rtl.patch``       RTL changes of section 16.3, ID revision 4
+``grade/0006-grade-bench.patch``     Tests added to the bench of release 1.2,
+                                     expected ID revision 4
+``grade/design.json``                Sources and bench runs of the patched copy
+``grade/settings.tcl``               Layout settings, read after ``flow/settings.tcl``
+``constraints/grade_1g.sdc``         Period, crossing bound and port budgets
+``constraints/func_1g.sdc``          Mode ``func`` at 1 GHz
+``constraints/shift_1g.sdc``         Mode ``shift``
+``constraints/flow_1g.sdc``          Synthesis and layout constraints at 1 GHz
+``signoff/hlb_1g.toml``              Sign-off configuration of the grade
+==================================== ==================================================
+
+``make grade-src`` applies the patches to ``build/grade/src``, and
+``make grade-synth`` to ``make grade-finish`` run the release's stage
+scripts in ``build/grade/flow`` with the grade's constraints and settings.
+The bench is that of release 1.2 with the grade's bench patch, which adds
+tests and removes or loosens no check. The sign-off configuration includes
+the locked limits of section 16.1, compares the grade's built abstract and
+pin order with ``views/hlb.lef`` and ``views/hlb_pin_order.txt`` of release
+1.2, holds both latencies to the counts of section 16.4 and holds the worst
+rates over the bench seeds 1 to 32 to 4.0 cycles per header.
