@@ -54,8 +54,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The macros' M4 supply straps join the core's M5 straps that cross them.
-define_pdn_grid -name macros -macro -cells $macro_cells \
+set strapped_macros {}
+if {$macro_m5_strap_pitch ne ""} {
+  set strapped_macros $macro_m5_strap_cells
+}
+define_pdn_grid -name macros -macro \
+  -cells [lmap cell $macro_cells {expr {$cell in $strapped_macros ? [continue] : $cell}}] \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Macros whose current crowds the core's sparse M5 straps get their own
+# dense M5 straps, which join their M4 pins below and the core's M6 above.
+if {[llength $strapped_macros]} {
+  define_pdn_grid -name strapped_macros -macro -cells $strapped_macros \
+    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  add_pdn_stripe -grid strapped_macros -layer M5 -width $m5_strap_width \
+    -spacing $m5_strap_spacing -pitch $macro_m5_strap_pitch -offset $macro_m5_strap_offset
+  add_pdn_connect -grid strapped_macros -layers {M4 M5}
+  add_pdn_connect -grid strapped_macros -layers {M5 M6}
+}
 
 pdngen

@@ -105,6 +105,12 @@ set mesh_spacing     1.6
 set mesh_pitch       21.6
 set mesh_offset      4.0
 
+# Dense M5 straps of their own over the macros named here, where a pitch is
+# set. Release 1.0 sets none.
+set macro_m5_strap_cells  {}
+set macro_m5_strap_pitch  {}
+set macro_m5_strap_offset 0.3
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

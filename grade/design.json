@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1g.sdc"
     ]
   },
   "goal": {
