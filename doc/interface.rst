@@ -229,8 +229,9 @@ if any of the following held in cycle t-1:
 
 The other conditions of section 3.4 are unchanged, and a frame that has
 started is never held. A header taken in cycle a counts in the ring
-occupancy from cycle a + 5 on, or later if its bank writes wait for the
-write-back, and until two cycles after its slot is freed. A header therefore
+occupancy from cycle a + 5 on, or up to four cycles later while the
+write-back reads the bank pairs that its beats write (section 3.7), and
+until two cycles after its slot is freed. A header therefore
 starts when about D - 1 headers are counted behind it. The write-back's
 first beat follows its start by five cycles. With a full ring (256)
 the hold is open from the next cycle on, because D is at most 255. The reset values are
@@ -263,10 +264,13 @@ it.
      - The hold opens H + 3 cycles after the last header is taken, and the
        backlog follows back to back, as given above.
    * - Any traffic
-     - Beat 0 of a done header whose earlier headers have been sent is on
-       ``hdr_out`` within (D + 2) x H + 11 cycles, if the stream is not
-       stopped, because the hold stays closed only while a header is taken at
-       least every H cycles and the occupancy does not fall.
+     - Beat 0 of a header is on ``hdr_out`` within D x H + 8 cycles for H of
+       4 or more, and within (D - 1) x H + 12 cycles for H of 1 to 3, after
+       the later of the cycle in which its slot is marked done and the cycle
+       in which beat 3 of the header before it is taken. This holds while
+       the stream is not stopped and WRITEBACK_HOLD is not written, and
+       section 3.7 derives it. A DONE accepted while no earlier request of
+       its port waits marks the slot four cycles later.
    * - Write-back paused (CONTROL bit 1) in mid-backlog
      - The pause and the hold act independently. The backlog grows during
        the pause, and once the pause ends the frames follow back to back.
@@ -328,7 +332,7 @@ The bit looks neither at CONTROL bit 1 nor at ``hdr_out_ready``. In a cycle
 in which the bit is 1, the header would start but for the hold, unless five
 beats already wait for ``hdr_out``. A read whose value is taken at the
 ``clk`` edge that ends cycle t + 1 returns the bit of cycle t, together with
-the other STATUS fields of cycle t. The hold of cycle t uses the occupancy of
+the other STATUS fields of cycle t, and section 3.7 bounds that edge. The hold of cycle t uses the occupancy of
 cycle t - 1, so a read can show an occupancy above D with the bit still 1.
 The bit is in the ``clk`` domain and is cleared by the core reset.
 
@@ -355,9 +359,12 @@ gives 1, the other conditions of the definition hold as well.
        the last header is taken. It is then 0 while the backlog is written
        back, and stays 0 once the ring is empty.
    * - Any traffic
-     - The bit is 1 only while the hold is closed, so it falls within the
-       bound of section 3.5 less the five cycles from start to beat 0, that
-       is within (D + 2) x H + 6 cycles.
+     - The bit is 1 only while the hold is closed, and the hold opens within
+       the bound of section 3.5 less the five cycles from start to beat 0,
+       counted from the first cycle of the 1s. A run of 1s therefore lasts
+       at most D x H + 3 cycles for H of 4 or more, and (D - 1) x H + 7
+       cycles for H of 1 to 3, with WRITEBACK_HOLD unchanged, whether or
+       not the stream is stopped.
    * - Write-back paused (CONTROL bit 1)
      - The bit does not look at the pause. It is 1 while the hold is closed,
        the next header is marked done and no frame is being read, and 0
@@ -395,6 +402,123 @@ gives 1, the other conditions of the definition hold as well.
      - 0, because the hold is always open. With H of 1 to 4 the bit can be 1
        in cycles in which the hold is closed. At the full rate those cycles
        fall within frame reads, so the bit stays 0 there.
+
+3.7 Timing bounds
+-----------------
+
+The ports show when a header is taken, when a request is accepted or
+answered and when a write-back beat is taken. They do not show the cycles
+inside the block on which STATUS and the write-back hold depend, that is,
+when a header is counted in the ring occupancy, when a slot is marked done
+and when a register read takes its value. The following table bounds those
+cycles from the ports. Cycle a is the accepting cycle of beat 3 of the
+header or of the request, and the other symbols are defined below the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Event
+     - Earliest
+     - Latest
+   * - Header counted in the ring occupancy
+     - a + 5
+     - a + 9
+   * - Slot of a DONE marked done
+     - a + 4
+     - p + 3
+   * - READ or FETCH answered in cycle r leaves the head of its port
+     - r - 4
+     - r - 4
+   * - READ or WRITE leaves the head, at the head from cycle h
+     - h
+     - h + 15
+   * - UNLOCK leaves the head, at the head from cycle h
+     - h
+     - h + 7
+   * - LOCK leaves the head, its thread granted next in cycle g
+     - h
+     - g - 3
+   * - DONE or op code 6 or 7 leaves the head, at the head from cycle h
+     - h
+     - h
+   * - Register read takes its value at the edge that ends cycle t + 1
+     - t = s + 1
+     - t = n - 2
+
+A request reaches the head of its port in the cycle after it is accepted,
+or in the cycle after the request before it leaves the head, whichever is
+later. A request leaves the head when its bank or unit grants it (section
+4.1). Cycle p is the cycle in which the DONE is at the head. Cycle s is the
+``clk`` cycle that ends at the first ``clk`` edge after the ``reg_clk`` edge
+at which ``reg_req`` is first sampled high, and cycle n the ``clk`` cycle
+that ends at the first ``clk`` edge after the instant two ``reg_clk``
+periods before the edge at which ``reg_ack`` rises.
+
+The bounds follow from the pipelines of HLB Specification, sections 2, 6
+and 7.
+
+- Count. Beat 3 passes the input, ticket and bank write stages of the
+  dispatcher, so its bank write is granted in cycle a + 3 at the earliest,
+  and the occupancy register counts the header from cycle a + 5. The
+  write-back outranks the dispatcher at the banks and reads the pairs of a
+  frame in order, so it reads a bank pair at most once in four cycles, and a
+  beat of the dispatcher waits at most one cycle for its pair. The
+  dispatcher holds at most four beats, beat 3 and three ahead of it, so the
+  count is at most four cycles late. While the write-back reads no bank
+  pair, the count is exactly a + 5.
+- Mark. A DONE at the head is checked against retire and dispatch,
+  registered and written into the done marks on the next three edges, so
+  its slot is marked from cycle p + 3. With no earlier request of the port
+  waiting, p is a + 1, and the slot is marked from cycle a + 4 exactly.
+- Head. A READ or FETCH is answered four cycles after it leaves the head,
+  whatever it waited (section 4.4). The write-back and the dispatcher each
+  take a bank pair at most once in four cycles, because both pass the pairs
+  of a frame in order, so the two streams take a bank in at most 8 of any 15
+  cycles. In every other cycle the bank grants a port, and the round robin
+  lets each of the other seven ports in at most once before a waiting
+  request, which is therefore granted by cycle h + 15. A malformed frame
+  breaks the order of the dispatcher's beats, so this bound does not hold
+  when a beat of a malformed frame is taken within 16 cycles of cycle h. The
+  lock unit takes UNLOCK before LOCK and each kind in round-robin order
+  (section 7), so an UNLOCK is taken by cycle h + 7. A LOCK can wait behind
+  UNLOCKs of every port, and only the grant of its thread, three cycles or
+  more after the LOCK is taken, bounds it. A FETCH that finds a header
+  waits for the dispatcher, which has no bound (section 4.2), until it is
+  answered.
+- Register read. The request level set at the ``reg_clk`` edge that samples
+  ``reg_req`` crosses into ``clk`` through two flops, and the core side takes
+  the value on the next edge, the third ``clk`` edge after the ``reg_clk``
+  edge, or later. The acknowledge level rises on that edge and crosses into
+  ``reg_clk`` through two flops before ``reg_ack`` rises on the next
+  ``reg_clk`` edge, so the value's edge lies more than two ``reg_clk``
+  periods before the edge of ``reg_ack``.
+- Any traffic. Let X be a header that is marked done, with beat 3 of the
+  header before it taken, both by cycle R. From cycle R on, X is the oldest
+  header that has not started and no frame is being read, so X starts in
+  the first cycle from R in which the hold is open. Until then nothing
+  leaves the ring, and the hold stays closed in cycle t only if a header was
+  taken in cycles t - H - 2 to t - 3 and at most D headers, X among them,
+  were counted in cycle t - 1. Headers must therefore be taken at most H
+  cycles apart, and the hold opens in the cycle after the D-th header taken
+  after X is counted, at most ten cycles after that header is taken. X is
+  marked at least seven cycles after it is taken, because FETCH can hand it
+  out from cycle a + 4 and the mark follows the DONE at the head by three
+  cycles. If the last header taken by cycle R - 3 is X itself, which needs
+  H of 5 or more, the D-th header after it is taken by R - 7 + D x H and the
+  hold opens by R + D x H + 3. Otherwise the last header taken by R - 3 is
+  the first of the D, the D-th is taken by R - 3 + (D - 1) x H, and the hold
+  opens by R + (D - 1) x H + 7. Beat 0 follows the start by five cycles.
+  With D = 0 or H = 0 the hold is always open and beat 0 follows R by five
+  cycles.
+
+The earliest cycles of the count and the mark are exact, and so is the
+latest cycle of an answered READ or FETCH. The other latest cycles are worst
+cases, which a given traffic may not reach. The register read takes its
+value at cycle s + 1 while the core side is idle, and its latest cycle is
+conservative by up to one ``reg_clk`` period, because the ``reg_clk`` edges
+fall at any phase of ``clk``.
 
 4 Core port operations
 ======================
@@ -543,7 +667,8 @@ for at least one cycle before the next transfer. While both domains are out
 of reset, ``reg_ack`` comes within 16 ``reg_clk`` cycles after the first cycle
 of ``reg_req``, back-to-back transfers included.
 
-A read returns the register's value at one ``clk`` edge during the transfer.
+A read returns the register's value at one ``clk`` edge during the transfer,
+which section 3.7 bounds.
 A write takes effect at one ``clk`` edge (``reg_clk`` edge for SCRATCH)
 before ``reg_ack``. Reads have no side effects, so a repeated transfer is
 harmless.
@@ -601,7 +726,7 @@ UNLOCK_DROPPED and LOCK_DROPPED together advance by at most one per cycle.
 block. Within three ``clk`` cycles after a ``clk`` edge at which ``rst_n`` is
 low, ``hdr_in_ready``, ``hdr_out_valid`` and all ``coreN_req_ready``,
 ``coreN_rsp_valid`` and ``coreN_grant_valid`` outputs are low, and they stay low
-during the reset. A transfer taken before then is lost with the rest of the
+during the reset. With that edge ending cycle 0, they are low from cycle 3 on. A transfer taken before then is lost with the rest of the
 core state. A write-back frame in progress is abandoned, so the receiver must
 clear its partial frame on the same reset.
 

@@ -64,7 +64,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=seeds",
-      "+test=hold"
+      "+test=hold",
+      "+test=grade"
     ]
   },
   "spec": "doc/specification.rst",
