@@ -1357,24 +1357,46 @@ The following table gives each change of the grade's RTL and its reason.
        through about 80 ps of gates, on the path to the bank write data that
        was 89 ps short and on the port head loop, which had 0.1 ps left (run
        r10).
+   * - The head's kind flags and its bank and lock requests sit behind a
+       clock gate of their own, opened by a free head, a FETCH that turns
+       into a READ, or reset.
+     - A grant then opens one gate and drives no load mux, so only the gate's
+       enable follows the grant around the port head loop (case G2 of HLB
+       Design Review). Without the gate the loop fell to -60 ps in some
+       placements.
+   * - The lock unit gives each port its own one-hot pick and its own woken
+       thread, in place of an encoded port number and a shift.
+     - Lock cycle 3 fell to -77 ps in placements with the encoded number,
+       and met by 60 ps or more in every placement with the one-hot pick.
+   * - The lock unit selects the waiter entry of stage 2 by a one-hot
+       register of 64 bits, formed in cycle 1 from the head's port and
+       thread.
+     - The decode of the 6-bit entry number left cycle 2. In placements of
+       the trial patch the gain was within the spread of placement, and the
+       one-hot form gave the better placed result, so it was kept.
+   * - The dispatcher loads its skid entry from ``hdr_in_valid`` and ready
+       alone, forms ``hdr_in_ready`` for both values of ``hdr_in_last``, and
+       keeps the claim pointer plus and minus one in registers beside it.
+     - ``hdr_in_last`` and ``hdr_in_valid`` then only select between
+       registered values (case G1). In trial placements ``hdr_in_ready``
+       fell to -302 ps and the claim pointer to -162 ps when synthesis put
+       the adder behind ``hdr_in_last``. A discarded beat leaves the skid
+       entry marked empty, so its data is never used.
    * - The ID register reads 0x484C4204, revision 4 (HLB Interface, section
        5.2).
      - Software tells the grade from release 1.2 by the revision.
 
 No change adds a register stage. Each new register is loaded on the edge
-that loads the head, from the same request, and is cleared when the head
-is taken, so it holds in every cycle the value that the gates of release
-1.2 formed from the head. The decode moves to the load side of the head,
-where a request's kind and bank bits reached the head with 72 to 90 ps to
-spare in run r10. Only the select between a new request and the old value
-follows the grant, as for the head's other fields. Every
-count of section 16.4 therefore stays as in release 1.2. The lock pipeline
-keeps its stages, and the models of section 5 stand unchanged.
+that loads the head or the beat, from the same request, and is cleared when
+the head is taken, so it holds in every cycle the value that the gates of
+release 1.2 formed. The decode moves to the load side of the head. Only the
+select between a new request and the old value follows the grant, as for
+the head's other fields. Every count of section 16.4 therefore stays as in
+release 1.2, which the bench of release 1.2 confirms to the cycle. The lock
+pipeline keeps its stages, and the models of section 5 stand unchanged.
 
-The groups that were within 5% of the period at placement get no RTL change,
-because repair made up more than that in run r10. Sections 16.5 to 16.8 give
-for each of them the restructure that would follow if the grade's placement
-left it short.
+The release unit is unchanged. Its retire pointer met in every placement of
+the patched RTL (worst +5 ps).
 
 16.4 Cycle counts
 -----------------

@@ -80,6 +80,79 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+
+# Each entry holds the registers that match a pattern to a region, found by
+# query: a strip of the given width along the edge of the named pins, over
+# their span, or the named macro grown by the given margin. Other cells may
+# share the region. Patterns match names without the escapes of the
+# database, so a bracket stands as \[ in them. Release 1.0 names no region.
+set core [$block getCoreArea]
+foreach {name pattern anchor} $unit_regions {
+  lassign $anchor kind target size
+  set reach [expr {round($size * $dbu)}]
+  if {$kind eq "pins"} {
+    set boxes {}
+    foreach port [$block getBTerms] {
+      if {[string match $target [$port getName]]} {
+        foreach pin [$port getBPins] {
+          lappend boxes [$pin getBBox]
+        }
+      }
+    }
+    if {![llength $boxes]} {
+      error "unit region $name: no pin matches $target"
+    }
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    if {[[lindex $boxes 0] xMin] < [$core xMin]} {
+      set x0 [$core xMin]
+      set x1 [expr {[$core xMin] + $reach}]
+    } else {
+      set x0 [expr {[$core xMax] - $reach}]
+      set x1 [$core xMax]
+    }
+  } elseif {$kind eq "macro"} {
+    set macro ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $target [string map {\\ {}} [$inst getName]]]} {
+        set macro $inst
+      }
+    }
+    if {$macro eq ""} {
+      error "unit region $name: no macro matches $target"
+    }
+    set box [$macro getBBox]
+    set x0 [expr {max([$core xMin], [$box xMin] - $reach)}]
+    set x1 [expr {min([$core xMax], [$box xMax] + $reach)}]
+    set y0 [expr {max([$core yMin], [$box yMin] - $reach)}]
+    set y1 [expr {min([$core yMax], [$box yMax] + $reach)}]
+  } else {
+    error "unit region $name: unknown kind $kind"
+  }
+  set y0 [expr {max($y0, [$core yMin])}]
+  set y1 [expr {min($y1, [$core yMax])}]
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "unit region $name: no instance matches $pattern"
+  }
+  puts [format "unit region %s: %d instances in %.1f %.1f %.1f %.1f" $name $members \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 

@@ -127,6 +127,10 @@ set mouth_side        6.0
 set mouth_density     30
 set pin_keepout       1.0
 
+# Registers held to a region each: name, instance pattern, and a strip along
+# pins or a margin round a macro (see place.tcl). Release 1.0 has none.
+set unit_regions      {}
+
 set scan_chains_clk   15
 set scan_clock        clk
 set scan_reg_clock    reg_clk
