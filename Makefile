@@ -516,7 +516,7 @@ grade-placed-equiv: grade-place
 grade-early: grade-place
 	$(SIGNOFF_GRADE) --early $(GRADE_FLOW_DIR)/3_place.def --out build/signoff/ci_grade_early
 
-GRADE_CHECK_ENV := NETLIST=$(GRADE_NETLIST) GRADE_SETTINGS=$(GRADE_SETTINGS)
+GRADE_CHECK_ENV := export NETLIST=$(GRADE_NETLIST) GRADE_SETTINGS=$(GRADE_SETTINGS);
 
 grade-plan: grade-place
 	@[ -n "$(PLAN_CHECK)" ] || { echo "grade-plan: no scripts/check_plan.* script"; exit 1; }
