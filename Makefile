@@ -570,7 +570,7 @@ grade_view_step = $(call pnr_script,$(1),$(GRADE_VIEWS_DIR)/$(2).log) > /dev/nul
 # The grade's bench is release 1.2's with the grade's bench patch, on its
 # own copy of the sources.
 GRADE_BENCH_FILES = $(GRADE_RTL_FILES) $(addprefix $(GRADE_SRC)/,$(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS))
-GRADE_EXTRA_RUNS = $(METAL_EXTRA_RUNS) $(addprefix +test=,status_window hold_any dropped_counts unlock_turns reset_in_flight)
+GRADE_EXTRA_RUNS = $(METAL_EXTRA_RUNS) +test=hold $(addprefix +test=,status_window hold_any dropped_counts unlock_turns reset_in_flight)
 
 .PHONY: bench-grade bench-seeds-grade bench-wrap-grade
 

@@ -64,7 +64,6 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=seeds",
-      "+test=hold",
       "+test=grade"
     ]
   },

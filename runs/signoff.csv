@@ -20,6 +20,32 @@ hlb,setup_slack_ns,0.059323
 hlb,synth_cells,47439
 hlb,timed_endpoints,57250
 hlb,wire_length_um,1.03941e+06
+hlb_1g,bench_full_in_cycles_per_header,4
+hlb_1g,bench_full_out_cycles_per_header,4
+hlb_1g,bench_heavy_in_cycles_per_header,5.666
+hlb_1g,bench_heavy_out_cycles_per_header,5.47
+hlb_1g,bench_hold255_full_out_cycles_per_header,10
+hlb_1g,bench_in_cycles_per_header,4
+hlb_1g,bench_out_cycles_per_header,4
+hlb_1g,bench_read_latency_cycles,5
+hlb_1g,bench_release_latency_cycles,4
+hlb_1g,bench_seeds_worst_full_in_cycles_per_header,4
+hlb_1g,bench_seeds_worst_full_out_cycles_per_header,4
+hlb_1g,bench_seeds_worst_in_cycles_per_header,4
+hlb_1g,bench_seeds_worst_out_cycles_per_header,4
+hlb_1g,cell_area_um2,9579.22
+hlb_1g,core_area_um2,42932.9
+hlb_1g,die_area_um2,44752.4
+hlb_1g,excepted_endpoints,384
+hlb_1g,exceptions,12
+hlb_1g,hold_slack_ns,0.009148
+hlb_1g,max_delays_ns,1
+hlb_1g,period_ns,1
+hlb_1g,power_mw,114.043
+hlb_1g,setup_slack_ns,0.062655
+hlb_1g,synth_cells,46917
+hlb_1g,timed_endpoints,57892
+hlb_1g,wire_length_um,1.07546e+06
 hlb_eco,bench_full_in_cycles_per_header,4
 hlb_eco,bench_full_out_cycles_per_header,4
 hlb_eco,bench_heavy_in_cycles_per_header,5.644
