@@ -568,24 +568,27 @@ grade_view_step = $(call pnr_script,$(1),$(GRADE_VIEWS_DIR)/$(2).log) > /dev/nul
   || { tail -30 $(GRADE_VIEWS_DIR)/$(2).log; exit 1; }
 
 # The grade's bench is release 1.2's with the grade's bench patch, on its
-# own copy of the sources.
+# own copy of the sources, with clk at the grade's period as in sign-off.
 GRADE_BENCH_FILES = $(GRADE_RTL_FILES) $(addprefix $(GRADE_SRC)/,$(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS))
-GRADE_EXTRA_RUNS = $(METAL_EXTRA_RUNS) +test=hold $(addprefix +test=,status_window hold_any dropped_counts unlock_turns reset_in_flight)
+GRADE_PERIOD      := +period_ns=1.0
+GRADE_EXTRA_RUNS = $(METAL_EXTRA_RUNS) +test=hold \
+                   $(addprefix +test=,status_window hold_any dropped_counts unlock_turns reset_in_flight \
+                     claim_return forged_ticket reset_slots)
 
 .PHONY: bench-grade bench-seeds-grade bench-wrap-grade
 
 bench-grade: grade-src
-	$(call bench_runs,$(GRADE_DESIGN),$(GRADE_BENCH_FILES),$(BENCH_DIR)/grade,$(GRADE_EXTRA_RUNS))
+	$(call bench_runs,$(GRADE_DESIGN),$(GRADE_BENCH_FILES),$(BENCH_DIR)/grade,$(GRADE_EXTRA_RUNS),$(GRADE_PERIOD))
 
 bench-seeds-grade: grade-src
 	@mkdir -p $(BENCH_DIR)/grade
 	@printf '%s\n' $(GRADE_BENCH_FILES) "-v $(CELL_MODELS)" > $(BENCH_DIR)/grade/seeds.f
-	@$(call sim_test,$(BENCH_DIR)/grade/seeds.f,$(BENCH_TOP),+test=seeds +first_seed=33 +last_seed=96) \
+	@$(call sim_test,$(BENCH_DIR)/grade/seeds.f,$(BENCH_TOP),+test=seeds +first_seed=33 +last_seed=96 $(GRADE_PERIOD)) \
 	  > $(BENCH_DIR)/grade/seeds_33_96.log 2>&1; status=$$?; \
 	grep -E '^(seed|FIGURE)' $(BENCH_DIR)/grade/seeds_33_96.log; exit $$status
 
 bench-wrap-grade: grade-src
-	$(call bench_wrap,$(GRADE_RTL_FILES) $(addprefix $(GRADE_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/grade)
+	$(call bench_wrap,$(GRADE_RTL_FILES) $(addprefix $(GRADE_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/grade,$(GRADE_PERIOD))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -659,8 +662,9 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # inside the design, so they run only in the simulator runs here.
 BENCH_BINDS := tb/hlb_bank_checks.sv
 
-# bench_runs DESIGN, FILES, DIR, EXTRA: one simulator run for each test of
-# DESIGN and each of EXTRA, whose words are joined by ~
+# bench_runs DESIGN, FILES, DIR, EXTRA, PLUSARGS: one simulator run for each
+# test of DESIGN and each of EXTRA, whose words are joined by ~, with
+# PLUSARGS added to every run
 define bench_runs
 @mkdir -p $(3)
 @printf '%s\n' $(2) "-v $(CELL_MODELS)" > $(3)/files.f
@@ -668,6 +672,7 @@ define bench_runs
 while read -r arguments; do \
   if [ "$(origin SEED)" != file ]; then arguments="$$(echo "$$arguments" | sed 's/ *+seed=[0-9]*//') +seed=$(SEED)"; fi; \
   name=$$(echo "$$arguments" | tr -c 'a-zA-Z0-9_\n' '_'); \
+  arguments="$$arguments $(5)"; \
   if $(call sim_test,$(3)/files.f,$(BENCH_TOP),$$arguments) > $(3)/$$name.log 2>&1; then \
     echo "PASS bench $$arguments"; passed=$$((passed + 1)); \
   else \
@@ -707,11 +712,11 @@ bench-seeds-eco: eco-src
 WRAP_TOP   := hlb_wrap_tb
 WRAP_FILES := tb/hlb_wrap_tb.sv
 
-# bench_wrap FILES, DIR
+# bench_wrap FILES, DIR, PLUSARGS
 define bench_wrap
 @mkdir -p $(2)
 @printf '%s\n' $(1) "-v $(CELL_MODELS)" > $(2)/wrap.f
-@if $(call sim_test,$(2)/wrap.f,$(WRAP_TOP),) > $(2)/wrap.log 2>&1 && \
+@if $(call sim_test,$(2)/wrap.f,$(WRAP_TOP),$(3)) > $(2)/wrap.log 2>&1 && \
     grep -qx 'BENCH PASS' $(2)/wrap.log; then \
   echo "PASS bench-wrap"; \
 else \
