@@ -18,6 +18,13 @@ written, by a reviewer who had no part in it. That review gave R34 to R41.
 The status bit of release 1.2 (HLB Interface, section 3.6) was reviewed from
 HLB Interface and the change alone, by working cases through the text. That
 review gave R42 to R48, which changed the text and not the RTL.
+The text of the 1 GHz grade (HLB Specification, section 16, with the parts
+of HLB Interface and HLB Integration Notes that it changes) was reviewed in
+the same way, from the requirements and the text alone, by a reviewer who
+had no part in it. The cases worked through it were budgets at 1 GHz, cycle
+counts against the benches, the drop and the pins, and the review gave R49
+to R64. Four cases from the review of the grade's plan, made before its
+RTL, stand as G1 to G4.
 The following table gives each finding, the fix now in HLB Specification and
 HLB Interface or the reason for none, and the test or run that covers it.
 
@@ -442,3 +449,193 @@ changed the RTL. The following table gives each finding in the same form.
        is stated for any traffic, and not derived further.
      - Bench run test=hold_status_resets (register reset); the bound of the
        any-traffic row is not tested
+   * - R49
+     - A forged ticket shared by waiters of two ports, and one release.
+       HLB Specification, section 16.3, read as if each port made a pick of
+       its own, so two grants could leave in one cycle, against the single
+       lowest-index pick of section 4.2 and HLB Interface, section 4.3.
+     - Serious
+     - The text gives the one pick over all 64 entries, the lowest port
+       with a match taken one-hot and passed to that port's grant register.
+       The RTL already kept the single pick.
+     - Bench run test=forged_ticket
+   * - R50
+     - Section 16.2 said that only the three worst groups change. Section
+       16.5 offered as contingencies changes that were made, and kept the
+       entry decode and the encoded pick in its table (cycle 3 planned at
+       1,020 ps against a measured margin of 60 ps). Section 16.7 kept a
+       next-head select that the clock gate replaced, and section 16.8 kept
+       release 1.2's dispatcher as an option.
+     - Minor
+     - Sections 16.2 and 16.5 to 16.8 rebuilt on the grade's RTL, without
+       the contingencies and with a row for the one-hot entry in cycle 1.
+     - Placed timing of run r11
+   * - R51
+     - Read cycle 1 at -89 ps in run r10, less the 80 ps claimed for the
+       request registers, still misses by 9 ps, against 960 ps planned. The
+       gain on the head loop read 80 ps in one section and 180 ps in
+       another, and the bank arbiter 165 ps and 220 ps.
+     - Minor
+     - One figure each. Cycle 1 is the worst path of run r11 (1,065 ps,
+       closed by repair), the gain of the request registers is the 38 ps of
+       the trial placements, and the bank arbiter takes 290 ps with its
+       wires in both tables.
+     - Placed and routed timing of run r11
+   * - R52
+     - The decode moved to the load side of the head, so a request pin
+       reaches the request registers through it, and section 16.9 gave only
+       the +10 ps of run r10.
+     - Minor
+     - Section 16.9 gives the path 490 ps against the 463 ps left inside.
+       It is 26 ps short at placement and closed by repair.
+     - Run r11, sign-off timing of ``signoff/hlb_1g.toml`` (run r12)
+   * - R53
+     - Lock cycle 1 fitted only with the head select at the lock unit, the
+       waiter table lay in the south-west corner in run r10 and not at the
+       centre of the band, and the pass-through stages were free. Nothing
+       held any of these.
+     - Minor
+     - Section 16.2 names the only regions, the pass-through strips.
+       Regions for the lock unit with the waiter table, the waiter table
+       alone and the bank registers placed at -100, -278 and -218 ps and
+       were dropped. The plans take the wires of the placer's positions.
+     - Run r11
+   * - R54
+     - The ring count was given as a + 5, which holds only while the
+       write-back reads no bank pair (a + 5 to a + 9), the bounds of HLB
+       Interface, section 3.7, were missing, and every count was said to be
+       checked to the cycle, though a STATUS read is judged within a window
+       of about 8 cycles at 1 GHz.
+     - Minor
+     - Section 16.4 gives each count with its check (to the cycle, within
+       bounds or within the read window) and its run.
+     - Bench runs test=hold (hold_end, hold_register, hold_status),
+       test=status_window and test=hold_any, STATUS monitor in every run
+   * - R55
+     - "Drop-in without a change at the top level", against a clock of
+       1 ns, budgets of 502, 400 and 545 ps, a new clock tree latency,
+       scan chains stitched anew and ID revision 4. Section 16.1 also kept
+       the chains of release 1.2 while HLB Integration Notes said they
+       differ.
+     - Minor
+     - Drop-in for the outline, pins, abstract and pin order only. HLB
+       Integration Notes, section 14.1, lists what the chip level updates,
+       and both documents give the chains as stitched anew.
+     - Sign-off ``rebuilt`` check of ``signoff/hlb_1g.toml`` (runs r11 and
+       r12)
+   * - R56
+     - Figures of trial placements (-60, -77, +60, -302, -162 and +5 ps)
+       without a run, a bench said to confirm counts without a run, and
+       "see run record" in place of a run.
+     - Minor
+     - Each figure names run r10, run r11 or the trial placements of the
+       RTL patch, each bench claim names its run, and figures still to come
+       name runs r11 and r12.
+     - Run records r10 to r12
+   * - R57
+     - The count argument said that new registers are cleared, but the
+       neighbours of the claim pointer must reset to 1 and 0x1FF, or the
+       frames after a reset take the wrong slots.
+     - Minor
+     - Reset values given in HLB Specification, section 16.8, and the
+       argument that the neighbours hold the pointer plus and minus one in
+       every cycle in section 16.3.
+     - Bench runs test=reset_slots and test=claim_return
+   * - R58
+     - A cycle model at D = 40 and H = 32 counts D headers behind a header
+       at its start, not D - 1, so the margin of HLB Specification, section
+       6.5, is about 14 headers and not 12 to 13.
+     - Minor
+     - HLB Interface, section 3.5, says about D, and section 6.5 gives about
+       14 headers (about 56 cycles).
+     - Bench run test=hold_end (start time, occupancy D + 1 or D + 2)
+   * - R59
+     - The any-traffic bound counted from "beat 3 of the header before it
+       is taken", which names no stream. Counted on ``hdr_in`` it gives
+       another bound.
+     - Minor
+     - Taken on ``hdr_out``, in HLB Interface, sections 3.5 and 3.7.
+     - Bench run test=hold_any
+   * - R60
+     - Read cycle 3 gave the return register 90 ps of setup and uncertainty
+       on the data and 80 ps on the select, so with arrivals of 790 and
+       810 ps the select came 20 ps after the data, not about 10.
+     - Minor
+     - One setup of 45 ps and 35 ps of uncertainty on both paths. The
+       select arrives about 110 ps after the data.
+     - Run r11 (return select met at placement)
+   * - R61
+     - The sections that the grade's text cites gave only the 850 MHz
+       values (HLB Interface, section 2.1, and HLB Specification, sections
+       1.1, 7.1 to 7.3 and 8.2).
+     - Minor
+     - The grade's values stand beside them.
+     - Sign-off timing of ``signoff/hlb_1g.toml`` on the locked limits (run
+       r12)
+   * - R62
+     - "At most about 115 mW" is a scaling with the clock and not a bound,
+       while run r10 measured 114.4 mW.
+     - Minor
+     - Given as an estimate of 114.4 mW from run r10 until the grade's own
+       figure.
+     - Sign-off power check of ``signoff/hlb_1g.toml`` (run r12)
+   * - R63
+     - Both latencies were held "to the counts of section 16.4", which
+       reads as the limits of 6 and 5 or as the grade's 5 and 4.
+     - Minor
+     - The goals hold the bench figures at 5 and 4 cycles as minimum and
+       maximum, beside the limits of 6 and 5.
+     - Latency goals of ``signoff/hlb_1g.toml`` (runs r11 and r12)
+   * - R64
+     - No rule gave the bench's ``clk`` period for the grade against
+       ``reg_clk``, the utilization recorded instead of held, the enable of
+       the head's clock gates or the meaning of a free head, and the count
+       argument covered only the registers loaded with the head and not
+       changes 2, 5, 6 and 7.
+     - Minor
+     - HLB Specification, section 16.12, gives the bench's clocks (``clk``
+       at 1 ns, ``reg_clk`` at 10 ns), section 16.10 the recorded
+       utilization, section 16.7 the free head and both gates, and section
+       16.3 the argument for every change.
+     - Sign-off bench of ``signoff/hlb_1g.toml`` at 1 ns, plan check (run
+       r11), release 1.1's bench runs to the cycle in ``make bench-grade``
+   * - G1
+     - The ingress skid enables from ``hdr_in_last``, the claim pointer
+       from ``hdr_in_valid`` and the egress retire pointer to the bank
+       request and dropped count sit on counts that HLB Interface gives
+       exactly. A register there fails release 1.1's bench.
+     - Serious
+     - The dispatcher is restructured without a register. The skid entry
+       loads from valid and ready, and the ready and the claim pointer's
+       neighbours are formed a cycle ahead. The claim registers still miss
+       by up to 53 ps at placement and are closed by repair. The release
+       unit met unchanged (+5 ps at worst).
+     - Release 1.1's bench runs (test=hold_end, test=hold_bound and the
+       others) passing to the cycle in ``make bench-grade``, placed timing
+       of run r11
+   * - G2
+     - The port head advance (head, bank or lock arbiter, grant, next head)
+       is a one-cycle loop and the worst class (-89 ps). A register halves
+       a port's issue rate, and skew cancels around a loop.
+     - Serious
+     - A clock gate in place of the load mux, so only its enable follows
+       the grant, and the single global pick of the lock unit. No two-cycle
+       issue, and the rate of 4.0 cycles per header is kept.
+     - ``make bench-grade`` (workload, and 4.000 on the seeds), run r11
+   * - G3
+     - At 1 GHz the drop grows to about 13.2 mV, over the block's share of
+       12.6 mV although under 3% of the supply.
+     - Serious
+     - The drop falls from 13.1 to 10.5 mV with wider M6 straps and dense
+       M5 straps over the counter macros, and the M9 pins are unchanged.
+       The measured worst lay at the counter macros and not in the bank
+       row, so the bank row's straps were not widened.
+     - Sign-off ``ir`` check of ``signoff/hlb_1g.toml`` (runs r11 and r12)
+   * - G4
+     - The grade is a drop-in only if the die's width and height, the pin
+       shapes and order and the abstract are those of release 1.2.
+     - Serious
+     - The grade's configuration compares its built LEF and pin order with
+       the committed views (``[[rebuilt]]`` of ``signoff/hlb_1g.toml``), and
+       its goals hold the die's width and height.
+     - Sign-off ``rebuilt`` check (runs r11 and r12)

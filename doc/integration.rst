@@ -290,13 +290,28 @@ block's power and its static drop.
 ------------
 
 Release 2.0 is a 1 GHz grade of release 1.2 (HLB Specification, section
-16). It has the function, ports, registers and cycle counts of release 1.2,
-and its layout keeps the outline, the pins, the abstract and the pin order,
-so it takes the place of release 1.2 in the chip without a change at the
-top level. Its sign-off configuration holds the built abstract and pin
-order equal to ``views/hlb.lef`` and ``views/hlb_pin_order.txt``. The
-supply pins of section 5, the routing over the block of section 4 and the
-R0 placement of section 3 are unchanged.
+16). It has the function, ports, registers and cycle counts of release 1.2.
+Its layout keeps the outline, the pins, the abstract and the pin order, so
+it fits the place of release 1.2 in the chip's floorplan and wiring. Its
+sign-off configuration holds the built abstract and pin order equal to
+``views/hlb.lef`` and ``views/hlb_pin_order.txt``. The supply pins of
+section 5, the routing over the block of section 4 and the R0 placement of
+section 3 are unchanged.
+
+The timing, test and software of the chip see a new block. The following
+table gives what the chip level updates when it takes release 2.0.
+
+=============================== =============================== ===============================
+Item                            Release 2.0                     Update at the chip level
+=============================== =============================== ===============================
+``clk`` period                  1.000 ns                        Clock and constraints
+Port budgets                    Section 14.2                    Budgets of the chip's paths
+Clock tree latency              New layout, run r11             Timing views and clock balance
+Timing views and netlist        Section 14.5                    All views of section 2
+Scan chains                     Stitched anew, section 14.5     Chain lengths and inversions
+ID revision                     4 (section 14.3)                Software that reads the revision
+Power and drop                  Section 14.4                    Chip power and grid budgets
+=============================== =============================== ===============================
 
 14.2 Clock and port budgets
 ---------------------------
@@ -316,10 +331,14 @@ Pass-through bus, each side     640 ps           545 ps
 Register port                   4 ns             4 ns
 =============================== ================ ================
 
-The register handshake's crossing paths and the reset inputs are bounded
-by one core period, 1.000 ns. The grade is signed off at 1 GHz only. Its
-paths inside the block would also fit the budgets of release 1.2 at
-850 MHz, but no run has checked it there.
+The budgets count from the mean clock arrival at the port registers
+(section 2). The grade's clock tree is new, so its insertion delay at the
+ports differs from that of release 1.2, and the hand-off constraints and
+Liberty models of the grade carry it (run r11). The register handshake's
+crossing paths and the reset inputs are bounded by one core period,
+1.000 ns. The grade is signed off at 1 GHz only. Its paths inside the block
+would also fit the budgets of release 1.2 at 850 MHz, but no run has
+checked it there.
 
 14.3 Latencies and registers
 ----------------------------
@@ -350,19 +369,19 @@ The ID register reads 0x484C4204, revision 4 (section 9).
 ----------
 
 The macros' assumed power rises with the clock to 4.71 mW for each bank
-and 1.77 mW for each counter macro, 41.2 mW for the ten. Scaled with the
-clock, the block's power at the workload of the bench rises from 97.5 mW
-(release 1.2, run r08) to at most about 115 mW, an estimate until the
-grade's own run. The block's static drop is held to 12.6 mV at its M9
-pins, so the chip's grid keeps at least 6.3 mV of the 18.9 mV (3% of the
-0.63 V supply at SS) down to those pins. The following table gives the
-figures of both releases.
+and 1.77 mW for each counter macro, 41.2 mW for the ten. The block's power
+at the workload of the bench rises from 97.5 mW (release 1.2, run r08) to
+an estimated 114.4 mW, the figure of release 1.2's RTL laid out at 1 GHz
+(run r10). The grade's own figure is given in run r12. The block's static
+drop is held to 12.6 mV at its M9 pins, so the chip's grid keeps at least
+6.3 mV of the 18.9 mV (3% of the 0.63 V supply at SS) down to those pins.
+The following table gives the figures of both releases.
 
 =============================== ===================== =====================
 Figure                          Release 1.2           Release 2.0
 =============================== ===================== =====================
-Power, workload at TT           97.5 mW (run r08)     See run record
-Block's drop, worse rail        11.2 mV (run r04)     See run record
+Power, workload at TT           97.5 mW (run r08)     Run r12
+Block's drop, worse rail        11.2 mV (run r04)     Run r11
 Block's drop, limit             12.6 mV, planned      12.6 mV, goal
 =============================== ===================== =====================
 
@@ -377,6 +396,10 @@ their own, with the files of section 2. The abstract and the pin order equal
 those of release 1.2. The Liberty models and the constraint files are made
 at 1 GHz with the budgets of section 14.2, and the netlists and parasitics
 are those of the grade's layout. The notes of section 8 on the timing views
-apply to them. The grade's 16 scan chains are stitched anew by location, so
-their lengths, and with them the chains that invert, differ from section 7
-(see run record).
+apply to them.
+
+The grade keeps the 16 scan chains, their ports and their clocks of
+section 7, but they are stitched anew by location on the grade's
+placement. Their lengths, and with them the chains that invert, differ
+from section 7. They are given in run r11, and the chip's scan patterns
+must be made for them.

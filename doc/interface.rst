@@ -33,7 +33,7 @@ The following table lists the clock, reset and scan ports.
 =============== ===== ===== ========= =====================================================
 Port            Dir   Width Clock     Meaning
 =============== ===== ===== ========= =====================================================
-``clk``         in    1               Core clock, 850 MHz
+``clk``         in    1               Core clock, 850 MHz, 1 GHz in release 2.0
 ``rst_n``       in    1     async     Core reset, active low
 ``reg_clk``     in    1               Register port clock, 100 MHz
 ``reg_rst_n``   in    1     async     Register domain reset, active low
@@ -232,7 +232,7 @@ started is never held. A header taken in cycle a counts in the ring
 occupancy from cycle a + 5 on, or up to four cycles later while the
 write-back reads the bank pairs that its beats write (section 3.7), and
 until two cycles after its slot is freed. A header therefore
-starts when about D - 1 headers are counted behind it. The write-back's
+starts when about D headers are counted behind it. The write-back's
 first beat follows its start by five cycles. With a full ring (256)
 the hold is open from the next cycle on, because D is at most 255. The reset values are
 D = 40 and H = 32 (HLB Specification, section 6.5).
@@ -267,9 +267,9 @@ it.
      - Beat 0 of a header is on ``hdr_out`` within D x H + 8 cycles for H of
        4 or more, and within (D - 1) x H + 12 cycles for H of 1 to 3, after
        the later of the cycle in which its slot is marked done and the cycle
-       in which beat 3 of the header before it is taken. This holds while
-       the stream is not stopped and WRITEBACK_HOLD is not written, and
-       section 3.7 derives it. A DONE accepted while no earlier request of
+       in which beat 3 of the header before it is taken on ``hdr_out``. This
+       holds while the stream is not stopped and WRITEBACK_HOLD is not
+       written, and section 3.7 derives it. A DONE accepted while no earlier request of
        its port waits marks the slot four cycles later.
    * - Write-back paused (CONTROL bit 1) in mid-backlog
      - The pause and the hold act independently. The backlog grows during
@@ -495,8 +495,9 @@ and 7.
   ``reg_clk`` edge, so the value's edge lies more than two ``reg_clk``
   periods before the edge of ``reg_ack``.
 - Any traffic. Let X be a header that is marked done, with beat 3 of the
-  header before it taken, both by cycle R. From cycle R on, X is the oldest
-  header that has not started and no frame is being read, so X starts in
+  header before it taken on ``hdr_out``, both by cycle R. From cycle R on,
+  X is the oldest header that has not started and no frame is being read,
+  so X starts in
   the first cycle from R in which the hold is open. Until then nothing
   leaves the ring, and the hold stays closed in cycle t only if a header was
   taken in cycles t - H - 2 to t - 3 and at most D headers, X among them,

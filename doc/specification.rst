@@ -21,8 +21,8 @@ egress traffic manager crosses the block through two register stages and has
 no logical connection to the rest.
 
 The sustained rate is one header in and one header out every four cycles of
-the 850 MHz core clock. Ports, protocols and registers are defined in HLB
-Interface.
+the 850 MHz core clock, or of the 1 GHz core clock of release 2.0 (section
+16). Ports, protocols and registers are defined in HLB Interface.
 
 1.2 Data flow
 -------------
@@ -517,8 +517,8 @@ Headers stored after a header by its done mark 26 (seeds 9, 12, 13, 24, 25)
 
 The number of headers stored by the done mark falls by about 30 times for
 each four headers beyond 16 (500 headers at 20 to 23, 16 at 24 to 27). With
-HOLD_DEPTH = 40 a header starts once about 39 headers are counted behind it,
-which leaves 12 to 13 headers (about 50 cycles) over the worst measured
+HOLD_DEPTH = 40 a header starts once about 40 headers are counted behind it,
+which leaves about 14 headers (about 56 cycles) over the worst measured
 need. HOLD_IDLE = 32 is eight header times at the full rate, well above the
 one-cycle gaps of bank collisions, and it ends the hold 35 cycles after the
 last header of a burst. Seeds 1 to 32 chose the depth. Seeds 33 to 96 were
@@ -566,14 +566,16 @@ out, against 5.689 and 5.486 in release 1.0.
 ---------------------
 
 The block has two clocks, asynchronous to each other. The following table
-gives their periods in both modes.
+gives their periods in both modes, for releases 1.0 to 1.2 and for the
+1 GHz grade, release 2.0 (section 16).
 
-=========== =========== ====================== ====================
-Clock       Port        Mode ``func``          Mode ``shift``
-=========== =========== ====================== ====================
-``clk``     ``clk``     1.176 ns (850 MHz)     10 ns
-``reg_clk`` ``reg_clk`` 10 ns (100 MHz)        10 ns
-=========== =========== ====================== ====================
+=========== =========== ====================== ====================== ====================
+Clock       Port        Mode ``func``          Mode ``func``,         Mode ``shift``
+                                               release 2.0
+=========== =========== ====================== ====================== ====================
+``clk``     ``clk``     1.176 ns (850 MHz)     1.000 ns (1 GHz)       10 ns
+``reg_clk`` ``reg_clk`` 10 ns (100 MHz)        10 ns (100 MHz)        10 ns
+=========== =========== ====================== ====================== ====================
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates
 are 5% early and late on cells and nets and 10% on the macros. Setup and hold
@@ -587,17 +589,19 @@ registers, so insertion delay does not enter them. The sign-off clocks check
 holds every register on a port path close to that mean (5% of the period or
 30 ps for this kit), so the tree must balance the edge registers tightly.
 The following table gives the external delay of each interface and the part
-of the period left inside the block after setup uncertainty.
+of the period left inside the block after setup uncertainty, at 1,176 ps and
+for release 2.0 at 1,000 ps.
 
-============================ ============ ============ =====================
-Interface                    Clock        External     Left inside
-============================ ============ ============ =====================
-Core ports                   ``clk``      590 ps       551 ps
-Header streams               ``clk``      470 ps       671 ps
-Pass-through                 ``clk``      640 ps       501 ps
-Register port                ``reg_clk``  4 ns         5.965 ns
-Scan, mode ``shift`` only    both         4 ns         5.965 ns
-============================ ============ ============ =====================
+============================ ============ ============ ============ ============ ============
+Interface                    Clock        External     Left inside  External,    Left inside,
+                                                                    release 2.0  release 2.0
+============================ ============ ============ ============ ============ ============
+Core ports                   ``clk``      590 ps       551 ps       502 ps       463 ps
+Header streams               ``clk``      470 ps       671 ps       400 ps       565 ps
+Pass-through                 ``clk``      640 ps       501 ps       545 ps       420 ps
+Register port                ``reg_clk``  4 ns         5.965 ns     4 ns         5.965 ns
+Scan, mode ``shift`` only    both         4 ns         5.965 ns     4 ns         5.965 ns
+============================ ============ ============ ============ ============ ============
 
 Each port has a buffer at the pin. The constraints drive inputs with
 ``BUFx2_ASAP7_75t_R`` and load outputs with 5 fF.
@@ -609,10 +613,11 @@ Two things cross between the domains: the register handshake and the reset
 state. A register transfer uses a four-phase level handshake with an
 ``hlb_sync`` in each direction. Address, write data and read data are held
 stable by the handshake while the level crosses, so they need no synchronizer
-of their own. Their paths carry a maximum delay of one core period (1.176 ns),
-which bounds their skew against the synchronized level. The synchronized core
-reset state crosses into ``reg_clk`` through one more ``hlb_sync``, so the
-register port can withhold its acknowledge.
+of their own. Their paths carry a maximum delay of one core period, which
+is 1.176 ns, or 1.000 ns in release 2.0. This bounds their skew against the
+synchronized level. The synchronized core reset state crosses into
+``reg_clk`` through one more ``hlb_sync``, so the register port can withhold
+its acknowledge.
 
 8 Resets
 ========
@@ -655,9 +660,11 @@ Reset          Requirement                                                      
 ``reg_rst_n``  Sum                                                              30 ns
 ============== ================================================================ ==========
 
-Both sums are rounded up to four ``reg_clk`` periods, which leaves about one
-period of margin. The core domain itself needs three ``clk`` edges (3.6 ns),
-because one edge of the synchronized reset clears all flops. When
+At the 1 GHz of release 2.0 the first term is 1.0 ns and the sum for
+``rst_n`` 31.0 ns. Both sums are rounded up to four ``reg_clk`` periods,
+which leaves about one period of margin. The core domain itself needs three
+``clk`` edges (3.6 ns, or 3.0 ns in release 2.0), because one edge of the
+synchronized reset clears all flops. When
 ``reg_rst_n`` clears the request level, the core side sees it fall within
 three ``clk`` cycles and completes its half of the handshake alone, well
 inside the 40 ns.
@@ -1269,11 +1276,13 @@ Run                          Content
 Release 2.0 is a 1 GHz grade of the block. It has the function, ports,
 registers and cycle counts of release 1.2 and runs ``clk`` at 1,000 ps. Its
 layout is new, inside the outline of release 1.2 (235.44 x 190.08 um) and
-with the same pins, abstract and pin order, so that it replaces release 1.2
-in the chip without a change at the top level. The register port, scan
-shift, uncertainty, derates, corners, restricted cell list, SLVT share,
-spare cells, scan chains, routing layers and header rate are as in release
-1.2.
+with the same pins, abstract and pin order. It is a drop-in for release
+1.2 in these four respects only. The chip level takes a new clock period and
+new port budgets, the clock tree latency and timing views of the new
+layout, scan chains stitched anew and ID revision 4 (HLB Integration Notes,
+section 14). The register port, scan shift, uncertainty, derates, corners,
+restricted cell list, SLVT share, spare cells, number of scan chains,
+routing layers and header rate are as in release 1.2.
 
 The following table gives the limits of the grade that differ from those of
 release 1.2. They are locked in ``signoff/hlb_1g.limits.toml``.
@@ -1298,8 +1307,8 @@ assumed power of section 12.2 scaled with the clock and rounded up, and the
 analysis of the drop adds it to the macros' Liberty power. The drop goal is
 the block's share of section 12.2, 2% of the 0.63 V supply at SS.
 
-16.2 Release 1.2 at 1,000 ps
-----------------------------
+16.2 Placed timing at 1,000 ps
+------------------------------
 
 Run r10 synthesized the RTL of release 1.2 at 1,000 ps and placed it with
 the layout settings of release 1.0. At SS, with ideal clocks and before
@@ -1307,33 +1316,64 @@ timing repair, 75 functional endpoints missed setup and the worst slack was
 -111 ps. The following table groups them by their start and end registers
 and gives the grade's answer to each group.
 
-================================================ ========= ======= =================
+================================================ ========= ======= ====================
 Start and end                                    Endpoints Slack   Answer
-================================================ ========= ======= =================
-Port head to lock stage 2, lock cycle 1          3         -111 ps RTL, 16.3
-Response tag to return register, read cycle 3    3         -90 ps  RTL, 16.3
-Port head to bank write data, read cycle 1       15        -89 ps  RTL, 16.3
-Lock stage 2 to waiter entry, lock cycle 2       42        -46 ps  Repair, 16.5
+================================================ ========= ======= ====================
+Port head to lock stage 2, lock cycle 1          3         -111 ps RTL, 16.3 and 16.5
+Response tag to return register, read cycle 3    3         -90 ps  RTL, 16.3 and 16.6
+Port head to bank write data, read cycle 1       15        -89 ps  RTL and repair, 16.6
+Lock stage 2 to waiter entry, lock cycle 2       42        -46 ps  RTL, 16.3 and 16.5
 Pass-through stage 2 to ``pt_out``               3         -39 ps  Placement, 16.9
 ``pt_in`` to pass-through stage 1                2         -21 ps  Placement, 16.9
-Waiter match to port grant, lock cycle 3         6         -16 ps  Repair, 16.5
-DONE check slot to dropped count                 1         -16 ps  Repair, 16.8
-================================================ ========= ======= =================
+Waiter match to port grant, lock cycle 3         6         -16 ps  RTL, 16.3 and 16.5
+DONE check slot to dropped count                 1         -16 ps  None, 16.8
+================================================ ========= ======= ====================
 
 The full flow with the settings of release 1.0 took the same netlist on to a
 routed layout with +29.5 ps setup and +7.4 ps hold in the flow's own report
-on extracted parasitics, and the sign-off's slack, electrical, parasitics
-and corners checks passed on that layout (run r10). Its worst endpoint was
-bit 31 of the FRAMES_DROPPED counter (section 16.8). Release 1.2 therefore
-reaches 1 GHz only after repair, from -111 ps at placement to +29.5 ps. The
-grade changes the RTL of the three worst groups, so that placed timing is
-within 5% of the period before repair, and leaves the groups that are
-already within 5% to placement and repair.
+on extracted parasitics, and the sign-off's timing checks on that layout
+gave +36.6 ps setup and +7.0 ps hold (run r10). Release 1.2 therefore
+reaches 1 GHz only through repair. The grade changes the RTL of each group
+that could be shortened without a register stage (section 16.3) and holds
+the pass-through stages to strips along their pins (section 16.9). The DONE
+check is left to placement and repair.
+
+Run r11 placed the grade's RTL with the grade's grid and the pass-through
+strips. Under the conditions of run r10, 52 functional endpoints missed
+setup and the worst slack was -63.4 ps. The following table gives the
+failing paths by class.
+
+================================================ ======= =============
+Start and end                                    Slack   Section
+================================================ ======= =============
+Bank request to bank write data, read cycle 1    -63 ps  16.6
+``hdr_in_last`` to claim pointer minus one       -53 ps  16.8
+Core reset synchronizer to response data         -32 ps  16.8
+``hdr_in_last`` to claim pointer plus one        -30 ps  16.8
+``core5_req_valid`` to bank request              -26 ps  16.9
+``hdr_in_last`` to claim pointer                 -19 ps  16.8
+================================================ ======= =============
+
+Two classes miss by more than 5% of the period, read cycle 1 and the claim
+pointer minus one. Every path of sections 16.5 and 16.7 met at placement in
+run r11.
+
+The placer decides where the lock unit, the waiter table and the logic of
+the bank channels sit. Regions that held the lock unit with the waiter
+table, the waiter table alone, or the bank registers in their channels
+placed worse, at -100, -278 and -218 ps, and were dropped (run r11). The
+only regions of the grade are the pass-through strips. After the clock
+tree, routing and repair, the flow's report on extracted parasitics gives
++57.0 ps setup, and the ECO stage reads +62.9 ps setup and +8.7 ps hold and
+finds nothing to repair, with no overflow in global routing (run r11). The
+sign-off's timing of the grade is given in runs r11 and r12.
 
 16.3 Changes against release 1.2
 --------------------------------
 
 The following table gives each change of the grade's RTL and its reason.
+Figures from trial placements are those of the RTL patch's own placements,
+which run r11 records.
 
 .. list-table::
    :header-rows: 1
@@ -1341,62 +1381,87 @@ The following table gives each change of the grade's RTL and its reason.
 
    * - Change
      - Reason
-   * - Each port holds its LOCK request and its UNLOCK request in two
+   * - 1. Each port holds its LOCK request and its UNLOCK request in two
        registers loaded with the head.
-     - The lock arbiter formed them from the head's valid and kind bits
-       through about 100 ps of gates, on the path of lock cycle 1 that was
-       111 ps short (run r10).
-   * - The response tags carry the bank of a READ one-hot, taken from the
-       head's bank field, and the band's return mux selects with these bits.
+     - The lock arbiter formed them from the head's valid and kind bits, on
+       lock cycle 1, which was 111 ps short (run r10). Cycle 1 came to -3 ps
+       in the trial placements and met in run r11.
+   * - 2. The response tags carry the bank of a READ one-hot, taken from the
+       port's bank request, and the band's return mux selects with these
+       bits.
      - The band decoded a 3-bit bank number ahead of the fan-out to the 128
-       mux inputs of each bank, about 190 ps of the path that was 90 ps
-       short (run r10). The head's bank field is already one-hot.
-   * - Each port holds its eight bank requests and its write flag in
-       registers loaded with the head.
+       mux inputs of each bank, on the path that was 90 ps short (run r10).
+       The path came to -34 ps in the trial placements and met in run r11.
+   * - 3. Each port holds its eight bank requests in registers loaded with
+       the head.
      - The bank arbiter took them from the head's valid, kind and bank bits
-       through about 80 ps of gates, on the path to the bank write data that
-       was 89 ps short and on the port head loop, which had 0.1 ps left (run
-       r10).
-   * - The head's kind flags and its bank and lock requests sit behind a
+       through gates, on the path to the bank write data, 89 ps short, and
+       on the port head loop, which had 0.1 ps left (run r10). The write
+       data path came to -51 ps in the trial placements, a gain of 38 ps,
+       and is -63 ps in run r11 (section 16.6).
+   * - 4. The head's flags and its bank and lock requests sit behind a
        clock gate of their own, opened by a free head, a FETCH that turns
-       into a READ, or reset.
-     - A grant then opens one gate and drives no load mux, so only the gate's
-       enable follows the grant around the port head loop (case G2 of HLB
-       Design Review). Without the gate the loop fell to -60 ps in some
-       placements.
-   * - The lock unit gives each port its own one-hot pick and its own woken
-       thread, in place of an encoded port number and a shift.
-     - Lock cycle 3 fell to -77 ps in placements with the encoded number,
-       and met by 60 ps or more in every placement with the one-hot pick.
-   * - The lock unit selects the waiter entry of stage 2 by a one-hot
-       register of 64 bits, formed in cycle 1 from the head's port and
-       thread.
-     - The decode of the 6-bit entry number left cycle 2. In placements of
-       the trial patch the gain was within the spread of placement, and the
-       one-hot form gave the better placed result, so it was kept.
-   * - The dispatcher loads its skid entry from ``hdr_in_valid`` and ready
-       alone, forms ``hdr_in_ready`` for both values of ``hdr_in_last``, and
-       keeps the claim pointer plus and minus one in registers beside it.
-     - ``hdr_in_last`` and ``hdr_in_valid`` then only select between
-       registered values (case G1). In trial placements ``hdr_in_ready``
-       fell to -302 ps and the claim pointer to -162 ps when synthesis put
-       the adder behind ``hdr_in_last``. A discarded beat leaves the skid
-       entry marked empty, so its data is never used.
-   * - The ID register reads 0x484C4204, revision 4 (HLB Interface, section
-       5.2).
+       into a READ, or reset (section 16.7).
+     - A grant then opens one gate and drives no load mux, so only the
+       gate's enable follows the grant around the port head loop (case G2
+       of HLB Design Review). In the trial placements the loop kept +14 ps
+       or more with the gate and fell to -60 ps without it.
+   * - 5. The waiter table keeps its single lowest-index pick of section
+       4.2 and gives it in another form. The lowest port with a match is
+       picked one-hot, and that bit goes to the port's grant register. Each
+       port gets the number of its own lowest matching thread, formed beside
+       the pick. This replaces the encoded 6-bit index, its decode and a
+       shift.
+     - Lock cycle 3 fell to -77 ps in trial placements with the encoded
+       index, and met by 60 ps or more in each trial placement with the
+       one-hot port. The pick is still one, so a forged ticket that matches
+       two waiters gives one grant (HLB Interface, section 4.3).
+   * - 6. The lock unit selects the waiter entry of stage 2 by a one-hot
+       register of 64 bits, formed in cycle 1 from the pick and the thread
+       of each port's head.
+     - The decode of the 6-bit entry number left cycle 2, on the path that
+       was 46 ps short (run r10). The gain could not be told from the
+       spread of the trial placements, but the one-hot form gave the better
+       placed result, so it was kept. The path met in run r11.
+   * - 7. The dispatcher loads its skid entry on every beat taken while
+       stage 1 is held, forms ``hdr_in_ready`` for no beat taken and for both
+       values of ``hdr_in_last``, and keeps the claim pointer plus and minus
+       one in registers beside it.
+     - ``hdr_in_last`` and ``hdr_in_valid`` then select between values formed
+       from registers (case G1). In intermediate trial placements
+       ``hdr_in_ready`` fell to -302 ps, and the claim pointer to -162 ps
+       when synthesis put the adder behind ``hdr_in_last``.
+   * - 8. The ID register reads 0x484C4204, revision 4 (HLB Interface,
+       section 5.2).
      - Software tells the grade from release 1.2 by the revision.
 
-No change adds a register stage. Each new register is loaded on the edge
-that loads the head or the beat, from the same request, and is cleared when
-the head is taken, so it holds in every cycle the value that the gates of
-release 1.2 formed. The decode moves to the load side of the head. Only the
-select between a new request and the old value follows the grant, as for
-the head's other fields. Every count of section 16.4 therefore stays as in
-release 1.2, which the bench of release 1.2 confirms to the cycle. The lock
-pipeline keeps its stages, and the models of section 5 stand unchanged.
+No change adds a register stage, and each changed register holds in each
+cycle the value that release 1.2 formed, or selects what it selected.
 
-The release unit is unchanged. Its retire pointer met in every placement of
-the patched RTL (worst +5 ps).
+* Changes 1, 3 and 4. The request registers and the flags load on the edge
+  that loads the head, from the same request, and load zero when the head
+  is freed with no request behind it. A FETCH that finds a header sets the
+  request of bank 7, as release 1.2 set the read flag and bank of chunk 7.
+  The gate opens in the cycles in which the load mux of release 1.2 took a
+  new value.
+* Change 2. The tag takes the one-hot bank on the edge that took the 3-bit
+  bank and selects the same bank. An empty FETCH sets no bank and returns
+  zero data, as HLB Interface, section 4.3, gives.
+* Changes 5 and 6. The pick is that of release 1.2, and the grant
+  registers load at E4 as before. The entry register loads at E2 with the
+  other stage 2 fields and selects the entry that release 1.2 decoded from
+  them.
+* Change 7. The skid entry may now load a beat that is then discarded, but
+  its valid flag is unchanged, so that data is never used. The ready
+  register takes the value of release 1.2's expression for the beat that is
+  taken. The claim pointer's neighbours reset to 1 and 0x1FF and move with
+  the pointer, so they hold the pointer plus and minus one in every cycle,
+  and the pointer takes the values of release 1.2's adder.
+
+Every count of section 16.4 therefore stays as in release 1.2. The lock
+pipeline keeps its stages, and the models of section 5 stand unchanged. The
+release unit is unchanged. Its retire pointer met in all trial placements
+of the patched RTL, by 5 ps at worst, and in run r11.
 
 16.4 Cycle counts
 -----------------
@@ -1417,196 +1482,285 @@ Header in and header out, sustained            4.0 cycles  4.0 cycles  n/a
 Each latency keeps its one spare cycle, so a later change may add a register
 to one of these paths only by taking that cycle. In time the counts shrink
 with the period, for example to 5 ns from a READ to its data against 5.9 ns
-in release 1.2.
+in release 1.2. The bench checks both latencies to the cycle in all runs.
 
-The following counts are given exactly in HLB Interface, and the bench of
-release 1.2 checks them to the cycle. The grade keeps them all.
+HLB Interface gives the counts of the following table exactly or as bounds,
+and the grade keeps them all. The bench checks a count to the cycle where
+the ports show it. Counts inside the block are held to the bounds of HLB
+Interface, section 3.7, or are seen through STATUS reads, and the STATUS
+monitor passes a read that matches one cycle of its sampling window, which
+spans about 8 ``clk`` cycles at 1 GHz.
 
-=============================================== ======= ===================================
-Count                                           Section Value
-=============================================== ======= ===================================
-Hold decided from the cycle before              3.5     Conditions of cycle t - 1
-Idle window of the hold                         3.5     Cycles t - H - 2 to t - 3
-Header counted in the ring occupancy            3.5     From cycle a + 5
-Hold open after the last header taken           3.5     Cycle a + H + 3
-Write-back start to beat 0 on ``hdr_out``       3.5     5 cycles
-STATUS sampling                                 3.6     Value of cycle t, taken at the edge
-                                                        that ends cycle t + 1
-STATUS bit 14                                   3.6     Conditions of the same cycle
-Frame read at the full rate                     3.6     Cycles s to s + 3
-Ready low after the core reset starts           6.1     Within 3 cycles
-Ready high after the core reset ends            6.1     130 to 136 cycles
-=============================================== ======= ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 27 8 30 35
+
+   * - Count
+     - Section
+     - Value
+     - Bench check
+   * - Header counted in the ring occupancy
+     - 3.5, 3.7
+     - From cycle a + 5 to a + 9, and a + 5 while the write-back reads no
+       bank pair
+     - Window, STATUS monitor in all runs, and a + 5 in
+       ``test=status_window``
+   * - Slot of a DONE marked done
+     - 3.7
+     - From cycle a + 4 to p + 3
+     - Bound, STATUS and hold monitors in all runs
+   * - Hold decided from the cycle before
+     - 3.5
+     - Conditions of cycle t - 1
+     - Bound, hold monitor in all runs, and to the cycle at the end of
+       traffic in ``test=hold_end``
+   * - Idle window of the hold
+     - 3.5
+     - Cycles t - H - 2 to t - 3
+     - To the cycle, ``test=hold_end`` and ``test=hold_register`` (HOLD_IDLE
+       of 1 to 5)
+   * - Hold open after the last header taken
+     - 3.5
+     - Cycle a + H + 3
+     - To the cycle, as beat 0 in cycle a + H + 8, ``test=hold_end``
+   * - Write-back start to beat 0 on ``hdr_out``
+     - 3.5
+     - 5 cycles
+     - To the cycle, with the row above
+   * - Ring occupancy at the full rate
+     - 3.5
+     - D + 1 or D + 2
+     - STATUS reads in ``test=hold_end``
+   * - Beat 0 under any traffic
+     - 3.5
+     - Within D x H + 8 cycles, or (D - 1) x H + 12 for H of 1 to 3
+     - Bound, ``test=hold_any``
+   * - STATUS sampling
+     - 3.6, 3.7
+     - Value of cycle t, taken at the edge that ends cycle t + 1, with t
+       from s + 1 to n - 2
+     - Window, STATUS monitor in all runs, and ``test=status_window``
+   * - STATUS bit 14
+     - 3.6
+     - Conditions of the same cycle
+     - Window, STATUS monitor and ``test=hold_status``
+   * - Frame read at the full rate
+     - 3.6
+     - Cycles s to s + 3
+     - Window, through bit 14 in ``test=hold_status``
+   * - Request leaves the head of its port
+     - 3.7
+     - Bounds of section 3.7
+     - Bound, a READ that waits more than 16 cycles at its bank fails its
+       run, and UNLOCK turns in ``test=unlock_turns``
+   * - Ready low after the core reset starts
+     - 6.1
+     - From cycle 3
+     - To the cycle, ``test=reset_in_flight`` and ``test=core_reset``
+   * - Ready high after the core reset ends
+     - 6.1
+     - 130 to 136 cycles
+     - Range, every reset run
+
+The runs ``test=hold_end``, ``test=hold_register`` and ``test=hold_status``
+are those of releases 1.1 and 1.2 (sections 14.3 and 15.4). The others are
+the grade's (section 16.12).
 
 16.5 Lock pipeline at 1,000 ps
 ------------------------------
 
 The lock pipeline keeps the stages of section 2.6. The following table gives
-the planned allowance of each of its paths at placement, at SS with ideal
-clocks and before repair, as in run r10. Every figure is an estimate, built
-from the paths of run r10 with the changes of section 16.3, and the last
-row gives the slack of the same path in run r10. A path planned over
-1,000 ps belongs to a group that was within 5% of the period in run r10 and
-is left to repair (section 16.3).
+the allowance of each of its paths at placement, at SS with ideal clocks and
+before repair. The items are estimates for the grade's RTL, and the last
+rows give the measured slack of each path.
 
 ============================================= ========= ========= ========= ========= =========
 Item                                          Cycle 1   Cycle 2   Cycle 2   Cycle 2   Cycle 3
                                                         read      release   match     grant
 ============================================= ========= ========= ========= ========= =========
 Macro clock to output, 218 ps with 10% derate           240 ps
-Register clock to output                      60 ps               60 ps     90 ps     100 ps
-Wires from the north ports across the row     100 ps
+Register clock to output                      80 ps               60 ps     90 ps     100 ps
+Wires from the port heads across the row      150 ps
 Lock arbiter, UNLOCK first, round robin       200 ps
-Fan-out of the pick, head select of 8         240 ps
-Wires to stage 2 and the macro's address      100 ps
+Fan-out of the pick to head selects, entry    200 ps
+Head select of 8, or pick and thread decode   120 ps
+Wires to stage 2 and the macro's address      160 ps
 Row select with forwarding, lane select                 170 ps
 Wires in the lock unit                                  80 ps
-Entry index decode and fan-out                                    250 ps
-Entry select over 64 entries                                      300 ps
+Fan-out of the one-hot entry select                               130 ps
+Entry select over 64 entries                                      320 ps
 Ticket or holder compare, 8 or 18 bits                  90 ps     110 ps
 Acceptance and grant decision                           70 ps     40 ps
-Fan-out to 64 entries                                   130 ps    120 ps    540 ps
+Fan-out to 64 entries                                   130 ps    130 ps    540 ps
 Entry state update                                      90 ps     90 ps
 Match compare, 18 bits per entry                                            240 ps
-Pick of the lowest port and thread                                                    540 ps
-Grant select and wires to the ports                                                   300 ps
+Any match of each port, lowest port                                                   260 ps
+Grant select and wires to the ports                                                   500 ps
 Setup (macro 55 ps) and uncertainty (35 ps)   90 ps     80 ps     80 ps     70 ps     80 ps
-**Planned total (ps)**                        **790**   **950**   **1,050** **940**   **1,020**
+**Planned total (ps)**                        **1,000** **950**   **960**   **940**   **940**
 Slack in run r10, release 1.2                 -111 ps   +56 ps    -46 ps    +64 ps    -16 ps
+Slack in the trial placements                 -3 ps     n/a       n/a       n/a       +60 ps
+Run r11                                       Met       Met       Met       Met       Met
 ============================================= ========= ========= ========= ========= =========
 
-Cycle 1 is planned on the condition that the head select is placed at the
-lock unit. The head fields then cross the bank row early in the cycle, and
-only the requests cross it ahead of the arbiter. In run r10 the placer put
-the select beside the ports, so the pick crossed the bank row twice, to
-the head of port 3 and back. With that placement the request registers
-alone leave cycle 1 at about 1,010 ps.
+Cycle 1 carries the arbiter, the head select and the one-hot entry, which
+is the pick of each port with that port's thread decoded from its head. The
+placer decides where the head select sits (section 16.2), so the plan takes
+the wires of a north port's head across the bank row both ways. In run r10
+the placer put the select beside the ports, and the pick crossed the row to
+the head of port 3 and back. Cycle 1 has no margin at placement, and it is
+the lock unit's tightest path.
 
 Cycle 2 keeps the three paths of section 2.6. The allowances there were made
-before any run, and in run r10 the release path took about 1,000 ps to the
-macro's write enable against 660 ps planned, and the match path 940 ps
-against 430 ps. Most of the difference lies in the decode and fan-out of the
-stage 2 fields to the 64 waiter entries. In run r10 the waiter table was
-placed in the south-west corner of the die, between 6 and 52 um from the
-west edge, while section 11.4 plans it at the centre of the south band
-beside the now-serving macro. The release path to the waiter entries is the
-longest path left in the lock unit. If it stays short after placement, the
-entry of the port and thread can be decoded in cycle 1 beside the head
-select and held one-hot in stage 2, which takes the decode and most of its
-fan-out out of cycle 2 without a stage.
+at 1,176 ps before any run. In run r10 the release path took about 1,046 ps
+to the waiter entries and the match path about 936 ps, most of it in the
+fan-out of the stage 2 fields to the 64 entries. The one-hot entry register
+takes the decode out of the release path. In run r10 the placer put the
+waiter table in the south-west corner of the die, between 6 and 52 um from
+the west edge, while section 11.4 plans it at the centre of the south band.
+The grade leaves it to the placer, because a region for it placed worse.
 
-Cycle 3 picks the woken waiter from the 64 match bits, encodes its port and
-thread, and decodes the port again for the grant registers in the ports of
-both bands. If it stays short after placement, the port grants can be
-driven from the one-hot pick without the encode and the decode.
+Cycle 3 picks the woken waiter from the 64 match registers. The match bits
+of each port are ORed, the lowest port with a match is picked one-hot, and
+that bit loads the port's grant register. The thread of each port is its
+lowest matching thread, formed beside the pick, so it does not wait for
+the choice among the ports. A LOCK granted at once and a woken waiter never
+meet in one cycle, because stage 3 holds one operation, so at most one
+grant register loads per cycle.
 
 16.6 Read pipeline at 1,000 ps
 ------------------------------
 
 The read pipeline keeps the stages of section 2.5. The following table gives
-the planned allowance of cycle 1, from the port's bank request to the bank
+the allowance of cycle 1, from the port's bank request to the bank
 register, and of the two paths of cycle 3 into the return register in the
-band, on the basis of section 16.5.
+band, on the same basis as section 16.5.
 
 ============================================= ========== ========== ==========
 Item                                          Cycle 1    Cycle 3    Cycle 3
                                               write data read data  select
 ============================================= ========== ========== ==========
 Macro clock to output, 218 ps with 10% derate            240 ps
-Register clock to output                      60 ps                 80 ps
-Wires from the port to the bank's arbiter     100 ps
-Bank arbiter, streams first, round robin      165 ps
-Fan-out of the grant to 128 bits              290 ps
-Premux in the band and final write mux        110 ps
-Wires to the bank register                    130 ps
+Register clock to output                      80 ps                 80 ps
+Bank arbiter and wires from the ports         290 ps
+Fan-out of the grant to 128 bits, premux      430 ps
+Final write mux at a slow slew                150 ps
+Wires from the port to the band                                     90 ps
 Wires from the banks to the return mux                   270 ps
 Fan-out of the select to 128 bits of a bank                         380 ps
 Return mux, 8 to 1                                       150 ps     220 ps
 Wires to the return register                             130 ps     130 ps
-Setup and uncertainty (35 ps)                 105 ps     90 ps      80 ps
-**Planned total (ps)**                        **960**    **880**    **890**
+Setup and uncertainty (35 ps)                 115 ps     80 ps      80 ps
+**Planned total (ps)**                        **1,065**  **870**    **980**
 Slack in run r10, release 1.2                 -89 ps     +121 ps    -90 ps
+Slack in the trial placements                 -51 ps     n/a        -34 ps
+Run r11                                       -63 ps     Met        Met
 ============================================= ========== ========== ==========
 
-In cycle 1 the bank request registers take the head's gates out of the
-path, and the fan-out of the grant to the 128 write data bits of the premux
-remains its largest item. Its setup is 70 ps, because the write data
-reaches the bank register at a slow slew. Cycle 3 has two paths into the
-return register. The read data leaves the SRAM 240 ps after the edge and
-crosses to the band, and the select leaves the port's tag register and fans
-out to the 128 mux inputs of each bank. Without the decode, the select
-arrives about 10 ps after the data.
+The items of cycle 1 are those of the worst path of run r11 at placement,
+from the bank request of port 0 to the write data of bank 5, rounded to
+5 ps. The request registers took 38 ps off the path in the trial
+placements. The round robin and the fan-out of the grant to the 128 write
+data bits remain, and the final mux is reached at a slow slew, so its
+setup is 80 ps. The path stays 63 ps short at placement, the worst of run
+r11, and repair and the clock tree close it (section 16.2).
+
+Cycle 3 has two paths into the return register. The read data leaves the
+SRAM 240 ps after the edge and crosses to the band. The select leaves the
+port's tag register one-hot and fans out to the 128 gates of each bank
+without a decode. It arrives at about 900 ps, 110 ps after the data, and
+both paths share the return register's setup of 45 ps.
 
 16.7 Port head loop at 1,000 ps
 -------------------------------
 
 A port's head advances in one cycle. The head presents its request, the bank
-or lock arbiter grants it, and the port takes the head and loads the next
-request into it on the next edge. The loop must stay in one cycle, because a
-register in it would halve the rate at which a port issues requests. Clock
-skew cannot lend it time either, since time given to one edge of a loop is
-taken from the next. The following table gives the planned allowance of
-the loop through a bank and through the lock unit, on the basis of section
-16.5.
+or lock arbiter grants it, and on the next edge the port loads the next
+request into the head. The head is free in a cycle in which it holds no
+request or its request leaves. A request leaves when a bank grants it, when
+the lock unit takes it, when the port answers a FETCH empty, and at once
+for a DONE or op code 6 or 7. Two clock gates load the head. The first
+holds the flags and the bank and lock requests and opens on a free head, on
+a FETCH that turns into a READ of chunk 7, and in reset. The second holds
+the thread, bucket, ticket and data and opens on a free head and in reset.
+The free head also decides the skid buffer's valid flag and the port's
+ready.
+
+The loop must stay in one cycle, because a register in it would halve the
+rate at which a port issues requests. Clock skew cannot lend it time
+either, since time given to one edge of a loop is taken from the next. The
+following table gives the allowance of the loop through a bank and through
+the lock unit, on the basis of sections 16.5 and 16.6.
 
 ============================================= ============ ============
 Item                                          Through a    Through the
                                               bank         lock unit
 ============================================= ============ ============
-Request register clock to output              60 ps        60 ps
-Wires to the arbiter                          100 ps       100 ps
-Arbiter                                       220 ps       200 ps
-Grant wires back to the port                  110 ps       110 ps
-Head taken, head free                         200 ps       200 ps
-Next head select                              50 ps        50 ps
-Setup and uncertainty (35 ps)                 70 ps        70 ps
-**Planned total (ps)**                        **810**      **790**
+Request register clock to output              80 ps        80 ps
+Bank arbiter and wires from the ports         290 ps
+Wires from the port heads across the row                   150 ps
+Lock arbiter                                               200 ps
+Grant wires back to the port                  150 ps       150 ps
+Head taken, head free                         110 ps       110 ps
+Free head to both gates, skid flag and ready  200 ps       200 ps
+Gate enable setup and uncertainty (35 ps)     90 ps        90 ps
+**Planned total (ps)**                        **920**      **980**
 Slack in run r10, release 1.2                 +0.1 ps      +75 ps
+Run r11                                       Met          Met
 ============================================= ============ ============
 
 The worst loop of run r10 ran from the head of port 4 through the round
-robin of a bank to the head of port 5. The request registers take about
-180 ps of gates out of it. If the loop is short after placement, the next
-head can be computed for both grant outcomes, so that only a 2:1 select
-follows the grant.
+robin of a bank to the head of port 5, and ended at the load muxes of the
+head's flags. The grade's loop ends at the gates' enables. In the trial
+placements it kept +14 ps or more with the gates and fell to -60 ps
+without them.
 
 16.8 Dispatcher, release unit and register block
 ------------------------------------------------
 
-The ingress skid enables, the claim pointer, the ingress ready and the
+The ingress skid enable, the claim pointer, the ingress ready and the
 egress retire pointer decide counts that HLB Interface gives exactly
-(section 16.4). A register on one of these paths would move such a count and
-fail the bench, so they keep the structure of release 1.2 while they meet
-at placement. The following table gives the planned
-allowance of the dispatcher's paths, which start at the ingress pins with
+(section 16.4). A register on one of these paths would move such a count
+and fail the bench, so the grade restructures the dispatcher instead
+(section 16.3, change 7). The skid entry loads on every beat taken while
+stage 1 is held, so its enable comes from ``hdr_in_valid`` and
+``hdr_in_ready`` alone. The ready register takes one of three values formed
+from registers, for no beat taken and for a beat taken with
+``hdr_in_last`` high or low. The claim pointer and its neighbours reset to
+0, 1 and 0x1FF, and ``hdr_in_last`` with the beat count decides whether the
+three move up by one, move down by one or hold. Beat 0 of a frame that
+goes on moves them up, and a frame discarded at beat 1, 2 or 3 gives its
+slot back. The following table
+gives the allowance of these paths, which start at the ingress pins with
 the grade's external delay of 400 ps.
 
 ============================================= ========== ========== ==========
-Item                                          Skid       Claim      Ready from
-                                              enable     pointer    valid
+Item                                          Skid       Claim      Ready
+                                              enable     registers
 ============================================= ========== ========== ==========
 External delay                                400 ps     400 ps     400 ps
-Input buffer and wires to the dispatcher      100 ps     100 ps     80 ps
-Frame check and accept                        100 ps     110 ps     150 ps
+Input buffer and wires to the dispatcher      100 ps     120 ps     100 ps
+Accept with stage 1 held                      60 ps
+Up and down from ``hdr_in_last``                         120 ps
 Fan-out of the enable to 256 bits             250 ps
+Fan-out of up and down to 27 bits                        180 ps
+Select of three values                                   60 ps      60 ps
 Load select                                   30 ps
-Pointer update, 9 bits                                   270 ps
-Ready condition, skid and ring full                                 220 ps
-Wires to the register                                               80 ps
-Setup and uncertainty (35 ps)                 80 ps      90 ps      70 ps
-**Planned total (ps)**                        **960**    **970**    **1,000**
+Wires to the registers                                   90 ps      60 ps
+Setup and uncertainty (35 ps)                 80 ps      85 ps      70 ps
+**Planned total (ps)**                        **920**    **1,055**  **690**
 Slack in run r10, release 1.2                 +38 ps     +31 ps     +2 ps
+Run r11                                       Met        -53 ps     Met
 ============================================= ========== ========== ==========
 
-The skid enable and the claim pointer start at ``hdr_in_last``, and the
-ready at ``hdr_in_valid``. The ready had 2 ps to spare in run r10 and is the
-path of this group to watch. If one of these paths falls short, it is
-restructured without a register. The skid entry can load on valid and
-ready alone, with the frame check applied behind it, and the claim pointer
-can compute its next slot a cycle ahead.
+The claim registers are 19 to 53 ps short at placement in run r11, the worst
+on the pointer minus one, and repair closes them. The total of their
+column is that measurement, rounded. Their select still starts at ``hdr_in_last``,
+because a discarded frame gives its slot back. The ready,
+which had 2 ps to spare in run r10, now only selects.
 
-The following table gives the planned allowance of the release unit's
-paths and of the register block's counters.
+The following table gives the allowance of the release unit's paths and of
+the register block's counters. Their RTL is that of release 1.2.
 
 ============================================= ========== ========== ==========
 Item                                          Retire     DONE       32-bit
@@ -1625,20 +1779,26 @@ Load select                                                         60 ps
 Setup and uncertainty (35 ps)                 75 ps      100 ps     85 ps
 **Planned total (ps)**                        **965**    **1,020**  **925**
 Slack in run r10, release 1.2                 +40 ps     -16 ps     +74 ps
+Run r11                                       Met        Met        Met
 ============================================= ========== ========== ==========
 
 The retire pointer selects the done mark of the next slot and decides the
-issue of the next bank read pair. The DONE check compares the slot of each of
-the eight DONEs with the retire pointer and the handed-out count, and counts
-the drops. Its slot register drives a large load slowly, in about 140 ps,
-and the path is left to repair.
+issue of the next bank read pair. Its worst slack in the trial placements
+was +5 ps. The DONE check compares the slot of each of the eight DONEs with
+the retire pointer and the handed-out count, and counts the drops. Its slot
+register drives a large load slowly, in about 140 ps. It was left to
+placement and repair and met at placement in run r11.
 
 A counter adds the step that the register block sampled in the cycle
 before, through a 32-bit carry. In the routed layout of run r10 the gated
 clock of the FRAMES_DROPPED counter reached bit 31 about 51 ps before the
 ungated clock reached the sampled step, and that endpoint became the worst
-of the layout at +29.5 ps. The clock tree of the grade should not let the
-counters' gated clocks run ahead of the registers that feed them.
+of the layout at +29.5 ps.
+
+The synchronized core reset reaches each register with a reset and the
+enable of each clock gate. Its path to the response data registers of the
+ports is 32 ps short at placement in run r11, before repair builds its
+buffer tree.
 
 16.9 Port budgets and crossings
 -------------------------------
@@ -1646,29 +1806,51 @@ counters' gated clocks run ahead of the registers that feed them.
 Input and output delays count from the mean clock arrival at the port
 registers, as in section 7.2. The following table gives the external delay
 of each interface at 1,000 ps, the part of the period left inside the block
-after setup uncertainty, and the worst placed slack of run r10.
+after setup uncertainty, and the worst placed slack of runs r10 and r11.
 
-============================ ============ ============ ============ ===========
-Interface                    Clock        External     Left inside  Run r10
-============================ ============ ============ ============ ===========
-Core ports                   ``clk``      502 ps       463 ps       +10 ps
-Header streams               ``clk``      400 ps       565 ps       +2 ps
-Pass-through                 ``clk``      545 ps       420 ps       -39 ps
-Register port                ``reg_clk``  4 ns         5.965 ns     Over 150 ps
-Scan, mode ``shift`` only    both         4 ns         5.965 ns     n/a
-============================ ============ ============ ============ ===========
+============================ ============ ============ ============ =========== ===========
+Interface                    Clock        External     Left inside  Run r10     Run r11
+============================ ============ ============ ============ =========== ===========
+Core ports                   ``clk``      502 ps       463 ps       +10 ps      -26 ps
+Header streams               ``clk``      400 ps       565 ps       +2 ps       -53 ps
+Pass-through                 ``clk``      545 ps       420 ps       -39 ps      Met
+Register port                ``reg_clk``  4 ns         5.965 ns     Over 150 ps Met
+Scan, mode ``shift`` only    both         4 ns         5.965 ns     n/a         n/a
+============================ ============ ============ ============ =========== ===========
 
-The worst core port path runs from the request data to the head register
-through the skid select, and the worst header path is the ready of section
-16.8.
+The worst header path is the claim pointer of section 16.8. The grade's
+port decodes the kind and bank of a request on the load side of the head
+(section 16.3, changes 1 and 3), so the path from the request pins to the
+request registers carries that decode. The following table gives its
+allowance inside the block.
+
+============================================= ==========
+Item                                          Request
+                                              register
+============================================= ==========
+Input buffer and wires to the port            140 ps
+Accept from valid and ready                   40 ps
+Fan-out of the accept to the request bits     120 ps
+Kind and bank, skid select                    80 ps
+Wires to the request registers                40 ps
+Setup                                         70 ps
+**Planned total (ps)**                        **490**
+Left inside the block                         463 ps
+Run r11                                       -26 ps
+============================================= ==========
+
+The path is the worst core port path of run r11, from ``core5_req_valid``
+to a bank request register, and repair closes it.
 
 The pass-through has no logic, so its stage registers, the pin buffers and
 the wires between them must fit the 420 ps left inside. In run r10 the
 placer left some stage registers at the far end of the die. Stage 1 of
 ``pt_in_data[288]`` and stage 2 of ``pt_out_data[94]`` each sat about
-184 um from their pins. The grade keeps stage 1 in the
-west strip and stage 2 in the east strip, as section 11.4 plans. The full
-flow of run r10 met both paths after repair.
+184 um from their pins. The grade's placement holds stage 1 to a strip
+12 um wide along the ``pt_in`` pins and stage 2 to one along the ``pt_out``
+pins. These strips are the only placement regions of the grade. Without
+them the grade's placed timing read -108 ps over 216 endpoints, and with
+them -63 ps over 52 endpoints, none on the pass-through (run r11).
 
 The register handshake's data paths and the reset inputs are bounded by one
 core period, 1,000 ps (section 7.3). The minimum reset length of section 8.2
@@ -1680,35 +1862,63 @@ stays 40 ns, because its only term in ``clk`` periods falls from 1.2 ns to
 
 The grade keeps the outline of section 11.1, the pins of section 11.2 and
 the macro placement method of section 11.3, so its abstract and pin order
-are those of release 1.2. Its utilization as placed is whatever the fixed
-outline gives the grade's netlist (see run record). The power straps over
-the bank row are widened so that the static drop at 1 GHz stays within
-12.6 mV (widths, see run record), with the M9 supply pins unchanged. The
-clock tree is built anew for the grade's placement (insertion delay, skew
-and slew, see run record).
+are those of release 1.2. The units take the bands and strips of section
+11.4 only as far as the placer puts them there, apart from the
+pass-through strips of section 16.9. The outline is fixed while the
+netlist has grown, so the plan check records the grade's utilization as
+placed instead of holding it to release 1.0's band. The figure is given in
+run r11.
+
+In run r10 the grid of release 1.0 dropped 13.1 mV on VSS at 1 GHz, and the
+worst drop lay at the next-ticket macro, not in the bank row. The grade's
+grid therefore widens the M6 straps from 0.288 um to 0.416 um over the
+whole core and adds dense M5 straps, at a pitch of 0.54 um, over both
+counter macros, which join their M4 pins to M6 at short range. No strap is
+widened for the bank row alone, and the M7 to M9 structure of section 12.1
+and the M9 supply pins are unchanged. The wider M6
+straps take about 4 more M6 tracks per pair, about 80 over the bank row,
+which leaves about 448 M6 tracks spare over the row against 528 in section
+11.5.
+
+The clock tree is built anew for the grade's placement, with a clock slew of
+at most 60 ps at TT at every register. Its insertion delay, skew and slew
+are given in run r11.
 
 16.11 Power and static drop
 ---------------------------
 
 At 1 GHz the ten macros are assumed to draw 41.2 mW, of which the bank row
-holds 37.7 mW. The drop of release 1.2, 11.2 mV on VSS in run r04 and
-unchanged through run r09, scaled by 1,000/850 gives about 13.2 mV. That is
-over the block's share of 12.6 mV, although under 3% of the supply, and the
-grid of section 16.10 is designed for it. Scaled in the same way, the 97.5
-mW of release 1.2 gives at most about 115 mW, an upper estimate because
-leakage does not grow with the clock. The following table compares the
-figures of the grade with those of release 1.2.
+holds 37.7 mW. On the layout of run r10, release 1.2's RTL at 1 GHz with
+release 1.0's grid, the sign-off gave 114.4 mW on the workload at TT and a
+static drop of 13.1 mV on VSS at the next-ticket macro. That is over the
+block's share of 12.6 mV, although under 3% of the supply. The following
+table gives the worst drop of each grid tried on the grade's layout, each
+an estimate by the sign-off's own drop script (run r11).
 
-=================================== ===================== =====================
-Figure                              Release 1.2           Grade
-=================================== ===================== =====================
-Macro power assumed for the drop    35.0 mW               41.2 mW
-Power, workload at TT               97.5 mW (run r08)     See run record
-Static drop, worse rail             11.2 mV (run r04)     See run record
-=================================== ===================== =====================
+=========================================== ========================
+Grid                                        Worst drop
+=========================================== ========================
+Release 1.0                                 13.1 mV
+M6 straps of 0.416 um alone                 11.6 mV
+Dense M5 straps over the counter macros     12.7 mV
+Both, the grade's grid                      10.5 mV VSS, 8.8 mV VDD
+=========================================== ========================
 
-Power and drop rest on the typical-only views of the macros and on the
-activity of the workload run, and are estimates.
+The following table compares the figures of the grade with those of
+release 1.2.
+
+=================================== ================= ================= =================
+Figure                              Release 1.2       Release 1.2 RTL   Grade
+                                                      at 1 GHz
+=================================== ================= ================= =================
+Macro power assumed for the drop    35.0 mW           41.2 mW           41.2 mW
+Power, workload at TT               97.5 mW (run r08) 114.4 mW (r10)    Run r12
+Static drop, worse rail             11.2 mV (run r04) 13.1 mV (r10)     Run r11
+=================================== ================= ================= =================
+
+Until the grade's own figure, 114.4 mW of run r10 serves as the estimate of
+its power. Power and drop rest on the typical-only views of the macros and
+on the activity of the workload run, and are estimates.
 
 16.12 Sources and sign-off
 --------------------------
@@ -1738,8 +1948,44 @@ File                                 Content
 ``make grade-synth`` to ``make grade-finish`` run the release's stage
 scripts in ``build/grade/flow`` with the grade's constraints and settings.
 The bench is that of release 1.2 with the grade's bench patch, which adds
-tests and removes or loosens no check. The sign-off configuration includes
-the locked limits of section 16.1, compares the grade's built abstract and
-pin order with ``views/hlb.lef`` and ``views/hlb_pin_order.txt`` of release
-1.2, holds both latencies to the counts of section 16.4 and holds the worst
-rates over the bench seeds 1 to 32 to 4.0 cycles per header.
+tests and removes or loosens no check. The following table gives the runs
+that the patch adds.
+
+============================ ======================================================================
+Run                          Content
+============================ ======================================================================
+``test=status_window``       STATUS reads around a step of the ring occupancy at a known cycle,
+                             a + 5 with no write-back, placed from 6 cycles before to 20 cycles
+                             after the cycle in which ``reg_req`` is sampled
+``test=hold_any``            The any-traffic bound of HLB Interface, section 3.5, at seven
+                             settings of WRITEBACK_HOLD, with the spacing that keeps the hold
+                             closed longest and with random spacing
+``test=dropped_counts``      Op codes 6 and 7 and stale DONEs from one to eight ports in one
+                             cycle, so that OP_DROPPED and DONE_DROPPED advance by 1 to 8
+``test=unlock_turns``        An UNLOCK queued at each port, each taken three cycles before the
+                             grant it releases and before any other port is taken twice
+``test=reset_in_flight``     A READ and a LOCK granted at once from each port, with the core
+                             reset 1 to 7 cycles after acceptance
+``test=claim_return``        Frames cut short at beats 1, 2 and 3, then 256 headers that
+                             fill the ring, and the slots handed out in order
+``test=forged_ticket``       Two waiters with the same bucket and ticket, one release, and
+                             a single grant to the lower port and thread
+``test=reset_slots``         The first two frames after each reset alone and both together,
+                             stored in slots 0 and 1
+``test=grade``               ``test=hold`` and the runs above in one simulation, in the sign-off's list
+============================ ======================================================================
+
+The sign-off runs the grade's bench with ``clk`` at 1 ns, the period that
+``grade/design.json`` gives (``+period_ns=1.0``), and ``reg_clk`` at
+10 ns, so the STATUS windows and the register crossing are checked at the
+grade's ratio of the clocks.
+
+The sign-off configuration includes the locked limits of section 16.1,
+compares the grade's built abstract and pin order with ``views/hlb.lef``
+and ``views/hlb_pin_order.txt`` of release 1.2, and holds the worst rates
+over the bench seeds 1 to 32 to 4.0 cycles per header. Its latency goals
+hold the bench figures ``read_latency_cycles`` and
+``release_latency_cycles`` at the grade's counts of 5 and 4 cycles, as both
+minimum and maximum, beside the limits of 6 and 5 cycles of HLB Interface,
+section 4.4. A goal therefore fails on any change of a count, also one
+that stays within its limit.
