@@ -334,7 +334,8 @@ Register port                   4 ns             4 ns
 The budgets count from the mean clock arrival at the port registers
 (section 2). The grade's clock tree is new, so its insertion delay at the
 ports differs from that of release 1.2, and the hand-off constraints and
-Liberty models of the grade carry it (run r11). The register handshake's
+Liberty models of the grade carry it. In run r11 the port registers were
+clocked 294 ps after the clock pin at SS on average. The register handshake's
 crossing paths and the reset inputs are bounded by one core period,
 1.000 ns. The grade is signed off at 1 GHz only. Its paths inside the block
 would also fit the budgets of release 1.2 at 850 MHz, but no run has
@@ -371,8 +372,8 @@ The ID register reads 0x484C4204, revision 4 (section 9).
 The macros' assumed power rises with the clock to 4.71 mW for each bank
 and 1.77 mW for each counter macro, 41.2 mW for the ten. The block's power
 at the workload of the bench rises from 97.5 mW (release 1.2, run r08) to
-an estimated 114.4 mW, the figure of release 1.2's RTL laid out at 1 GHz
-(run r10). The grade's own figure is given in run r12. The block's static
+114.0 mW for the grade (run r11), against 114.4 mW for release 1.2's RTL
+laid out at 1 GHz (run r10). The block's static
 drop is held to 12.6 mV at its M9 pins, so the chip's grid keeps at least
 6.3 mV of the 18.9 mV (3% of the 0.63 V supply at SS) down to those pins.
 The following table gives the figures of both releases.
@@ -380,8 +381,8 @@ The following table gives the figures of both releases.
 =============================== ===================== =====================
 Figure                          Release 1.2           Release 2.0
 =============================== ===================== =====================
-Power, workload at TT           97.5 mW (run r08)     Run r12
-Block's drop, worse rail        11.2 mV (run r04)     Run r11
+Power, workload at TT           97.5 mW (run r08)     114.0 mW (run r11)
+Block's drop, worse rail        11.2 mV (run r04)     11.2 mV (run r11)
 Block's drop, limit             12.6 mV, planned      12.6 mV, goal
 =============================== ===================== =====================
 
@@ -401,5 +402,7 @@ apply to them.
 The grade keeps the 16 scan chains, their ports and their clocks of
 section 7, but they are stitched anew by location on the grade's
 placement. Their lengths, and with them the chains that invert, differ
-from section 7. They are given in run r11, and the chip's scan patterns
-must be made for them.
+from section 7, and the chip's scan patterns must be made for them. In run
+r11, chains 0 and 7 hold 839 flops and invert, chains 1 to 6 and 8 to 14
+hold 840 and do not invert, and chain 15 holds 112 on ``reg_clk`` and does
+not invert, 12,710 flops in all.
