@@ -5,6 +5,12 @@
 include = "signoff/hlb_1g.limits.toml"
 design  = "grade/design.json"
 
+# The timing audit behind the sdc, exceptions, clocks and constrained checks
+# took 28 to 32 minutes on the release machine (run r12) and 57 minutes to
+# over an hour on a slower one, against the 60-minute time-out. Every
+# tool's time-out is tripled, so the verdict does not rest on the machine.
+patience = 3
+
 [vars]
 synth_dir = "build/grade/synth"
 flow_dir  = "build/grade/flow"
