@@ -128,7 +128,9 @@ synth: cells
 # Scripts that no stage sources are left out of the helpers, so that an edit
 # of them reruns no stage.
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl eco.tcl eco_logic.tcl eco_metal.tcl)
-FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS) flow/handoff.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
+# The low-power release's own steps join only its stages' keys.
+LP_SCRIPTS     := $(addprefix flow/,recover.tcl scan_reorder.tcl)
+FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS) $(LP_SCRIPTS) flow/handoff.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
 
 export FLOW_HOME
 export BUILD_DIR     := $(FLOW_DIR)
@@ -591,6 +593,190 @@ bench-wrap-grade: grade-src
 	$(call bench_wrap,$(GRADE_RTL_FILES) $(addprefix $(GRADE_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/grade,$(GRADE_PERIOD))
 
 # ----------------------------------------------------------------------------
+# 1 GHz low-power release
+# ----------------------------------------------------------------------------
+
+# Release 2.1 is the grade with its power recovered: the same function,
+# ports and cycle counts in the same outline and pins. Its RTL and bench
+# patches in lowpower/ apply on top of those of eco/, eco/metal/ and grade/
+# to a copy of their own. Its stages are the release's scripts with
+# lowpower/settings.tcl, which sources the grade's settings first, and a
+# recovery stage between the final database and the ECO.
+LP_PATCHES   := $(sort $(wildcard lowpower/*.patch))
+LP_DIR       := build/lowpower
+LP_SRC       := $(LP_DIR)/src
+LP_SYNTH_DIR := $(LP_DIR)/synth
+LP_FLOW_DIR  := $(LP_DIR)/flow
+LP_NETLIST   := $(LP_SYNTH_DIR)/$(TOP).v
+LP_DESIGN    := lowpower/design.json
+LP_SETTINGS  := lowpower/settings.tcl
+LP_SETTINGS_FILES := $(GRADE_SETTINGS) $(LP_SETTINGS)
+LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(RTL_FILES))
+SIGNOFF_LP   := signoff run signoff/hlb_1g_lp.toml
+
+.PHONY: lp-src lp-synth lp-floorplan lp-place lp-cts lp-route lp-finish lp-recover lp-eco \
+        lp-equiv lp-placed-equiv lp-early lp-plan lp-picture checks-lp handoff-lp \
+        bench-lp bench-seeds-lp bench-wrap-lp
+
+lp-src:
+	$(call run_keyed,lp-src,$(LP_DIR)/src.key, \
+	  $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES) $(RTL_FILES) $(BENCH_FILES) $(WRAP_FILES) \
+	    $(BENCH_BINDS) $(SIM_MODELS) design.json, \
+	  $(LP_RTL_FILES), \
+	  rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && \
+	  tar cf - rtl tb sim design.json | tar xf - -C $(LP_SRC) && \
+	  for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) $(LP_PATCHES); do \
+	    patch -s -d $(LP_SRC) -p1 < $$patch || exit 1; \
+	  done)
+
+lp-synth: lp-src cells
+	$(call run_keyed,lp-synth,$(LP_SYNTH_DIR)/synth.key, \
+	  tools/synth.tcl tools/tools.mk $(LP_RTL_FILES) $(GRADE_SDC_FILES) $(DONT_USE) $(LIB_FILES) $(MACRO_LIB_FILES), \
+	  $(LP_NETLIST) $(LP_SYNTH_DIR)/stages, \
+	  mkdir -p $(LP_SYNTH_DIR) && \
+	  export TOP="$(TOP)" SYNTH_DIR="$(LP_SYNTH_DIR)" RTL_FILES="$(LP_RTL_FILES)" \
+	         LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+	         DONT_USE_FILE="$(DONT_USE)" SDC_FLOW="$(GRADE_SDC_FLOW)"; \
+	  $(SYNTH_RUN) > $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(LP_SYNTH_DIR)/synth.log; exit 1; }; \
+	  $(call synth_summary,$(LP_SYNTH_DIR)))
+
+# lp_stage NAME, PREVIOUS_DATABASE, OUTPUTS, ENVIRONMENT: a stage of the
+# release's flow, run in the low-power folder
+LP_STAGE_INPUTS = $(FLOW_HELPERS) $(LP_SCRIPTS) $(LP_SETTINGS_FILES) tools/tools.mk $(PNR_OPTIONS) \
+                  $(GRADE_SDC_FILES) $(DONT_USE)
+LP_STAGE_ENV    = BUILD_DIR=$(LP_FLOW_DIR) NETLIST=$(LP_NETLIST) SDC_FLOW=$(GRADE_SDC_FLOW) GRADE_SETTINGS=$(LP_SETTINGS)
+lp_stage = $(call run_keyed,lp-$(1),$(LP_FLOW_DIR)/$(1).key, \
+  flow/$(1).tcl $(LP_STAGE_INPUTS) $(2), \
+  $(3), \
+  $(4) $(LP_STAGE_ENV) $(call pnr_script,flow/$(1).tcl,$(LP_FLOW_DIR)/$(1).log) > /dev/null 2>&1 \
+    || { tail -30 $(LP_FLOW_DIR)/$(1).log; exit 1; })
+
+lp-floorplan: lp-synth
+	$(call lp_stage,floorplan,$(LP_NETLIST),$(LP_FLOW_DIR)/2_floorplan.odb)
+
+lp-place: lp-floorplan
+	$(call lp_stage,place,$(LP_FLOW_DIR)/2_floorplan.odb, \
+	  $(LP_FLOW_DIR)/3_place.odb $(LP_FLOW_DIR)/3_place.def $(LP_FLOW_DIR)/3_place.v)
+
+lp-cts: lp-place
+	$(call lp_stage,cts,$(LP_FLOW_DIR)/3_place.odb,$(LP_FLOW_DIR)/4_cts.odb)
+
+lp-route: lp-cts
+	$(call lp_stage,route,$(LP_FLOW_DIR)/4_cts.odb,$(LP_FLOW_DIR)/5_route.odb)
+
+lp-finish: lp-route
+	$(call lp_stage,finish,$(LP_FLOW_DIR)/5_route.odb, \
+	  $(LP_FLOW_DIR)/6_final.odb $(LP_FLOW_DIR)/6_final.def $(LP_FLOW_DIR)/6_final.v)
+
+# Downsizing and threshold recovery on the routed database, then the
+# release's ECO stage repairs what remains and writes 7_eco with its GDS.
+lp-recover: lp-finish
+	$(call lp_stage,recover,$(LP_FLOW_DIR)/6_final.odb, \
+	  $(LP_FLOW_DIR)/6_recover.odb $(LP_FLOW_DIR)/6_recover.def $(LP_FLOW_DIR)/6_recover.v)
+
+LP_ECO_SETTINGS := $(LP_FLOW_DIR)/eco_settings.txt
+LP_PICTURE      := $(LP_FLOW_DIR)/$(TOP)_1g_lp_layout.png
+
+lp-eco: lp-recover
+	@mkdir -p $(LP_FLOW_DIR) && echo "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)" > $(LP_ECO_SETTINGS)
+	$(call run_keyed,lp-eco,$(LP_FLOW_DIR)/eco.key, \
+	  flow/eco.tcl $(LP_STAGE_INPUTS) $(LP_FLOW_DIR)/6_recover.odb $(LP_FLOW_DIR)/6_recover.def $(LP_ECO_SETTINGS), \
+	  $(LP_FLOW_DIR)/7_eco.odb $(LP_FLOW_DIR)/7_eco.def $(LP_FLOW_DIR)/7_eco.v, \
+	  ECO_START=6_recover $(LP_STAGE_ENV) $(call pnr_script,flow/eco.tcl,$(LP_FLOW_DIR)/eco.log) > /dev/null 2>&1 \
+	    || { tail -30 $(LP_FLOW_DIR)/eco.log; exit 1; })
+	$(call gds_stage,7_eco,$(LP_FLOW_DIR))
+
+# Equivalence of the final netlist, and in CI of the placed one, with the
+# release's RTL
+lp_equiv = $(call run_keyed,$(1),$(EQUIV_DIR)/$(2).key, \
+  tools/equiv.sh tools/tools.mk $(LP_RTL_FILES) $(3) $(LP_SYNTH_DIR)/synth.key, \
+  $(EQUIV_DIR)/$(2)/report.json, \
+  export TOP="$(TOP)" RTL_FILES="$(LP_RTL_FILES)" LIB_FILES="$(LIB_FILES)" \
+         MACRO_LIB_FILES="$(MACRO_LIB_FILES)" STAGES_DIR="$(LP_SYNTH_DIR)/stages"; \
+  $(EQUIV_RUN) $(3) $(EQUIV_DIR)/$(2) > $(EQUIV_DIR)/$(2).log 2>&1 \
+    || { tail -20 $(EQUIV_DIR)/$(2).log; exit 1; })
+
+lp-equiv: lp-eco
+	$(call lp_equiv,lp-equiv,lowpower,$(LP_FLOW_DIR)/7_eco.v)
+
+lp-placed-equiv: lp-place
+	$(call lp_equiv,lp-placed-equiv,lowpower_placed,$(LP_FLOW_DIR)/3_place.v)
+
+# Constraints and taps, and the floorplan and scan targets, of the placed
+# design
+lp-early: lp-place
+	$(SIGNOFF_LP) --early $(LP_FLOW_DIR)/3_place.def --out build/signoff/ci_lp_early
+
+LP_CHECK_ENV := export NETLIST=$(LP_NETLIST) GRADE_SETTINGS=$(LP_SETTINGS);
+
+lp-plan: lp-place
+	@[ -n "$(PLAN_CHECK)" ] || { echo "lp-plan: no scripts/check_plan.* script"; exit 1; }
+	$(LP_CHECK_ENV) $(call run_script,$(PLAN_CHECK),$(LP_FLOW_DIR)/3_place.def)
+
+# The picture names the macros and units, and marks the gated macros.
+lp-picture: lp-eco
+	$(call run_keyed,lp-picture,$(LP_FLOW_DIR)/picture.key, \
+	  flow/grade_picture.py $(LP_FLOW_DIR)/7_eco.def, \
+	  $(LP_PICTURE), \
+	  klayout -zz -rd def_path=$(LP_FLOW_DIR)/7_eco.def -rd lef_dir=$(PLATFORM_DIR)/lef \
+	    -rd png=$(LP_PICTURE) -rd gated=1 -r flow/grade_picture.py > $(LP_FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LP_FLOW_DIR)/picture.log; exit 1; })
+	cp $(LP_PICTURE) doc/$(TOP)_1g_lp_layout.png
+
+checks-lp: lp-eco
+	$(call own_checks,7_eco,$(LP_DESIGN),signoff/hlb_1g_lp.toml,$(CHECKS_DIR)/lowpower,$(LP_FLOW_DIR),$(LP_CHECK_ENV))
+
+# The hand-off views, in a folder of their own. The abstract and pin order
+# must equal release 1.2's committed ones, which the sign-off compares.
+LP_VIEWS_DIR     := $(LP_DIR)/handoff
+LP_VIEWS_OUTPUTS = $(subst $(VIEWS_DIR)/,$(LP_VIEWS_DIR)/,$(VIEWS_OUTPUTS))
+
+handoff-lp: lp-eco
+	$(call run_keyed,handoff-lp,$(LP_VIEWS_DIR)/handoff.key, \
+	  $(VIEWS_SCRIPTS) $(FLOW_HELPERS) $(LP_SETTINGS_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
+	  $(LP_FLOW_DIR)/7_eco.odb $(LP_FLOW_DIR)/7_eco.def $(LP_FLOW_DIR)/7_eco.gds, \
+	  $(LP_VIEWS_OUTPUTS), \
+	  rm -rf $(LP_VIEWS_DIR) && mkdir -p $(LP_VIEWS_DIR) && \
+	  cp $(LP_FLOW_DIR)/7_eco.gds $(LP_VIEWS_DIR)/$(TOP).gds && \
+	  export VIEWS_STAGE=7_eco VIEWS_DIR=$(LP_VIEWS_DIR) $(LP_STAGE_ENV); \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit views/parasitics.tcl \
+	    > $(LP_VIEWS_DIR)/parasitics.log 2>&1 || { tail -30 $(LP_VIEWS_DIR)/parasitics.log; exit 1; }; \
+	  $(call lp_view_step,views/abstract.tcl,abstract); \
+	  for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner $(call lp_view_step,views/constraints.tcl,constraints_$${mode}_$$corner); \
+	  done; done; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    CORNER=$$corner $(call lp_view_step,flow/handoff.tcl,handoff_$$corner); \
+	  done)
+	@for file in $(VIEWS_COMMITTED); do \
+	  cmp -s $$file $(LP_VIEWS_DIR)/$$(basename $$file) \
+	    || echo "handoff-lp: $(LP_VIEWS_DIR)/$$(basename $$file) differs from release 1.2's $$file"; \
+	done
+
+lp_view_step = $(call pnr_script,$(1),$(LP_VIEWS_DIR)/$(2).log) > /dev/null 2>&1 \
+  || { tail -30 $(LP_VIEWS_DIR)/$(2).log; exit 1; }
+
+# The bench is the grade's with the release's bench patch, on its own copy
+# of the sources, with clk at 1 ns as in sign-off. The design file takes
+# twelve runs, and the rest run here.
+LP_BENCH_FILES = $(LP_RTL_FILES) $(addprefix $(LP_SRC)/,$(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS))
+LP_EXTRA_RUNS  = $(GRADE_EXTRA_RUNS) $(LP_OWN_RUNS)
+LP_OWN_RUNS   :=
+
+bench-lp: lp-src
+	$(call bench_runs,$(LP_DESIGN),$(LP_BENCH_FILES),$(BENCH_DIR)/lowpower,$(LP_EXTRA_RUNS),$(GRADE_PERIOD))
+
+bench-seeds-lp: lp-src
+	@mkdir -p $(BENCH_DIR)/lowpower
+	@printf '%s\n' $(LP_BENCH_FILES) "-v $(CELL_MODELS)" > $(BENCH_DIR)/lowpower/seeds.f
+	@$(call sim_test,$(BENCH_DIR)/lowpower/seeds.f,$(BENCH_TOP),+test=seeds +first_seed=33 +last_seed=96 $(GRADE_PERIOD)) \
+	  > $(BENCH_DIR)/lowpower/seeds_33_96.log 2>&1; status=$$?; \
+	grep -E '^(seed|FIGURE)' $(BENCH_DIR)/lowpower/seeds_33_96.log; exit $$status
+
+bench-wrap-lp: lp-src
+	$(call bench_wrap,$(LP_RTL_FILES) $(addprefix $(LP_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/lowpower,$(GRADE_PERIOD))
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -919,4 +1105,4 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(ECO_DIR) $(VIEWS_DIR) $(METAL_DIR) $(GRADE_DIR)
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(BENCH_DIR) $(EQUIV_DIR) $(ECO_DIR) $(VIEWS_DIR) $(METAL_DIR) $(GRADE_DIR) $(LP_DIR)
