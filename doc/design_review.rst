@@ -626,8 +626,12 @@ changed the RTL. The following table gives each finding in the same form.
      - At 1 GHz the drop grows to about 13.2 mV, over the block's share of
        12.6 mV although under 3% of the supply.
      - Serious
-     - The drop falls from 13.1 to 10.5 mV with wider M6 straps and dense
-       M5 straps over the counter macros, and the M9 pins are unchanged.
+     - With wider M6 straps and dense M5 straps over the counter macros
+       the sign-off gives 11.2 mV on VSS and 9.3 mV on VDD (run r11), and
+       the M9 pins are unchanged. The trials that chose the grid gave
+       10.5 mV on trial layouts made before the pass-through strips and
+       the last repair, which place the cells and their current
+       differently.
        The measured worst lay at the counter macros and not in the bank
        row, so the bank row's straps were not widened.
      - Sign-off ``ir`` check of ``signoff/hlb_1g.toml`` (runs r11 and r12)

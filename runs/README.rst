@@ -22,6 +22,7 @@ r08  a468d59  metal ECO  +0.060    0         +0.009     0                    0  
 r09  b8a996e  release    +0.060    0         +0.009     0                    0      9,461            50.0    71,208
 r10  08cc6ff  placement  -0.111    n/a       n/a        n/a                  n/a    n/a              48.0    47,839
 r11  234d827  sign-off   +0.063    0         +0.009     0                    0      9,579            50.2    72,061
+r12  669e618  release    +0.063    0         +0.009     0                    0      9,579            50.2    72,061
 ==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
 
 Runs r06 and r07 are the ECO of release 1.1 on the release 1.0 database,
@@ -31,7 +32,8 @@ database, signed off with ``signoff/hlb_metal.toml``, and r09 is the
 release run of release 1.2. Runs r10 and r11 are the 1 GHz grade
 (release 2.0), signed off with ``signoff/hlb_1g.toml``: r10 is release
 1.2's RTL synthesized and placed at 1 GHz, with its functional placed slack
-(``scan_en`` left out) in the WNS column, and r11 the grade's closure.
+(``scan_en`` left out) in the WNS column, r11 the grade's closure and r12
+its release run.
 
 The synthesis figure in parentheses is the estimate before buffering. Cell
 area counts standard cells without macros, and Cells counts synthesized

@@ -130,4 +130,27 @@ and 19 of 20. Its survivor (``hlb_ingress.sv`` line 127, bit 1 of the reset
 value of ``claim_minus_one`` inverted) changes nothing a test can see: the
 first beat after any reset is beat 0 of a frame, whose claim loads
 ``claim_minus_one`` from the claim pointer before any give-back can read
-it. The survivors of draw 1 are in run record r12.
+it.
+
+The following table lists the four survivors of draw 1.
+
+=================================================== ==========================================
+Survivor                                            Reason or later test
+=================================================== ==========================================
+``hlb_counter_ram.sv`` line 18, the next-ticket     The inverted clock moves the read to the
+macro's read clock inverted                         falling edge, with the same address and
+                                                    enable, and its data is taken at the next
+                                                    rising edge, so no cycle count or value
+                                                    changes in simulation. It is a timing
+                                                    fault, which static timing finds.
+``hlb_port.sv`` line 207, reset stuck at 1 in the   Not analysed further. Later draws did not
+logic of ``u_port[5].head_valid``                   draw it again, so whether the final bench
+                                                    kills it is not known. It stays listed.
+``hlb_regs.sv`` line 308, bit 31 of counter 1       Bit 31 is reached only by the counter-wrap
+stuck at 0 in its adder                             bench (``make bench-wrap-grade``), which
+                                                    presets the counters near 2^32 by a
+                                                    deposit that the sign-off bench may not
+                                                    make.
+``hlb_ingress.sv`` line 123, the give-back of a     Killed by ``test=claim_return``, added
+claim at beat 3 removed                             after release 2.0 (commit 62240d0).
+=================================================== ==========================================

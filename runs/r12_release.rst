@@ -27,3 +27,11 @@ sign-off always ran it at 1 ns) and the runs ``test=claim_return``,
 ``test=forged_ticket`` and ``test=reset_slots`` (commit 62240d0), and the
 corrected text of the review (commit 4f9a5b4). A mutant draw with that
 final bench (``--only mutants --seed 2``) passed its bars.
+
+The release run's mutant draw (the sign-off's default seed, as in r11)
+caught 30 of 30 and 19 of 20. Its one survivor is that of r11
+(``hlb_ingress.sv`` line 127, bit 1 of the reset value of
+``claim_minus_one`` inverted), for the reason given there. The draw of seed
+2 left one survivor, bit 5 of the dispatcher's FETCH priority inverted
+(``hlb_ingress.sv`` line 431). It changes only which port's FETCH takes the
+next header when several wait, an order that HLB Interface leaves free.
