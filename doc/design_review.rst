@@ -629,9 +629,8 @@ changed the RTL. The following table gives each finding in the same form.
      - With wider M6 straps and dense M5 straps over the counter macros
        the sign-off gives 11.2 mV on VSS and 9.3 mV on VDD (run r11), and
        the M9 pins are unchanged. The trials that chose the grid gave
-       10.5 mV on trial layouts made before the pass-through strips and
-       the last repair, which place the cells and their current
-       differently.
+       10.5 mV, because they took the instance power of run r10's netlist
+       on trial layouts, not the final layout's own workload power.
        The measured worst lay at the counter macros and not in the bank
        row, so the bank row's straps were not widened.
      - Sign-off ``ir`` check of ``signoff/hlb_1g.toml`` (runs r11 and r12)

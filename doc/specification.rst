@@ -1905,10 +1905,6 @@ Dense M5 straps over the counter macros     12.7 mV
 Both, the grade's grid                      10.5 mV VSS, 8.8 mV VDD
 =========================================== ========================
 
-These trial layouts were made before the pass-through strips and the last
-repair. The sign-off's drop check of the final layout gives 11.2 mV on VSS
-and 9.3 mV on VDD (run r11).
-
 The following table compares the figures of the grade with those of
 release 1.2.
 
