@@ -93,6 +93,7 @@ run_script = case $(1) in *.py) python3 $(1) $(2) ;; *.tcl) tclsh $(1) $(2) ;; *
 .PHONY: cells synth floorplan place cts route finish picture eco handoff model bench bench-wrap \
         equiv early plan ci ci-function ci-place ci-equiv ci-early ci-plan \
         ci-grade-place ci-grade-equiv ci-grade-early ci-grade-plan \
+        ci-lp-place ci-lp-equiv ci-lp-early ci-lp-plan \
         checks signoff clean versions
 
 # ----------------------------------------------------------------------------
@@ -960,7 +961,8 @@ plan:
 # Each check runs on its own, in this order. Those after place need the
 # placed design and fail without it, and those after grade-place need the
 # grade's placed design.
-CI_CHECKS := function place equiv early plan grade-place grade-equiv grade-early grade-plan
+CI_CHECKS := function place equiv early plan grade-place grade-equiv grade-early grade-plan \
+             lp-place lp-equiv lp-early lp-plan
 
 ci-function:
 	@status=0; \
@@ -980,6 +982,7 @@ ci-function:
 	$(MAKE) --no-print-directory bench-grade || status=1; \
 	$(MAKE) --no-print-directory bench-wrap-grade || status=1; \
 	$(SIGNOFF_GRADE) --only lock,design,bench --out build/signoff/ci_grade_function || status=1; \
+	$(SIGNOFF_LP) --only lock,design,bench --out build/signoff/ci_lp_function || status=1; \
 	exit $$status
 
 ci-place: place
@@ -990,13 +993,18 @@ ci-grade-place: grade-place
 ci-grade-equiv: grade-placed-equiv
 ci-grade-early: grade-early
 ci-grade-plan: grade-plan
+ci-lp-place: lp-place
+ci-lp-equiv: lp-placed-equiv
+ci-lp-early: lp-early
+ci-lp-plan: lp-plan
 
 ci:
-	@passed=0; failed=0; placed=1; grade_placed=1; \
+	@passed=0; failed=0; placed=1; grade_placed=1; lp_placed=1; \
 	for check in $(CI_CHECKS); do \
 	  case $$check in \
-	    function|place|grade-place) ready=1 ;; \
+	    function|place|grade-place|lp-place) ready=1 ;; \
 	    grade-*) ready=$$grade_placed ;; \
+	    lp-*) ready=$$lp_placed ;; \
 	    *) ready=$$placed ;; \
 	  esac; \
 	  if [ $$ready = 0 ]; then \
@@ -1009,6 +1017,7 @@ ci:
 	    echo "FAIL $$check"; failed=$$((failed + 1)); \
 	    [ $$check = place ] && placed=0; \
 	    [ $$check = grade-place ] && grade_placed=0; \
+	    [ $$check = lp-place ] && lp_placed=0; \
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -1067,13 +1076,13 @@ checks-metal: eco-metal
 # them.
 # With a change in eco/, the ECO's database, configuration, checks and
 # benches follow those of the release, and with one in eco/metal/, those of
-# the metal ECO follow. Those of the 1 GHz grade come last. Any of them
-# failing fails the run.
+# the metal ECO follow. Those of the 1 GHz grade and of its low-power
+# release come last. Any of them failing fails the run.
 SIGNOFF_ECO   := signoff run signoff/hlb_eco.toml
 SIGNOFF_METAL := signoff run signoff/hlb_metal.toml
 
 signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv) $(if $(METAL_PATCHES),eco-metal metal-equiv) \
-         grade-eco grade-equiv handoff-grade
+         grade-eco grade-equiv handoff-grade lp-eco lp-equiv handoff-lp
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/hlb || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -1095,6 +1104,10 @@ signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv) $(if $(METAL_PATCHES)
 	$(MAKE) --no-print-directory checks-grade || status=1; \
 	$(MAKE) --no-print-directory bench-grade || status=1; \
 	$(MAKE) --no-print-directory bench-wrap-grade || status=1; \
+	$(SIGNOFF_LP) --out build/signoff/hlb_1g_lp || status=1; \
+	$(MAKE) --no-print-directory checks-lp || status=1; \
+	$(MAKE) --no-print-directory bench-lp || status=1; \
+	$(MAKE) --no-print-directory bench-wrap-lp || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
