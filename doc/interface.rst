@@ -685,7 +685,7 @@ table gives the register map.
 ======== ================== ====== ========== ======================================================
 Address  Name               Access Reset      Content
 ======== ================== ====== ========== ======================================================
-0x00     ID                 RO     0x484C4204 Block identifier, revision in bits 7:0
+0x00     ID                 RO     0x484C4205 Block identifier, revision in bits 7:0
 0x01     STATUS             RO     0          Bit 0 init done, bit 1 ring full, bits 12:4 ring
                                               occupancy (0 to 256), bit 13 ingress discarding,
                                               bit 14 write-back held (section 3.6)
@@ -706,9 +706,11 @@ Address  Name               Access Reset      Content
 
 The revision in the ID register is 1 for release 1.0 of the block, 2 for
 release 1.1, which adds WRITEBACK_HOLD, 3 for release 1.2, which adds
-STATUS bit 14, and 4 for release 2.0, the 1 GHz grade, which has the
-function of release 1.2. The reset value in the table is that of release
-2.0, and release 1.2 reads 0x484C4203. STATUS, CONTROL, WRITEBACK_HOLD and
+STATUS bit 14, 4 for release 2.0, the 1 GHz grade, which has the function
+of release 1.2, and 5 for release 2.1, the grade with its power recovered,
+which has the function and cycle counts of release 2.0. The reset value in
+the table is that of release 2.1. Release 2.0 reads 0x484C4204 and release
+1.2 reads 0x484C4203. STATUS, CONTROL, WRITEBACK_HOLD and
 the counters sit in the ``clk`` domain and are reset by ``rst_n``. SCRATCH sits in the ``reg_clk`` domain and is reset by
 ``reg_rst_n``. Unused STATUS, CONTROL and WRITEBACK_HOLD bits read 0. Ring occupancy counts
 the slots that hold a stored header and have not been freed. HEADERS_IN
