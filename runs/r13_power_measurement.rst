@@ -252,5 +252,6 @@ Not measured
 Glitch power is left out, as in the sign-off. The stakes are upper bounds
 and the memory saving rests on the macros' model. The RTL run is not the
 gate-level run of the power check, and its register changes stand for those
-of the netlist. No timing, slew or hold figure was taken, and the sign-off
-folder's own verdict (FAIL, on its bench-run count) was not examined.
+of the netlist. No timing, slew or hold figure was taken. The sign-off run read here is
+that of run r11 on the same database, which failed only its design check,
+on the count of bench runs, corrected in that run; its power check passed.
