@@ -1991,3 +1991,235 @@ hold the bench figures ``read_latency_cycles`` and
 minimum and maximum, beside the limits of 6 and 5 cycles of HLB Interface,
 section 4.4. A goal therefore fails on any change of a count, also one
 that stays within its limit.
+
+17 Release 2.1 power recovery
+=============================
+
+17.1 Release
+------------
+
+Release 2.1 is the 1 GHz grade with its power recovered. It has the
+function, ports, registers and every cycle count of release 2.0, with ID
+revision 5, and it is a drop-in for release 2.0: the same outline, pins,
+pin order and abstract, those of release 1.2. Every limit of the grade
+stays. Two goals are added on the workload at TT: the block's power at most
+100.0 mW, and its cell power, the power less that of the ten macros, at
+most 32.0 mW. They are locked in ``signoff/hlb_1g_lp.limits.toml``, with
+the workload pinned to ``test=workload``. The bench of release 2.0 is
+kept, so the workload's activity is that of release 2.0.
+
+17.2 Power of release 2.0
+-------------------------
+
+The following table gives release 2.0's power on the workload at TT by
+group, from its sign-off power check on the release database (run r13).
+The macros' power is the specification's assumed figure added to their
+Liberty power. Both rest on the macros' typical-only model and are
+estimates.
+
+=================== ======== ==============================================
+Group               mW       Content
+=================== ======== ==============================================
+Macros, assumed     41.22    8 x 4.71 mW and 2 x 1.77 mW
+Macros, Liberty     35.69    banks 24.65, counter macros 11.04
+Clock network       7.11     727 leaf buffers 4.89, 275 upper buffers
+                             1.85, 12 memory clock buffers 0.18, 131
+                             clock gates 0.20
+Sequential          14.59    ports 5.50, pass-through 2.77, dispatcher
+                             2.30, release unit 1.31, banks 1.05, bands
+                             0.92, waiters 0.35, lock 0.25, other 0.15
+Combinational       15.43    timing repair 4.66 (7,755 cells), synthesis
+                             logic and inverters 5.47, slew repair 1.40,
+                             port buffers 2.39, hold 1.18 (10,387 cells),
+                             fan-out 0.30
+Total               114.04   leakage 1.36 of it, cell power 37.14
+=================== ======== ==============================================
+
+Nearly all of the macros' Liberty power is clock-pin energy, charged at
+every edge whether or not the macro is enabled. Every macro pin sees an
+edge in every cycle, and the following table gives the share of cycles in
+which each is enabled on the workload (run r13).
+
+================================ ======== ============ ==========
+Macro                            Pin      Enable       Access
+================================ ======== ============ ==========
+Banks 0 to 7                     ``clk``  ``ce_in``    0.59
+Next-ticket counters             ``rclk`` ``ren_in``   0.20
+Next-ticket counters             ``wclk`` ``wen_in``   0.21
+Now-serving counters             ``rclk`` ``ren_in``   0.40
+Now-serving counters             ``wclk`` ``wen_in``   0.21
+================================ ======== ============ ==========
+
+Of the existing clock gates, the port skid and head gates open in 0.75 and
+0.68 of cycles, but take a request in only 0.12 and 0.28 of them. They load
+the port's request bus in every cycle that they open, and the 2.9 and
+3.1 mW behind them are the largest gated loads of the block. Every other
+gate opens in no more than a few hundredths of a cycle more than its
+registers change. The ungated groups of more than 50 flops are the
+pass-through stages and the dispatcher's data stages, which load in every
+cycle, the dispatcher's skid data, which never changes on the workload, and
+smaller groups in the ports' tags, the lock's stages, the waiters' match
+flags and the release unit's marks. Of the 10,387 hold buffers, 4,319 sit
+on scan hops, 2,243 on port inputs, 2,118 on macro inputs and 1,707 on
+other paths, and together they draw 1.18 mW.
+
+17.3 Levers and planned savings
+-------------------------------
+
+The following table gives each lever with the saving planned from the
+workload's activity before it was built. The memory saving assumes that a
+closed clock draws nothing and that all of the Liberty power is clock-pin
+energy, at 2.69 mW per pin, so it is an estimate and an upper bound for a
+compiled SRAM, which with its enable low draws far less. The saving of a
+gate is the power behind it times the share of cycles it no longer opens,
+also an upper bound, because it includes the flops' leakage and data-pin
+power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Lever
+     - Planned
+     - Basis
+   * - Memory clock gates, 8 banks
+     - 8.6 mW
+     - Bank clocks open in 0.60 of cycles instead of every cycle
+   * - Memory clock gates, counter macros
+     - 8.0 mW
+     - Next-ticket read and write and now-serving write open in 0.21 of
+       cycles, now-serving read in 0.41
+   * - Port skid and head gates on requests
+     - 3.6 mW
+     - Skid open 0.29 of cycles instead of 0.74, head 0.29 instead of 0.68
+   * - New gates on ungated groups
+     - 0.8 mW
+     - Port tags, lock stages 2 and 3, waiter match flags, release unit
+       slots and marks, dispatcher skid data, 1,400 flops
+   * - Smaller clock leaves
+     - 0.8 mW
+     - The leaf buffers draw 4.89 mW at a slew of 26 ps against 60 ps
+   * - Recovery stage
+     - 1.0 mW
+     - Downsizing and threshold recovery of the 7,755 timing repair cells
+       (4.66 mW) and 754 slew repair cells where slack allows
+   * - Scan order by clock leaf
+     - 0.1 mW
+     - The 4,319 hold buffers on scan hops draw 0.31 mW
+   * - Cell levers together
+     - 6.3 mW
+     - At least 5.1 mW are needed for the cell goal, with about 0.2 mW
+       added by the 35 new gates, 12 of them on the macros, and the 12 memory
+       clock buffers
+
+With every lever at its plan the block would draw about 91 mW, with about
+31 mW of cell power.
+
+17.4 Changes against release 2.0
+--------------------------------
+
+The following table gives each change of the RTL and its reason. Open
+shares are those of the workload in an RTL run of the release's sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - 1. A clock gate in each bank's SRAM wrapper, enabled by the bank
+       register's access (``ram_enable``) or the core reset.
+     - The bank clock pin is charged in every cycle. The gate opens in
+       0.60 of cycles. ``ram_enable`` is a register, so the enable adds no
+       logic, and the macro's ``ce_in`` keeps its own qualifier.
+   * - 2. Gates on the next-ticket macro's read and write clocks, enabled by
+       the stage 1 ticket read (``s1_ticket``) and the stage 2 write of a
+       new ticket (``s2_ticket & s2_new``), or the init sweep.
+     - Each clock opens in 0.21 of cycles. The sweep keeps both open until
+       its 128 rows are written.
+   * - 3. Gates on the now-serving macro's read and write clocks. The read
+       gate opens on any port's LOCK or UNLOCK request register, the write
+       gate on a registered UNLOCK in stage 2 (``stage2_valid &
+       stage2_release``), and both in the sweep.
+     - The release match (waiter select and two compares, late in stage 2)
+       stays only on the macro's write enable, so no gate enable carries
+       it. A stage 2 UNLOCK that does not match opens the write clock with
+       the write enable low, which writes nothing.
+   * - 4. The port head and flag gates need a request to load (``skid_valid
+       | req_valid``), and the skid gate opens on ``accept`` instead of
+       ``req_ready``.
+     - An idle port reloaded its head, flags and skid from the request bus
+       in every cycle. An empty head holds no bank, lock or unlock request,
+       so not reloading it changes nothing. ``pop`` stays on the flag gate's
+       enable, so the port head loop gains no logic.
+   * - 5. New gates on the ports' tag stages A and B to C, the lock's stages
+       2 and 3, the waiters' match flags, the release unit's check and mark
+       slots and its marks, and the dispatcher's skid data.
+     - Each group is read only behind a valid bit, and its gate opens in
+       every cycle in which that valid can be set. The dispatcher's skid
+       gate takes the enable of the mux that it replaces.
+   * - 6. Every memory gate's test enable is ``scan_en``.
+     - In shift every gate is open, so scan is as in release 2.0.
+   * - 7. ID revision 5.
+     - HLB Interface, section 5.
+
+Every gate enable includes the reset of its domain, so each gated register
+and macro sees the clock during reset, as in release 2.0.
+
+17.5 Memory clock hazards
+-------------------------
+
+A closed cycle keeps the macro's last read data. Every use of the read data
+follows a read enable in the cycle before, and each gate opens whenever its
+macro's enable is asserted, so no logic reads data that a closed cycle left
+unchanged.
+
+The counter macros forward on an equal row. When the row that stage 2 of
+the lock writes is read on the same edge, the read data is undefined, and
+the next cycle takes the updated row from stage 3. With separate clocks
+the cases are these:
+
+* An accepted UNLOCK in stage 2 runs both clocks. The read is undefined and
+  is replaced from stage 3, which loads on ``stage2_valid``.
+* A LOCK in stage 2 runs the read clock alone. The read is valid, and the
+  forwarded row from stage 3 equals the macro's.
+* An UNLOCK in stage 2 that does not match runs the write clock with the
+  write enable low, the same as the LOCK case.
+* With no operation in stage 2 nothing is forwarded, and the read sees
+  every earlier write, whose clock ran.
+
+The dispatcher's next-ticket reads and writes of one row are at least
+three beats apart, and the sweep holds every request off, so that macro
+never reads a row on the edge that writes it. The macros' simulation
+models compare the write enable at the read edge. Whenever that enable is
+high the write gate is open, so the models behave as in release 2.0.
+
+A gate between the clock tree and a macro pin makes the pin later by the
+gate's delay, about 15 ps at FF, unless the gate is clocked from a point of
+the tree earlier by that delay. A later pin loses hold on every macro input
+(2,118 hold buffers already sit there) and loses setup on the paths out of
+the macro. Section 17.7 gives the point chosen and its figures.
+
+17.6 Enable paths at 1,000 ps
+-----------------------------
+
+Every new or changed enable starts at registers. The following table gives
+the enables' slack at SS with ideal clocks after the first placement of the
+release's RTL, with the logic cells on each path (buffers and inverters left
+out). Release 2.0's port flag and head enables had 226 to 363 ps.
+
+======================================= =========== ======= ============================
+Enables                                 Slack (ps)  Logic   Worst path starts at
+======================================= =========== ======= ============================
+Port flag, head and skid gates          114 to 280  2 to 3  ``coreN_req_valid``
+Now-serving read, lock stage 2          277 to 278  4       ``unlock_request`` of a port
+Next-ticket write                       279         4       ``s2_beat``
+Dispatcher skid data                    285         2       ``hdr_in_valid``
+Next-ticket read                        383         1       core reset
+Release unit, match, lock stage 3,      400 to 467  1 to 2  core reset
+now-serving write
+Banks and port tags                     482 to 676  1       core reset
+======================================= =========== ======= ============================
+
+The functional placed slack (``scan_en`` left out) of this first placement
+is -41.8 ps, against -63.4 ps for release 2.0.
