@@ -2,7 +2,7 @@
 # grade_picture.py : placed cells coloured by unit, with macros
 # ============================================================================
 # Run as: klayout -zz -rd def_path=DEF -rd lef_dir=LEF_DIR -rd png=PNG
-#         -r flow/grade_picture.py
+#         [-rd gated=1] -r flow/grade_picture.py
 
 import glob
 import os
@@ -27,6 +27,7 @@ for variable in ("def_path", "lef_dir", "png"):
 if not os.path.isfile(def_path):
     fail(f"no DEF at {def_path}")
 lef_files = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
+show_gated = globals().get("gated", "0") == "1"
 if not lef_files:
     fail(f"no LEF in {lef_dir}")
 
@@ -161,14 +162,23 @@ def footprint(x, y, orient, size):
     return db.DBox(x, y, x + width, y + height)
 
 
+# A memory wrapper's clock gates sit beside its macro, u_macro.
+memory_gate = re.compile(r"(.*)\.u_(?:clock|read|write)_gate\.")
+
 # Macros apart, fill and taps left out
 macros = []
+gates = []
+gated_macros = set()
 cells = {key: [] for key, _, _ in UNITS}
 for name, master, x, y, orient in instances:
     lef_class = masters[master]["class"]
     box = footprint(x, y, orient, masters[master]["size"])
+    gate = memory_gate.match(name)
     if lef_class.startswith("BLOCK"):
         macros.append((name, box))
+    elif show_gated and gate:
+        gates.append(box)
+        gated_macros.add(gate.group(1) + ".u_macro")
     elif lef_class not in ("CORE SPACER", "CORE WELLTAP") and not lef_class.startswith("ENDCAP"):
         cells[unit_of(name)].append(box)
 
@@ -177,6 +187,10 @@ if not macros:
     fail(f"no macro in {def_path}")
 if not drawn:
     fail(f"no standard cell in {def_path}")
+if show_gated:
+    ungated = [name for name, _ in macros if name not in gated_macros]
+    if not gated_macros or ungated:
+        fail(f"gated=1, but {len(ungated)} macros have no clock gate of their own: {' '.join(ungated[:4])}")
 
 # ----------------------------------------------------------------------------
 # Scale and text
@@ -223,6 +237,8 @@ def extent(region):
 # Layers later in the list are drawn over the earlier ones.
 STYLES = [(key, colour, colour, False, 1) for key, _, colour in reversed(UNITS)] + [
     ("macro",   0x2c3340, 0xc8ccd4, False, 2),
+    ("gated",   0x1d4f5c, 0x7fe3ec, False, 2),
+    ("gate",    0xffffff, 0xffffff, False, 1),
     ("die",     0x000000, 0xc8ccd4, True,  2),
     ("halo",    0x000000, 0x000000, False, 1),
     ("text",    0xffffff, 0xffffff, False, 1),
@@ -243,8 +259,14 @@ for key, boxes in cells.items():
     for box in boxes:
         shapes.insert(box.enlarged(db.DVector(max(0.0, CELL_SIDE - box.width()) / 2,
                                               max(0.0, CELL_SIDE - box.height()) / 2)))
-for _, box in macros:
-    top.shapes(layers["macro"]).insert(box)
+for name, box in macros:
+    top.shapes(layers["gated" if name in gated_macros else "macro"]).insert(box)
+
+# Memory clock gates drawn large enough to be seen beside their macro
+GATE_SIDE = 2.4
+for box in gates:
+    top.shapes(layers["gate"]).insert(box.enlarged(db.DVector(max(0.0, GATE_SIDE - box.width()) / 2,
+                                                              max(0.0, GATE_SIDE - box.height()) / 2)))
 
 # ----------------------------------------------------------------------------
 # Legend
@@ -252,7 +274,9 @@ for _, box in macros:
 
 # Swatches in equal columns
 swatch = LEGEND_HEIGHT * 0.8 * pixel
-entries = [(key, text_region(title, LEGEND_HEIGHT)) for key, title, _ in UNITS]
+legend_units = UNITS + ([("gated", "macro, gated clock", None), ("gate", "macro clock gate", None)]
+                        if show_gated else [])
+entries = [(key, text_region(title, LEGEND_HEIGHT)) for key, title, _ in legend_units]
 column = max(extent(region)[0] for _, region in entries) + swatch + 44 * pixel
 columns = max(1, int(die.width() // column))
 rows = -(-len(entries) // columns)
@@ -356,4 +380,5 @@ if not os.path.isfile(png):
     fail(f"no image written to {png}")
 
 counts = ", ".join(f"{key} {len(cells[key])}" for key, _, _ in UNITS)
-print(f"grade_picture: {drawn} cells ({counts}), {len(macros)} macros, {unplaced} unplaced, {png}")
+print(f"grade_picture: {drawn} cells ({counts}), {len(macros)} macros, {len(gated_macros)} gated, "
+      f"{len(gates)} memory clock gates, {unplaced} unplaced, {png}")
