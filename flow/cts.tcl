@@ -22,7 +22,10 @@ set block [ord::get_db_block]
 # The tree builder would give the memories a tree of their own, clocked well
 # ahead of the registers, and hold repair would pay for it. Their clock pins
 # leave the net here and join the register tree of the same net afterwards.
-set memory_pins {}
+# A pin behind a clock gate of its own is traced back through the gate, and
+# the gate's clock input leaves the net instead.
+set memory_pins  {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -35,6 +38,17 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
+    set gate ""
+    if {$memory_clock_gates} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        if {[llength [$net getITerms]] != 2} {
+          error "[$gate getName] drives more than [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        set net [[$gate findITerm CLK] getNet]
+      }
+    }
     set sinks {}
     foreach load [$net getITerms] {
       if {[regexp {^SDF} [[[$load getInst] getMaster] getName]]} {
@@ -44,27 +58,37 @@ foreach inst [$block getInsts] {
     if {[llength $sinks] == 0} {
       error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock with no register"
     }
-    lappend memory_pins [list $iterm $sinks]
+    if {$gate ne ""} {
+      lappend memory_gates [list $iterm $gate $sinks]
+      [$gate findITerm CLK] disconnect
+    } else {
+      lappend memory_pins [list $iterm $sinks]
+    }
     $iterm disconnect
   }
 }
 puts "clock tree: [llength $memory_pins] memory clock pins held off"
+if {$memory_clock_gates} {
+  puts "clock tree: [llength $memory_gates] memory clock gates held off"
+}
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+set tree_options {}
+foreach {option value} [list -sink_clustering_buffer $cts_leaf_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_slew $cts_max_slew] {
+  if {$value ne ""} {
+    lappend tree_options $option $value
+  }
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew {*}$tree_options
 
-# Each memory clock pin joins the leaf net of the nearest register that
-# shared its net, through a buffer of its own. The pin loads 25 fF, which on
-# the leaf net itself slowed the edge at that net's registers past 60 ps.
-set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
-set index 0
-foreach entry $memory_pins {
-  lassign $entry iterm sinks
+proc nearest_sink {iterm sinks} {
   lassign [$iterm getAvgXY] found x y
   set best ""
   foreach sink $sinks {
@@ -75,6 +99,17 @@ foreach entry $memory_pins {
       set best_distance $distance
     }
   }
+  return $best
+}
+
+# Each memory clock pin joins the leaf net of the nearest register that
+# shared its net, through a buffer of its own. The pin loads 25 fF, which on
+# the leaf net itself slowed the edge at that net's registers past 60 ps.
+set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set index 0
+foreach entry $memory_pins {
+  lassign $entry iterm sinks
+  set best [nearest_sink $iterm $sinks]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
   set net    [odb::dbNet_create $block clk_memory_$index]
   $net setSigType CLOCK
@@ -85,7 +120,49 @@ foreach entry $memory_pins {
   $buffer setPlacementStatus PLACED
   incr index
 }
+
+# A gated pin's gate joins the same leaf, or the net one buffer earlier,
+# which takes back the gate's own delay at the pin and costs the enable as
+# much. The gate alone drove the 25 fF pin at over 100 ps, so a buffer
+# follows it, and both are placed at the pin.
+set buffer_master [[ord::get_db] findMaster $memory_gate_buffer]
+set index 0
+foreach entry $memory_gates {
+  lassign $entry iterm gate sinks
+  set best [nearest_sink $iterm $sinks]
+  set clock_net [[$best findITerm CLK] getNet]
+  if {$memory_gate_clock eq "early"} {
+    set leaf [[$clock_net getFirstOutput] getInst]
+    if {![regexp {^(BUF|HB)} [[$leaf getMaster] getName]]} {
+      error "[$best getName] has no leaf buffer for [$gate getName]"
+    }
+    set clock_net [[$leaf findITerm A] getNet]
+  } elseif {$memory_gate_clock ne "leaf"} {
+    error "memory_gate_clock is $memory_gate_clock, not leaf or early"
+  }
+  [$gate findITerm CLK] connect $clock_net
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_gate_$index]
+  set net    [odb::dbNet_create $block clk_memory_gate_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  foreach cell [list $gate $buffer] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr index
+}
 global_connect
+
+# ----------------------------------------------------------------------------
+# Scan order by leaf
+# ----------------------------------------------------------------------------
+
+if {$scan_reorder} {
+  source $flow_dir/scan_reorder.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree

@@ -164,6 +164,25 @@ set cts_root_buffer   BUFx24_ASAP7_75t_L
 set cts_max_skew      20
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer  M5
+
+# Leaf options of the tree builder, each left to the builder while empty:
+# the cells that drive the sink clusters, the sinks in a cluster, its
+# largest span in um and the slew aimed at on the register pins in ps.
+set cts_leaf_buffers     {}
+set cts_cluster_size     {}
+set cts_cluster_diameter {}
+set cts_max_slew         {}
+
+# Memory clock pins behind a clock gate of their own. The gate takes its
+# clock from the nearest register's leaf net (leaf), or from the net that
+# drives that leaf (early), and a buffer after it drives the pin. Release
+# 1.0 has no such gates.
+set memory_clock_gates  0
+set memory_gate_clock   leaf
+set memory_gate_buffer  BUFx4_ASAP7_75t_L
+
+# Scan chains reordered by clock-tree leaf once the tree stands
+set scan_reorder      0
 set hold_margin       10
 set setup_margin      0
 
