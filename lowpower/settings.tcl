@@ -4,3 +4,30 @@
 
 # The release keeps every setting of the 1 GHz grade and adds its own.
 source [file join [file dirname [file normalize [info script]]] .. grade settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder left to itself aimed at 33 ps on the register pins and
+# drove most leaves with a BUFx12f. An aim of 45 ps at SS, a quarter
+# under the limit, lets cells of x4 to x8 drive the leaves, which cuts the
+# internal power of the tree while its wire and pins stay the same.
+set cts_max_slew     45
+set cts_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Each memory clock pin has a gate of its own. Clocked from the leaf, the
+# gate made the pin about 28 ps later at SS, and the macro inputs needed
+# 555 more hold cells, so the gate is clocked one buffer earlier. A BUFx6f
+# after it keeps the pin at 45 ps at SS, where a BUFx4 gave 65 ps.
+set memory_clock_gates 1
+set memory_gate_clock  early
+set memory_gate_buffer BUFx6f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Hops between flops of one leaf need no hold cells, so the chains are
+# stitched again by leaf once the tree stands.
+set scan_reorder 1
