@@ -762,7 +762,7 @@ lp_view_step = $(call pnr_script,$(1),$(LP_VIEWS_DIR)/$(2).log) > /dev/null 2>&1
 # twelve runs, and the rest run here.
 LP_BENCH_FILES = $(LP_RTL_FILES) $(addprefix $(LP_SRC)/,$(SIM_MODELS) $(BENCH_FILES) $(BENCH_BINDS))
 LP_EXTRA_RUNS  = $(GRADE_EXTRA_RUNS) $(LP_OWN_RUNS)
-LP_OWN_RUNS   :=
+LP_OWN_RUNS   := $(addprefix +test=,lp_resets lp_sweep_end lp_rows lp_closed lp_bursts)
 
 bench-lp: lp-src
 	$(call bench_runs,$(LP_DESIGN),$(LP_BENCH_FILES),$(BENCH_DIR)/lowpower,$(LP_EXTRA_RUNS),$(GRADE_PERIOD))

@@ -64,7 +64,7 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=seeds",
-      "+test=grade"
+      "+test=lowpower"
     ]
   },
   "spec": "doc/specification.rst",
