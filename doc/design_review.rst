@@ -642,3 +642,159 @@ changed the RTL. The following table gives each finding in the same form.
        the committed views (``[[rebuilt]]`` of ``signoff/hlb_1g.toml``), and
        its goals hold the die's width and height.
      - Sign-off ``rebuilt`` check (runs r11 and r12)
+
+3 Findings of the power recovery
+================================
+
+The plan of release 2.1 was reviewed before its text was written, by a
+reviewer who had no part in it, from the requirements and the plan with the
+sources of release 2.0. That review gave P1 to P6. The text of release 2.1
+(HLB Specification, section 17) was then reviewed from the requirements and
+that section alone, by another reviewer who had no part in it. The cases
+worked through it were the gated macros through each reset, the init sweep,
+reads and writes of one counter row, scan, the enable and hold budgets and
+the planned savings against the workload's activity, and the review gave
+R65 to R74. The review read the text after the RTL patch had been written,
+so its findings were checked against that patch, and those that changed the
+text changed no RTL. The following table gives each finding in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A gate between the tree's leaf and a macro pin makes the pin about
+       15 ps later at FF, so every macro input bit loses hold, where 2,118
+       hold buffers already sit. No scan order removes them.
+     - Serious
+     - Both clock points were built on the first placement. The gate
+       clocked from the net one buffer before the leaf gave 1,483 hold
+       buffers at the macro inputs after the tree, against 2,038 from the
+       leaf, and is used (HLB Specification, section 17.7).
+     - Hold at FF of the sign-off, hold buffers by class in run r15
+   * - P2
+     - The clock tree stage stops on a macro pin whose net has no register,
+       which is every pin behind its own gate, and the new steps are not in
+       release 1.0's stages.
+     - Serious
+     - The memory-pin step traces back through the gate, and every new
+       step sits behind a setting that only release 2.1 sets.
+     - DEF sums of releases 1.0 to 2.0 rebuilt after the change (run r15)
+   * - P3
+     - ID revision 5 fails every run of the release 2.0 bench on its
+       register check, the workload included.
+     - Serious
+     - The bench patch changes the expected ID and adds runs, and leaves
+       every existing stimulus as it is.
+     - The bench patch's diff; the workload run ends at the same cycle with
+       the same figures on both benches (run r15)
+   * - P4
+     - A now-serving write gate enabled by the sweep or the release match
+       puts the match on a gate enable, about 70 ps short.
+     - Serious
+     - Every memory gate enable comes from registers. The write gate opens
+       on a registered UNLOCK in stage 2 and the match stays on the write
+       enable pin.
+     - Enable slack at placement (HLB Specification, section 17.6) and
+       sign-off setup at SS
+   * - P5
+     - An ICGx2 drives the 25 fF macro pin at over 100 ps slew at TT.
+     - Minor
+     - A BUFx6f follows each memory gate, placed at the pin.
+     - Sign-off clock slew at TT (run r15)
+   * - P6
+     - Banks are busy 3 of 4 cycles and the now-serving read 2 of 4, so the
+       memory saving is at most 12.8 mW and the cell levers must bring at
+       least 5.1 mW.
+     - Minor
+     - Measured on the workload: banks 0.59, counter pins 0.20 to 0.40
+       (run r13). The cell levers are sized from the measurement.
+     - Sign-off power check by group against release 2.0 (run r15)
+   * - R65
+     - The cell goal needs 37.14 - 32.0 + 0.2 = 5.34 mW of cell savings,
+       not 5.1. Of the 6.3 mW planned, 4.4 mW are upper bounds that count
+       the flops' data-pin power and leakage, and the power behind the port
+       gates (6.0 mW) includes leaf buffers that the tree lever also counts.
+     - Serious
+     - The need is stated as 5.34 mW and every planned saving is marked as
+       an upper bound. The goals are judged only by the sign-off power
+       check of the built layout, by group.
+     - Sign-off power check of ``signoff/hlb_1g_lp.toml`` (run r15)
+   * - R66
+     - A valid bit inside a group whose gate opens only when the valid can
+       be set stays set when the gate closes, for example a stage 2 valid
+       that kept the now-serving write gate open.
+     - Serious
+     - No fault in the RTL: every valid and state bit that qualifies a
+       gated group is on an ungated clock or behind a gate that opens on
+       both its set and its clear (``stage2_valid``, ``match_accept``,
+       ``head_valid``, the release unit's marks). The text states the rule.
+     - Bench runs ``test=lp_rows`` and ``test=lp_bursts`` (idle gaps after
+       single operations), run r15
+   * - R67
+     - The port head, flag and skid gate enables start at the input port
+       ``req_valid``, not at registers as the text said, and their slack
+       was given with ideal clocks.
+     - Minor
+     - Text corrected: these enables are timed within the core port budget
+       with propagated clocks at sign-off. ``req_valid`` cannot be
+       registered without a cycle.
+     - Sign-off setup at SS in mode ``func``; the four-state check
+   * - R68
+     - 12 pins at 2.69 mW give 32.3 mW, not the 35.7 mW Liberty power, so
+       "all of the Liberty power is clock-pin energy" is wrong.
+     - Minor
+     - Text corrected: 2.69 mW is the Liberty clock-pin energy at 1 GHz,
+       and the rest of the macros' Liberty power is not gated.
+     - Macro group of the sign-off power check (run r15)
+   * - R69
+     - The rule "power times the share of cycles no longer open" gives
+       2.5 mW for the port gates, not 3.6 mW, and the skid share is 0.75 in
+       one table and 0.74 in another.
+     - Minor
+     - The rule is P x (old - new) / old, and one share (0.75) is used.
+     - Ports group of the sign-off power check (run r15)
+   * - R70
+     - The 91 mW total rests on the memory saving's upper bound. The power
+       goal holds only if the gates save at least 48% of that bound.
+     - Minor
+     - Both figures are marked as upper-bound estimates, with the share of
+       the bound that the goal needs.
+     - Sign-off power check (run r15)
+   * - R71
+     - The clock point of the memory gates and its hold cost were not in
+       the text.
+     - Minor
+     - Section 17.7 gives the point, its figures at SS and FF, and the hold
+       cells at the macro inputs.
+     - Hold at FF of the sign-off, hold buffers by class (run r15)
+   * - R72
+     - The same-row cases were listed by the operation in stage 2, while
+       the read gate follows the request registers, and the list left out
+       an UNLOCK with no read and a stalled dispatcher.
+     - Minor
+     - Replaced by one argument: each gate is open in every cycle in which
+       its macro's enable is asserted, and a closed clock leaves the macro
+       as an enable held low does, so every read and write of each row
+       happens on the same edges as in release 2.0, in every case.
+     - Bench runs ``test=lp_rows`` and ``test=lp_resets``; the workload
+       run's figures equal release 2.0's (run r15)
+   * - R73
+     - The test enable of the gates other than the memory gates was not
+       stated.
+     - Minor
+     - Text corrected: ``scan_en`` is the test enable of every gate.
+     - Scan flush of every chain (own checks, run r15)
+   * - R74
+     - The power check must take release 2.1's own activity, from the same
+       stimulus, or the gating saves nothing in it.
+     - Minor
+     - Text corrected to "the same stimulus". The sign-off power check
+       simulates the release's own netlist.
+     - Sign-off power check (run r15)

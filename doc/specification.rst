@@ -2006,7 +2006,8 @@ stays. Two goals are added on the workload at TT: the block's power at most
 100.0 mW, and its cell power, the power less that of the ten macros, at
 most 32.0 mW. They are locked in ``signoff/hlb_1g_lp.limits.toml``, with
 the workload pinned to ``test=workload``. The bench of release 2.0 is
-kept, so the workload's activity is that of release 2.0.
+kept, so the workload runs the same stimulus as in release 2.0, on the
+netlist of release 2.1.
 
 17.2 Power of release 2.0
 -------------------------
@@ -2067,13 +2068,16 @@ other paths, and together they draw 1.18 mW.
 -------------------------------
 
 The following table gives each lever with the saving planned from the
-workload's activity before it was built. The memory saving assumes that a
-closed clock draws nothing and that all of the Liberty power is clock-pin
-energy, at 2.69 mW per pin, so it is an estimate and an upper bound for a
-compiled SRAM, which with its enable low draws far less. The saving of a
-gate is the power behind it times the share of cycles it no longer opens,
-also an upper bound, because it includes the flops' leakage and data-pin
-power.
+workload's activity before it was built. The memory saving takes the
+macros' Liberty clock-pin energy, 2.69 mW per pin at 1 GHz, and assumes
+that a closed clock draws nothing. The model charges that energy whether
+or not the macro is enabled, while a compiled SRAM with its enable low
+draws far less, so the saving rests on the model and is an estimate and an
+upper bound. The rest of the macros' Liberty power (3.4 mW) is not gated.
+The saving of a gate is P x (a - b) / a, where P is the power behind it, a
+its open share before and b after. That is also an upper bound, because P
+includes the flops' leakage and data-pin power and the leaf buffers that
+the tree lever counts again.
 
 .. list-table::
    :header-rows: 1
@@ -2091,7 +2095,7 @@ power.
        cycles, now-serving read in 0.41
    * - Port skid and head gates on requests
      - 3.6 mW
-     - Skid open 0.29 of cycles instead of 0.74, head 0.29 instead of 0.68
+     - Skid open 0.29 of cycles instead of 0.75, head 0.29 instead of 0.68
    * - New gates on ungated groups
      - 0.8 mW
      - Port tags, lock stages 2 and 3, waiter match flags, release unit
@@ -2108,12 +2112,15 @@ power.
      - The 4,319 hold buffers on scan hops draw 0.31 mW
    * - Cell levers together
      - 6.3 mW
-     - At least 5.1 mW are needed for the cell goal, with about 0.2 mW
-       added by the 35 new gates, 12 of them on the macros, and the 12 memory
-       clock buffers
+     - At least 5.34 mW are needed for the cell goal: 37.14 - 32.0 mW, and
+       about 0.2 mW added by the 35 new gates, 12 of them on the macros, and
+       the 12 memory clock buffers
 
 With every lever at its plan the block would draw about 91 mW, with about
-31 mW of cell power.
+31 mW of cell power. Both are upper-bound estimates. The power goal holds
+if the memory gates bring at least 48% of their bound with the cell
+levers at plan. The goals are judged only by the sign-off power check of
+the built layout.
 
 17.4 Changes against release 2.0
 --------------------------------
@@ -2164,7 +2171,12 @@ shares are those of the workload in an RTL run of the release's sources.
      - HLB Interface, section 5.
 
 Every gate enable includes the reset of its domain, so each gated register
-and macro sees the clock during reset, as in release 2.0.
+and macro sees the clock during reset, as in release 2.0. The test enable
+of every gate is ``scan_en``. Every valid or state bit that qualifies a
+gated group is on an ungated clock or behind a gate that opens on both its
+set and its clear (``stage2_valid``, ``match_accept``, ``head_valid`` and
+the release unit's marks), so no valid stays set behind a closed gate. A
+group behind a gate may hold stale values while its valid is clear.
 
 17.5 Memory clock hazards
 -------------------------
@@ -2174,25 +2186,15 @@ follows a read enable in the cycle before, and each gate opens whenever its
 macro's enable is asserted, so no logic reads data that a closed cycle left
 unchanged.
 
-The counter macros forward on an equal row. When the row that stage 2 of
-the lock writes is read on the same edge, the read data is undefined, and
-the next cycle takes the updated row from stage 3. With separate clocks
-the cases are these:
-
-* An accepted UNLOCK in stage 2 runs both clocks. The read is undefined and
-  is replaced from stage 3, which loads on ``stage2_valid``.
-* A LOCK in stage 2 runs the read clock alone. The read is valid, and the
-  forwarded row from stage 3 equals the macro's.
-* An UNLOCK in stage 2 that does not match runs the write clock with the
-  write enable low, the same as the LOCK case.
-* With no operation in stage 2 nothing is forwarded, and the read sees
-  every earlier write, whose clock ran.
-
-The dispatcher's next-ticket reads and writes of one row are at least
-three beats apart, and the sweep holds every request off, so that macro
-never reads a row on the edge that writes it. The macros' simulation
-models compare the write enable at the read edge. Whenever that enable is
-high the write gate is open, so the models behave as in release 2.0.
+Each gate is open in every cycle in which its macro's enable is asserted,
+and a closed clock leaves the macro exactly as an enable held low does: no
+write, and the read data held. Every read and every write of each row
+therefore happens on the same edge as in release 2.0, also where the lock
+or the dispatcher reads the row that it writes, with or without a stall.
+The forwarding of the counter rows sees the same macro outputs, and needs
+no change. The macros' simulation models compare the write enable at the
+read edge. Whenever that enable is high the write gate is open, so the
+models behave as in release 2.0.
 
 A gate between the clock tree and a macro pin makes the pin later by the
 gate's delay, about 15 ps at FF, unless the gate is clocked from a point of
@@ -2203,10 +2205,14 @@ the macro. Section 17.7 gives the point chosen and its figures.
 17.6 Enable paths at 1,000 ps
 -----------------------------
 
-Every new or changed enable starts at registers. The following table gives
-the enables' slack at SS with ideal clocks after the first placement of the
-release's RTL, with the logic cells on each path (buffers and inverters left
-out). Release 2.0's port flag and head enables had 226 to 363 ps.
+Every memory gate enable starts at registers. The port head, flag and skid
+gate enables also take the port's ``req_valid``, an input within the core
+port budget of 502 ps, because a register there would cost a cycle. The
+following table gives the enables' slack at SS with ideal clocks after the
+first placement of the release's RTL, with the logic cells on each path
+(buffers and inverters left out). Release 2.0's port flag and head enables
+had 226 to 363 ps. The sign-off times them with the clock tree, at the
+gates' own clock arrival.
 
 ======================================= =========== ======= ============================
 Enables                                 Slack (ps)  Logic   Worst path starts at
