@@ -172,8 +172,8 @@ place_macro -macro_name [$next_ticket getName] \
   -orientation R0 -exact
 
 # Now serving sits at the centre of the south band, below the back-to-back
-# banks 3 and 4.
-set south_band_y [expr {($core_y0 + $row_y0 - $macro_halo_y - $counter_height) / 2}]
+# banks 3 and 4, or lower by now_serving_drop.
+set south_band_y [expr {($core_y0 + $row_y0 - $macro_halo_y - $counter_height) / 2 - $now_serving_drop}]
 place_macro -macro_name [$now_serving getName] \
   -location [list [snap [expr {($core_x0 + $core_x1) / 2 - $counter_width}] $macro_x_grid] \
                   [snap $south_band_y $macro_grid]] \

@@ -70,6 +70,10 @@ set macro_x_grid     0.432
 # A strip holds a counter macro, its halo and rows of 14 um for taps.
 set least_strip      24.0
 
+# The now-serving macro sits at the centre of the south band. A drop in um
+# moves it south, which widens the gap to the bank row. Release 1.0 has 0.
+set now_serving_drop 0.0
+
 # Taps every 25 um in a checkerboard keep every cell within the kit's 30 um.
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
