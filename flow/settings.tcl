@@ -219,6 +219,21 @@ foreach vt $vt_flavours {
 }
 
 # ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+
+# Share of the paths with slack that the built-in recovery downsizes or
+# moves to a higher threshold, in percent, and a swap by slack of its own.
+# With neither, the stage leaves every cell as it is. Margins in ps, at SS
+# for setup and at SS and FF for hold, and in percent of each slew and
+# capacitance limit.
+set recover_power_share  0
+set recover_swap         0
+set recover_setup_margin 0
+set recover_hold_margin  0
+set recover_slew_margin  0
+
+# ----------------------------------------------------------------------------
 # Speed grade
 # ----------------------------------------------------------------------------
 

@@ -41,3 +41,18 @@ set memory_gate_buffer BUFx6f_ASAP7_75t_L
 # Hops between flops of one leaf need no hold cells, so the chains are
 # stitched again by leaf once the tree stands.
 set scan_reorder 1
+
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+
+# Only the swap by slack runs. The nets of resized cells are routed again,
+# and on release 2.0's database their new wires took up to 39 ps of setup
+# and some slew from cells sized to a 15 ps margin, which the ECO stage
+# then missed. The stage keeps 40 ps of setup and a fifth of each slew and
+# capacitance limit in hand, and hold keeps the clock stage's margin.
+set recover_power_share  0
+set recover_swap         1
+set recover_setup_margin 40
+set recover_hold_margin  10
+set recover_slew_margin  20
