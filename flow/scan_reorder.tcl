@@ -38,6 +38,26 @@ proc scan_loads {net} {
   return $loads
 }
 
+# A scan output is reached from the last flop through buffers. Where one of
+# them also drives logic, the chain's end may not move at that buffer.
+proc exclusive_path {iterm} {
+  set inst [$iterm getInst]
+  while 1 {
+    set net [[$inst findITerm Y] getNet]
+    set loads [lsearch -all -inline -not [$net getITerms] [$inst findITerm Y]]
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[llength $loads] == 0}]
+    }
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
 set chain_count [expr {$scan_chains_clk + 1}]
 set chains {}
 set heads  {}
@@ -56,7 +76,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
       if {[$target getName] ne "scan_out\[$index\]"} {
         error "chain $index ends at [$target getName]"
       }
-      lappend tails [list [expr {$via eq $target ? "port" : "pin"}] $via]
+      if {$via eq $target} {
+        lappend tails [list port $via]
+      } elseif {[exclusive_path $via]} {
+        lappend tails [list pin $via]
+      } else {
+        lappend tails [list shared $target]
+      }
       break
     }
     if {$head eq ""} {
@@ -239,9 +265,11 @@ lappend new_chains [finish_chain [lindex $chains end]]
 # with its net, back to the first net that still has loads.
 proc drop_unloaded {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    # A macro's pins are no input signals to the database, so every input
+    # pin counts as a load.
     set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getIoType] in {INPUT INOUT}} {
         incr loads
       }
     }
@@ -322,6 +350,18 @@ foreach chain $new_chains head $heads tail $tails {
     $term disconnect
     $term connect $net
     drop_unloaded $old
+  } elseif {$kind eq "shared"} {
+    set old [$term getNet]
+    $term disconnect
+    drop_unloaded $old
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_out_buffer_$index]
+    set port_net [odb::dbNet_create $block scan_out_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $term connect $port_net
+    set box [[lindex [$term getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
   } else {
     $term connect $net
   }
@@ -329,3 +369,6 @@ foreach chain $new_chains head $heads tail $tails {
     $index [llength $chain] $length $shared]
   incr index
 }
+
+# Scan output buffers need their supplies
+global_connect
