@@ -1,6 +1,6 @@
-=============================================================
+===============================================================
 Run r14: sign-off of releases 1.0 to 2.0 with a longer patience
-=============================================================
+===============================================================
 
 On another machine a clean checkout of release 2.0's records took 5 hours
 15 minutes for ``make signoff`` and gave SIGNOFF PASS for ``hlb`` alone. In
