@@ -249,6 +249,9 @@ proc restore_hold_paths {floor} {
           continue
         }
         set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL"} {
+          continue
+        }
         incr restored [restore $inst]
         foreach iterm [$inst getITerms] {
           if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -315,8 +318,32 @@ proc smaller_cells {master} {
   lmap choice [lsort -integer -index 0 [lsort -integer -index 1 $choices]] {lindex $choice 2}
 }
 
+# A swap is judged on the cell's own pins as well, because a worst slack or
+# limit that is already under its margin somewhere else in the design would
+# let every other cell fall to that figure.
+proc pin_figures {inst} {
+  set setup 1e9
+  set hold  1e9
+  set slew  0.0
+  foreach pin [get_pins -of_objects $inst] {
+    set value [get_property $pin slack_max]
+    if {$value ne "INF" && $value < $setup} {
+      set setup $value
+    }
+    set value [get_property $pin slack_min]
+    if {$value ne "INF" && $value < $hold} {
+      set hold $value
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  list $setup $hold $slew
+}
+
 if {$recover_swap} {
   sta::make_equiv_cells [get_libs *]
+  set slew_ceiling [expr {(1.0 - $recover_slew_margin / 100.0) * $recover_slew_limit}]
   set setup_goal [expr {min($recover_setup_margin, [worst_slack -max])}]
   set hold_goal  [expr {min($recover_hold_margin, $hold_before)}]
   set slew_goal        [expr {min($recover_slew_margin / 100.0, [sta::max_slew_check_slack_limit])}]
@@ -333,10 +360,17 @@ if {$recover_swap} {
   set swaps 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate power inst master
+    lassign [pin_figures $inst] setup hold slew
+    if {$setup < $recover_setup_margin || $hold < $hold_goal} {
+      continue
+    }
+    set slew_bound [expr {max($slew, $slew_ceiling)}]
     set kept_master 1
     foreach choice [smaller_cells $master] {
       replace_cell $inst $choice
-      if {[worst_slack -max] >= $setup_goal && [worst_slack -min] >= $hold_goal
+      lassign [pin_figures $inst] setup hold slew
+      if {$setup >= $recover_setup_margin && $hold >= $hold_goal && $slew <= $slew_bound
+          && [worst_slack -max] >= $setup_goal && [worst_slack -min] >= $hold_goal
           && [sta::max_slew_check_slack_limit] >= $slew_goal
           && [sta::max_capacitance_check_slack_limit] >= $capacitance_goal
           && [lindex [sta::instance_power $inst [sta::cmd_scene]] 3] < $power} {
@@ -367,7 +401,10 @@ if {$recovered} {
         continue
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        incr restored [restore [sta::sta_to_db_inst [get_cells -of_objects $driver]]]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$inst ne "NULL"} {
+          incr restored [restore $inst]
+        }
       }
     }
     puts "recover: round $round, $restored cells restored"

@@ -233,6 +233,9 @@ set recover_setup_margin 0
 set recover_hold_margin  0
 set recover_slew_margin  0
 
+# The kit's Liberty gives every output a slew limit of 320 ps.
+set recover_slew_limit   320
+
 # ----------------------------------------------------------------------------
 # Speed grade
 # ----------------------------------------------------------------------------
