@@ -406,3 +406,68 @@ from section 7, and the chip's scan patterns must be made for them. In run
 r11, chains 0 and 7 hold 839 flops and invert, chains 1 to 6 and 8 to 14
 hold 840 and do not invert, and chain 15 holds 112 on ``reg_clk`` and does
 not invert, 12,710 flops in all.
+
+15 Release 2.1
+==============
+
+15.1 Drop-in
+------------
+
+Release 2.1 is the 1 GHz grade with its power recovered (HLB Specification,
+section 17). It has the function, ports, registers and cycle counts of
+release 2.0, and keeps the outline, pins, abstract and pin order of release
+1.2, which its sign-off configuration compares with ``views/hlb.lef`` and
+``views/hlb_pin_order.txt``. The clock period, port budgets, latencies,
+supply pins and routing over the block are those of section 14. The
+following table gives what the chip level updates when it takes release
+2.1 in place of release 2.0.
+
+=============================== =============================== ===============================
+Item                            Release 2.1                     Update at the chip level
+=============================== =============================== ===============================
+ID revision                     5, reads 0x484C4205             Software that reads the revision
+Power                           Section 15.2                    Chip power and grid budgets
+Clock tree latency              New layout, run r15             Timing views and clock balance
+Timing views and netlist        Section 15.3                    All views of section 2
+Scan chains                     Stitched by clock leaf,         Chain lengths and inversions
+                                section 15.3
+=============================== =============================== ===============================
+
+15.2 Power
+----------
+
+Each SRAM's clock pin has a clock gate of its own, which lets the clock
+through only in a cycle with an access to that macro, during reset and
+during the counters' init sweep, and always in scan shift. The macros'
+Liberty model charges its clock energy at every edge whether or not the
+macro is enabled, so on that model the gates save 16.6 mW on the workload.
+A compiled SRAM with its enable low draws far less, so the chip should
+take this saving as an upper bound and keep its own figure for the
+memories. The other gates and the smaller clock tree save about 9 mW of
+cell power. The following table gives the figures of both releases on the
+bench's workload at TT.
+
+=============================== ===================== =====================
+Figure                          Release 2.0           Release 2.1
+=============================== ===================== =====================
+Power                           114.0 mW (run r11)    see run r15
+Cell power, macros left out     37.1 mW               see run r15
+Macros, assumed and Liberty     76.9 mW               see run r15
+Block's drop, worse rail        11.2 mV (run r11)     see run r15
+=============================== ===================== =====================
+
+These figures rest on the typical-only views of the macros and are
+estimates (section 13).
+
+15.3 Views and scan
+-------------------
+
+The views of release 2.1 are built into ``build/lowpower/handoff/`` with
+the files of section 2. The abstract and pin order equal release 1.2's.
+The Liberty models, constraints, netlists and parasitics are those of
+release 2.1's layout at 1 GHz. Every arc of release 2.0's models is kept,
+and the arcs move with the new clock tree. The chains keep their ports and
+clocks, and are stitched again in the order of the clock tree's leaves:
+chains 0 to 14 hold 839 or 840 flops on ``clk`` and chain 15 holds 112 on
+``reg_clk``, 12,710 flops in all. Which chains invert differs from release
+2.0, so the chip's scan patterns must be made for release 2.1's netlist.

@@ -2229,3 +2229,120 @@ Banks and port tags                     482 to 676  1       core reset
 
 The functional placed slack (``scan_en`` left out) of this first placement
 is -41.8 ps, against -63.4 ps for release 2.0.
+
+17.7 Clock tree, memory gates and scan order
+--------------------------------------------
+
+Each memory gate is held off the tree while it is built, and joins it
+afterwards at the net that drives the leaf buffer of the nearest register,
+one buffer earlier than that register's own clock, so that the gate's delay
+takes the place of the leaf buffer's. A BUFx6f follows each gate and
+drives the macro pin, and gate and buffer are placed at the pin. On the
+first placement the following table compared the two clock points of the
+gates, on the placement estimates after the tree.
+
+=========================================== =============== ===============
+Figure                                      From the leaf   One buffer
+                                                            earlier
+=========================================== =============== ===============
+Macro clock pins, arrival at SS             422 to 439 ps   394 to 410 ps
+Macro inputs, worst hold at FF before       -74.2 ps        -56.3 ps
+repair
+Hold buffers at the macro inputs            2,038           1,483
+Counter macros' outputs, setup after repair +124.9 ps       +98.2 ps
+Bank gate enables, setup after repair       482 ps or more  551 ps or more
+=========================================== =============== ===============
+
+The earlier point costs the enables about 30 ps, which they have, and
+saves about 550 hold buffers, so it is used. The tree builder aims at
+45 ps of slew at SS, a quarter under the limit, with BUFx4, BUFx6f and
+BUFx8 cells at the leaves. Left to itself it aimed at 33 ps with BUFx12f
+leaves, which draw more internal power on the same wires and pins.
+
+After the tree the scan chains are stitched again in the order of the
+clock tree's leaves, so that most hops join two flops of one leaf and need
+no hold cells. The 16 chains keep their ports, their clocks and their
+balance: chains 0 to 14 hold 839 or 840 flops on ``clk`` and chain 15
+holds 112 on ``reg_clk``. About 95% of the hops stay within one leaf.
+Where the buffer before a chain's scan output also drives logic, the
+chain's new end reaches the output through a buffer of its own.
+
+17.8 Floorplan and routing
+--------------------------
+
+The outline, pins, macro row, grid and pass-through strips are those of
+release 2.0. The now-serving macro sits 4.32 um lower in the south band.
+In release 2.1's first route, two gcells in the 9.6 um gap between that
+macro and the bank row ended two tracks over capacity after the hold
+repair, where M2, M4 and M6 were already 14 to 15 of their 15 tracks full.
+The lower macro widens that gap to 13.9 um and leaves 4.3 um below it,
+where fewer wires pass.
+
+17.9 Recovery stage
+-------------------
+
+After the final database is written, a recovery stage swaps cells to a
+smaller size or a higher threshold voltage where slack allows, on the
+parasitics extracted from the routed layout. The clock tree, the clock
+gates, the ``scan_en`` tree, the buffers of scan hops, every cell on a port
+net, the macros, spares and tie cells are kept. Each cell, the one with the
+most power first, takes the smallest cell of its function at the same or a
+higher threshold, kept only where its own pins stay 40 ps over the setup
+requirement and over the hold margin, its output slew stays within 80% of
+the kit's 320 ps limit, and the design's worst slacks stay where they were.
+The resized cells are legalized and their nets routed again, and the ECO
+stage then repairs what the new wires took. The stage brings about 0.9 mW
+(run r15), because most of the cell power is clock-pin energy of the
+smallest flops and the wires' switching, which sizing does not reach.
+
+17.10 Sources and sign-off
+--------------------------
+
+Release 2.1 stands in ``lowpower/`` as patches that apply after those of
+``eco/``, ``eco/metal/`` and ``grade/`` to a copy of its own, beside its
+settings. Releases 1.0 to 2.0 are unchanged, and every new step of the flow
+sits behind a setting that only ``lowpower/settings.tcl`` sets. The
+following table gives the files of the release.
+
+====================================== ==================================================
+File                                   Content
+====================================== ==================================================
+``lowpower/0007-lowpower-rtl.patch``   RTL changes of section 17.4, ID revision 5
+``lowpower/0008-lowpower-bench.patch`` Tests added to the grade's bench, expected ID
+                                       revision 5
+``lowpower/design.json``               Sources and bench runs of the patched copy
+``lowpower/settings.tcl``              Layout settings, read after the grade's
+``flow/scan_reorder.tcl``              Scan order by clock-tree leaf
+``flow/recover.tcl``                   Recovery stage of section 17.9
+``signoff/hlb_1g_lp.toml``             Sign-off configuration of the release
+====================================== ==================================================
+
+The release runs at 1 GHz with the grade's constraints. ``make lp-src``
+applies the patches to ``build/lowpower/src``, and ``make lp-synth`` to
+``make lp-eco`` run the stages in ``build/lowpower/flow``, with the recovery
+stage between the final database and the ECO stage. The bench patch changes
+no existing stimulus and loosens no check. The following table gives the
+runs that it adds.
+
+=========================== ======================================================================
+Run                         Content
+=========================== ======================================================================
+``test=lp_resets``          Core reset, register reset and both, each in mid-traffic, with every
+                            counter row moved off zero before, then accesses in the first cycle
+                            after each reset and tickets starting from 0
+``test=lp_sweep_end``       LOCKs of ticket 0 on the buckets of counter rows 0 and 127 from the
+                            first cycle that the ports open after the sweep
+``test=lp_rows``            LOCK and UNLOCK on two buckets of one counter row and on one bucket,
+                            0 to 8 idle cycles apart, so that a row is read or written alone
+``test=lp_closed``          READs of one slot hundreds of idle cycles apart, between WRITEs of
+                            the same slot and of others in the same bank
+``test=lp_bursts``          Bursts on one bank after idle, with 0 to 8 idle cycles between
+                            accesses
+``test=lowpower``           ``test=grade`` and the runs above in one simulation, in the
+                            sign-off's list
+=========================== ======================================================================
+
+The sign-off configuration includes the locked limits of section 17.1 and
+every goal of the grade's configuration, and compares the built abstract
+and pin order with ``views/hlb.lef`` and ``views/hlb_pin_order.txt`` of
+release 1.2.

@@ -12,8 +12,10 @@ source [file join [file dirname [file normalize [info script]]] .. grade setting
 # After the first hold repair the full route left two gcells two tracks
 # over capacity in the 9.6 um gap between the now-serving macro and the bank
 # row, where M2, M4 and M6 were already 14 to 15 of 15 tracks full. The
-# macro sits 4.32 um lower, which widens that gap to 13.9 um.
-set now_serving_drop 4.32
+# macro sits one grid step, 2.16 um, lower, which widens that gap to
+# 11.8 um and routes clean. Two steps also routed clean but drew the lock
+# unit away from the ports, -109 ps at placement against -57 ps.
+set now_serving_drop 2.16
 
 # ----------------------------------------------------------------------------
 # Clock tree
