@@ -311,6 +311,9 @@ proc smaller_cells {master} {
         || ![regexp {_ASAP7_75t_(R|L|SL)$} $name]} {
       continue
     }
+    if {!$::recover_resize && [base_name $name] ne [base_name $master]} {
+      continue
+    }
     if {[$other getWidth] <= $width && [threshold_rank $name] >= $rank} {
       lappend choices [list [$other getWidth] [expr {-[threshold_rank $name]}] $name]
     }

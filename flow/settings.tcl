@@ -233,6 +233,10 @@ set recover_setup_margin 0
 set recover_hold_margin  0
 set recover_slew_margin  0
 
+# With 0 a swap keeps the cell's size and only raises its threshold, so no
+# pin moves and no net is routed again.
+set recover_resize       1
+
 # The kit's Liberty gives every output a slew limit of 320 ps.
 set recover_slew_limit   320
 

@@ -12,10 +12,10 @@ source [file join [file dirname [file normalize [info script]]] .. grade setting
 # After the first hold repair the full route left two gcells two tracks
 # over capacity in the 9.6 um gap between the now-serving macro and the bank
 # row, where M2, M4 and M6 were already 14 to 15 of 15 tracks full. The
-# macro sits one grid step, 2.16 um, lower, which widens that gap to
-# 11.8 um and routes clean. Two steps also routed clean but drew the lock
-# unit away from the ports, -109 ps at placement against -57 ps.
-set now_serving_drop 2.16
+# macro sits two grid steps, 4.32 um, lower, which widens that gap to
+# 13.9 um. One step also routed clean, but its final layout missed setup by
+# 17 ps, which the ECO stage did not repair.
+set now_serving_drop 4.32
 
 # ----------------------------------------------------------------------------
 # Clock tree
