@@ -2271,14 +2271,16 @@ chain's new end reaches the output through a buffer of its own.
 --------------------------
 
 The outline, pins, macro row, grid and pass-through strips are those of
-release 2.0. The now-serving macro sits one grid step (2.16 um) lower in
+release 2.0. The now-serving macro sits two grid steps (4.32 um) lower in
 the south band. In release 2.1's first route, two gcells in the 9.6 um gap
 between that macro and the bank row ended two tracks over capacity after
 the hold repair, where M2, M4 and M6 were already 14 to 15 of their 15
-tracks full. The lower macro widens that gap to 11.8 um, and the route
-ends without overflow. Two steps also routed clean but drew the lock unit
-away from the port registers, -109 ps at placement against -57 ps (run
-r15).
+tracks full. The lower macro widens that gap to 13.9 um, and the route ends
+without overflow. The placer then draws the lock unit further from the
+port registers, and the functional slack at placement is -109 ps, against
+-63 ps in release 2.0, which the repair closes. One step lower kept -57 ps
+at placement, but its final layout missed setup by 17 ps, which the ECO
+stage did not repair (run r15).
 
 17.9 Recovery stage
 -------------------

@@ -49,13 +49,17 @@ M2 reserve 0.0                            0            -41.8 ps  setup -21.5 ps
                                                                  left
 Now-serving macro 4.32 um lower           0            -109.4 ps setup +29.2,
                                                                  hold +5.0 ps
-Now-serving macro 2.16 um lower           0            -57.0 ps  see below
+Now-serving macro 2.16 um lower           0            -57.0 ps  setup -17.4 ps
+                                                                 left
 ========================================= ============ ========= ==============
 
 Two grid steps drew the lock unit away from the port registers and put
-port 3's UNLOCK request to the lock's stage 2 at -109 ps. One step routes
-clean and keeps the placed slack at -57.0 ps, within release 2.0's
--63.4 ps, and is used.
+port 3's UNLOCK request to the lock's stage 2 at -109 ps at placement,
+which the repair closes. One step kept the placed slack at -57.0 ps, within
+release 2.0's -63.4 ps, but its final layout read -17.4 ps of setup on the
+extracted wires, with or without the recovery stage, and the ECO stage
+stopped there. Two steps are used, and the placed slack of -109 ps stays an
+open item against the aim of no worse than release 2.0's -63 ps.
 
 Equivalence
 ===========
