@@ -177,10 +177,18 @@ for name, master, x, y, orient in instances:
     if lef_class.startswith("BLOCK"):
         macros.append((name, box))
     elif show_gated and gate:
-        gates.append(box)
-        gated_macros.add(gate.group(1) + ".u_macro")
+        gates.append((gate.group(1) + ".u_macro", name, box))
     elif lef_class not in ("CORE SPACER", "CORE WELLTAP") and not lef_class.startswith("ENDCAP"):
         cells[unit_of(name)].append(box)
+
+# A gate of that name counts only where its wrapper holds a macro.
+macro_names = {name for name, _ in macros}
+for macro, name, box in gates:
+    if macro in macro_names:
+        gated_macros.add(macro)
+    else:
+        cells[unit_of(name)].append(box)
+gates = [box for macro, _, box in gates if macro in macro_names]
 
 drawn = sum(len(boxes) for boxes in cells.values())
 if not macros:
