@@ -678,12 +678,17 @@ lp-recover: lp-finish
 LP_ECO_SETTINGS := $(LP_FLOW_DIR)/eco_settings.txt
 LP_PICTURE      := $(LP_FLOW_DIR)/$(TOP)_1g_lp_layout.png
 
+# The ECO stage read +1.0 ps of hold where the sign-off read -0.9 ps at six
+# port inputs of the same layout, so the release's ECO repairs hold to 3 ps.
+LP_ECO_HOLD_TARGET ?= 3
+
 lp-eco: lp-recover
-	@mkdir -p $(LP_FLOW_DIR) && echo "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)" > $(LP_ECO_SETTINGS)
+	@mkdir -p $(LP_FLOW_DIR) && echo "ECO_HOLD_TARGET=$(LP_ECO_HOLD_TARGET)" > $(LP_ECO_SETTINGS)
 	$(call run_keyed,lp-eco,$(LP_FLOW_DIR)/eco.key, \
 	  flow/eco.tcl $(LP_STAGE_INPUTS) $(LP_FLOW_DIR)/6_recover.odb $(LP_FLOW_DIR)/6_recover.def $(LP_ECO_SETTINGS), \
 	  $(LP_FLOW_DIR)/7_eco.odb $(LP_FLOW_DIR)/7_eco.def $(LP_FLOW_DIR)/7_eco.v, \
-	  ECO_START=6_recover $(LP_STAGE_ENV) $(call pnr_script,flow/eco.tcl,$(LP_FLOW_DIR)/eco.log) > /dev/null 2>&1 \
+	  ECO_START=6_recover ECO_HOLD_TARGET=$(LP_ECO_HOLD_TARGET) $(LP_STAGE_ENV) \
+	    $(call pnr_script,flow/eco.tcl,$(LP_FLOW_DIR)/eco.log) > /dev/null 2>&1 \
 	    || { tail -30 $(LP_FLOW_DIR)/eco.log; exit 1; })
 	$(call gds_stage,7_eco,$(LP_FLOW_DIR))
 
