@@ -987,6 +987,8 @@ ci-function:
 	$(MAKE) --no-print-directory bench-grade || status=1; \
 	$(MAKE) --no-print-directory bench-wrap-grade || status=1; \
 	$(SIGNOFF_GRADE) --only lock,design,bench --out build/signoff/ci_grade_function || status=1; \
+	$(MAKE) --no-print-directory bench-lp || status=1; \
+	$(MAKE) --no-print-directory bench-wrap-lp || status=1; \
 	$(SIGNOFF_LP) --only lock,design,bench --out build/signoff/ci_lp_function || status=1; \
 	exit $$status
 
