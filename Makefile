@@ -678,9 +678,10 @@ lp-recover: lp-finish
 LP_ECO_SETTINGS := $(LP_FLOW_DIR)/eco_settings.txt
 LP_PICTURE      := $(LP_FLOW_DIR)/$(TOP)_1g_lp_layout.png
 
-# The ECO stage read +1.0 ps of hold where the sign-off read -0.9 ps at six
-# port inputs of the same layout, so the release's ECO repairs hold to 3 ps.
-LP_ECO_HOLD_TARGET ?= 3
+# At six port inputs the ECO stage read 4 to 6 ps more hold than the
+# sign-off on the same layout (+1.0 against -0.9 ps, and +3.3 against
+# -0.9 ps with a target of 3 ps), so the release's ECO repairs hold to 8 ps.
+LP_ECO_HOLD_TARGET ?= 8
 
 lp-eco: lp-recover
 	@mkdir -p $(LP_FLOW_DIR) && echo "ECO_HOLD_TARGET=$(LP_ECO_HOLD_TARGET)" > $(LP_ECO_SETTINGS)
