@@ -427,7 +427,7 @@ Item                            Release 2.1                     Update at the ch
 =============================== =============================== ===============================
 ID revision                     5, reads 0x484C4205             Software that reads the revision
 Power                           Section 15.2                    Chip power and grid budgets
-Clock tree latency              New layout, run r15             Timing views and clock balance
+Clock tree latency              New layout, run r16             Timing views and clock balance
 Timing views and netlist        Section 15.3                    All views of section 2
 Scan chains                     Stitched by clock leaf,         Chain lengths and inversions
                                 section 15.3
@@ -450,10 +450,10 @@ bench's workload at TT.
 =============================== ===================== =====================
 Figure                          Release 2.0           Release 2.1
 =============================== ===================== =====================
-Power                           114.0 mW (run r11)    see run r15
-Cell power, macros left out     37.1 mW               see run r15
-Macros, assumed and Liberty     76.9 mW               see run r15
-Block's drop, worse rail        11.2 mV (run r11)     see run r15
+Power                           114.0 mW (run r11)    88.5 mW (run r16)
+Cell power, macros left out     37.1 mW               28.2 mW
+Macros, assumed and Liberty     76.9 mW               60.3 mW
+Block's drop, worse rail        11.2 mV (run r11)     8.0 mV (run r16)
 =============================== ===================== =====================
 
 These figures rest on the typical-only views of the macros and are
@@ -465,8 +465,12 @@ estimates (section 13).
 The views of release 2.1 are built into ``build/lowpower/handoff/`` with
 the files of section 2. The abstract and pin order equal release 1.2's.
 The Liberty models, constraints, netlists and parasitics are those of
-release 2.1's layout at 1 GHz. Every arc of release 2.0's models is kept,
-and the arcs move with the new clock tree. The chains keep their ports and
+release 2.1's layout at 1 GHz. The models hold the 6,376 arcs of release
+2.0's at each corner, and every arc's values move with the new clock tree
+and layout, as they did from release 1.2 to 2.0. The largest rise at SS is
+347 ps in the clock-to-output table of ``core0_rsp_data[37]`` at its
+largest slew and load, so the chip level must time release 2.1 with its
+own models. The chains keep their ports and
 clocks, and are stitched again in the order of the clock tree's leaves:
 chains 0 to 14 hold 839 or 840 flops on ``clk`` and chain 15 holds 112 on
 ``reg_clk``, 12,710 flops in all. Which chains invert differs from release

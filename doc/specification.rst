@@ -2350,3 +2350,27 @@ The sign-off configuration includes the locked limits of section 17.1 and
 every goal of the grade's configuration, and compares the built abstract
 and pin order with ``views/hlb.lef`` and ``views/hlb_pin_order.txt`` of
 release 1.2.
+
+17.11 Results against the plan
+------------------------------
+
+The following table gives the power by group of the release's sign-off
+power check on the workload at TT (run r16) against release 2.0's (run
+r13). The groups do not map one to one onto the levers of section 17.3:
+the gates save power in the flops and in the clock buffers behind them.
+
+=========================== ============ ============ ============ ============
+Group                       Release 2.0  Release 2.1  Saved        Planned
+=========================== ============ ============ ============ ============
+Macros, Liberty             35.69 mW     19.13 mW     16.56 mW     16.6 mW
+Clock network               7.11 mW      4.25 mW      2.86 mW      0.8 mW
+Sequential                  14.59 mW     10.68 mW     3.91 mW      4.4 mW
+Combinational               15.43 mW     13.23 mW     2.20 mW      1.1 mW
+Cell power                  37.14 mW     28.16 mW     8.98 mW      6.3 mW
+Total                       114.04 mW    88.51 mW     25.53 mW     22.9 mW
+=========================== ============ ============ ============ ============
+
+Both goals are met, 88.51 mW against 100.0 mW and 28.16 mW against
+32.0 mW. The static drop falls from 11.2 to 8.0 mV with the lower memory
+power. The memory saving is the plan's bound, because the model charges
+its clock energy at every edge, and it stays an estimate.

@@ -23,6 +23,10 @@ r09  b8a996e  release    +0.060    0         +0.009     0                    0  
 r10  08cc6ff  placement  -0.111    n/a       n/a        n/a                  n/a    n/a              48.0    47,839
 r11  234d827  sign-off   +0.063    0         +0.009     0                    0      9,579            50.2    72,061
 r12  669e618  release    +0.063    0         +0.009     0                    0      9,579            50.2    72,061
+r13  669e618  power      +0.063    0         +0.009     0                    0      9,579            50.2    72,061
+r14  180d183  sign-off   +0.063    0         +0.009     0                    0      9,579            50.2    72,061
+r15  27b47e7  ECO        +0.002    0         +0.001     0                    0      n/a              n/a     n/a
+r16  8f06a1e  release    +0.002    0         +0.001     0                    0      8,952            48.8    66,748
 ==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
 
 Runs r06 and r07 are the ECO of release 1.1 on the release 1.0 database,
@@ -33,7 +37,11 @@ release run of release 1.2. Runs r10 and r11 are the 1 GHz grade
 (release 2.0), signed off with ``signoff/hlb_1g.toml``: r10 is release
 1.2's RTL synthesized and placed at 1 GHz, with its functional placed slack
 (``scan_en`` left out) in the WNS column, r11 the grade's closure and r12
-its release run.
+its release run. Run r13 reads release 2.0's sign-off power by group, and
+r14 signs off releases 1.0 to 2.0 again with a longer patience (the
+grade's figures in its row). Runs r15 and r16 are release 2.1, signed off
+with ``signoff/hlb_1g_lp.toml``: r15 the closure trials, with the ECO
+stage's own figures on the extracted layout, and r16 the release run.
 
 The synthesis figure in parentheses is the estimate before buffering. Cell
 area counts standard cells without macros, and Cells counts synthesized
