@@ -46,6 +46,33 @@ hlb_1g,setup_slack_ns,0.062655
 hlb_1g,synth_cells,46917
 hlb_1g,timed_endpoints,57892
 hlb_1g,wire_length_um,1.07546e+06
+hlb_1g_lp,bench_full_in_cycles_per_header,4
+hlb_1g_lp,bench_full_out_cycles_per_header,4
+hlb_1g_lp,bench_heavy_in_cycles_per_header,5.666
+hlb_1g_lp,bench_heavy_out_cycles_per_header,5.47
+hlb_1g_lp,bench_hold255_full_out_cycles_per_header,10
+hlb_1g_lp,bench_in_cycles_per_header,4
+hlb_1g_lp,bench_out_cycles_per_header,4
+hlb_1g_lp,bench_read_latency_cycles,5
+hlb_1g_lp,bench_release_latency_cycles,4
+hlb_1g_lp,bench_seeds_worst_full_in_cycles_per_header,4
+hlb_1g_lp,bench_seeds_worst_full_out_cycles_per_header,4
+hlb_1g_lp,bench_seeds_worst_in_cycles_per_header,4
+hlb_1g_lp,bench_seeds_worst_out_cycles_per_header,4
+hlb_1g_lp,cell_area_um2,8952.24
+hlb_1g_lp,cell_power_mw,28.161
+hlb_1g_lp,core_area_um2,42932.9
+hlb_1g_lp,die_area_um2,44752.4
+hlb_1g_lp,excepted_endpoints,384
+hlb_1g_lp,exceptions,12
+hlb_1g_lp,hold_slack_ns,0.001137
+hlb_1g_lp,max_delays_ns,1
+hlb_1g_lp,period_ns,1
+hlb_1g_lp,power_mw,88.5095
+hlb_1g_lp,setup_slack_ns,0.001902
+hlb_1g_lp,synth_cells,46496
+hlb_1g_lp,timed_endpoints,57962
+hlb_1g_lp,wire_length_um,1.08506e+06
 hlb_eco,bench_full_in_cycles_per_header,4
 hlb_eco,bench_full_out_cycles_per_header,4
 hlb_eco,bench_heavy_in_cycles_per_header,5.644
