@@ -27,6 +27,7 @@ r13  669e618  power      +0.063    0         +0.009     0                    0  
 r14  180d183  sign-off   +0.063    0         +0.009     0                    0      9,579            50.2    72,061
 r15  27b47e7  ECO        +0.002    0         +0.001     0                    0      n/a              n/a     n/a
 r16  8f06a1e  release    +0.002    0         +0.001     0                    0      8,952            48.8    66,748
+r17  0c4e8bf  release    +0.002    0         +0.001     0                    0      8,952            48.8    66,748
 ==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
 
 Runs r06 and r07 are the ECO of release 1.1 on the release 1.0 database,
@@ -41,7 +42,9 @@ its release run. Run r13 reads release 2.0's sign-off power by group, and
 r14 signs off releases 1.0 to 2.0 again with a longer patience (the
 grade's figures in its row). Runs r15 and r16 are release 2.1, signed off
 with ``signoff/hlb_1g_lp.toml``: r15 the closure trials, with the ECO
-stage's own figures on the extracted layout, and r16 the release run.
+stage's own figures on the extracted layout, r16 the release run, and r17
+the recorded figures, the release sign-off and all five configurations
+signed off in one clean clone (release 2.1's figures in its row).
 
 The synthesis figure in parentheses is the estimate before buffering. Cell
 area counts standard cells without macros, and Cells counts synthesized
