@@ -131,7 +131,9 @@ synth: cells
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl eco.tcl eco_logic.tcl eco_metal.tcl)
 # The low-power release's own steps join only its stages' keys.
 LP_SCRIPTS     := $(addprefix flow/,recover.tcl scan_reorder.tcl)
-FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS) $(LP_SCRIPTS) flow/handoff.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
+# The derivative's own scripts join only its stages' keys.
+CP_SCRIPTS     := $(addprefix flow/,compact_floorplan.tcl track_profile.tcl)
+FLOW_HELPERS   = $(filter-out $(STAGE_SCRIPTS) $(LP_SCRIPTS) $(CP_SCRIPTS) flow/handoff.tcl flow/picture.tcl,$(wildcard flow/*.tcl))
 
 export FLOW_HOME
 export BUILD_DIR     := $(FLOW_DIR)
@@ -782,6 +784,186 @@ bench-seeds-lp: lp-src
 
 bench-wrap-lp: lp-src
 	$(call bench_wrap,$(LP_RTL_FILES) $(addprefix $(LP_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/lowpower,$(GRADE_PERIOD))
+
+# ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+
+# Release 3.0 is release 2.1 in a smaller outline, with the same function,
+# ports and cycle counts. It lays out release 2.1's netlist, synthesized from
+# the same patched sources, with a floorplan script of its own and
+# compact/settings.tcl after release 2.1's settings. A trial floorplan runs
+# to placement in a folder of its own, with compact/trials/NAME.tcl.
+CP_DIR       := build/compact
+CP_FLOW_DIR  := $(CP_DIR)/flow
+CP_DESIGN    := $(LP_DESIGN)
+CP_SETTINGS  := compact/settings.tcl
+CP_SETTINGS_FILES := $(LP_SETTINGS_FILES) $(CP_SETTINGS)
+CP_TRIAL_DIR  = $(CP_DIR)/trials/$(TRIAL)
+SIGNOFF_CP   := signoff run signoff/hlb_compact.toml
+
+.PHONY: cp-floorplan cp-place cp-tracks cp-cts cp-route cp-finish cp-recover cp-eco \
+        cp-equiv cp-placed-equiv cp-early cp-plan cp-picture cp-views cp-trial checks-cp handoff-cp \
+        bench-cp bench-seeds-cp bench-wrap-cp
+
+# cp_stage NAME, SCRIPT, PREVIOUS_DATABASE, OUTPUTS, DIR, SETTINGS, ENVIRONMENT:
+# a stage of the derivative's flow
+CP_STAGE_INPUTS = $(FLOW_HELPERS) $(LP_SCRIPTS) $(CP_SCRIPTS) $(CP_SETTINGS_FILES) tools/tools.mk \
+                  $(PNR_OPTIONS) $(GRADE_SDC_FILES) $(DONT_USE)
+cp_stage = $(call run_keyed,cp-$(1),$(strip $(5))/$(1).key, \
+  $(2) $(CP_STAGE_INPUTS) $(6) $(3), \
+  $(4), \
+  $(7) BUILD_DIR=$(strip $(5)) NETLIST=$(LP_NETLIST) SDC_FLOW=$(GRADE_SDC_FLOW) GRADE_SETTINGS=$(strip $(6)) \
+    $(call pnr_script,$(2),$(strip $(5))/$(1).log) > /dev/null 2>&1 || { tail -30 $(strip $(5))/$(1).log; exit 1; })
+
+# cp_tracks DIR, SETTINGS: track use per region, layer and gcell column on a
+# global route of the placed database, with its congestion map, and the
+# worst setup path of each path class at SS
+cp_tracks = $(call run_keyed,cp-tracks,$(1)/tracks.key, \
+  scripts/route_measure.tcl scripts/congestion_map.py scripts/path_classes.tcl $(CP_STAGE_INPUTS) $(2) $(1)/3_place.odb, \
+  $(1)/3_place_tracks_summary.txt $(1)/3_place_congestion_map.png $(1)/3_place_classes.txt, \
+  BUILD_DIR=$(1) NETLIST=$(LP_NETLIST) SDC_FLOW=$(GRADE_SDC_FLOW) GRADE_SETTINGS=$(2) \
+    TRACK_DB=$(1)/3_place.odb TRACK_PREFIX=$(1)/3_place_tracks \
+    $(call pnr_script,scripts/route_measure.tcl,$(1)/tracks.log) > /dev/null 2>&1 \
+    || { tail -30 $(1)/tracks.log; exit 1; }; \
+  python3 scripts/congestion_map.py $(1)/3_place_tracks_gcells.csv --def $(1)/3_place.def \
+    --output $(1)/3_place_congestion_map.png >> $(1)/tracks.log 2>&1 || { tail -10 $(1)/tracks.log; exit 1; }; \
+  TRACK_DB=$(1)/3_place.odb MEASURE_DB=$(1)/3_place.odb MEASURE_PREFIX=$(1)/3_place \
+    BUILD_DIR=$(1) NETLIST=$(LP_NETLIST) SDC_FLOW=$(GRADE_SDC_FLOW) GRADE_SETTINGS=$(2) \
+    $(call pnr_script,scripts/path_classes.tcl,$(1)/classes.log) > /dev/null 2>&1 \
+    || { tail -30 $(1)/classes.log; exit 1; })
+
+cp-trial: lp-synth
+	@[ -f compact/trials/$(TRIAL).tcl ] || { echo "cp-trial: no compact/trials/$(TRIAL).tcl (TRIAL=$(TRIAL))"; exit 1; }
+	$(call cp_stage,floorplan,flow/compact_floorplan.tcl,$(LP_NETLIST),$(CP_TRIAL_DIR)/2_floorplan.odb, \
+	  $(CP_TRIAL_DIR),compact/trials/$(TRIAL).tcl)
+	$(call cp_stage,place,flow/place.tcl,$(CP_TRIAL_DIR)/2_floorplan.odb, \
+	  $(CP_TRIAL_DIR)/3_place.odb $(CP_TRIAL_DIR)/3_place.def $(CP_TRIAL_DIR)/3_place.v, \
+	  $(CP_TRIAL_DIR),compact/trials/$(TRIAL).tcl)
+	$(call cp_tracks,$(CP_TRIAL_DIR),compact/trials/$(TRIAL).tcl)
+
+cp-floorplan: lp-synth
+	$(call cp_stage,floorplan,flow/compact_floorplan.tcl,$(LP_NETLIST),$(CP_FLOW_DIR)/2_floorplan.odb, \
+	  $(CP_FLOW_DIR),$(CP_SETTINGS))
+
+cp-place: cp-floorplan
+	$(call cp_stage,place,flow/place.tcl,$(CP_FLOW_DIR)/2_floorplan.odb, \
+	  $(CP_FLOW_DIR)/3_place.odb $(CP_FLOW_DIR)/3_place.def $(CP_FLOW_DIR)/3_place.v,$(CP_FLOW_DIR),$(CP_SETTINGS))
+
+cp-tracks: cp-place
+	$(call cp_tracks,$(CP_FLOW_DIR),$(CP_SETTINGS))
+
+cp-cts: cp-place
+	$(call cp_stage,cts,flow/cts.tcl,$(CP_FLOW_DIR)/3_place.odb,$(CP_FLOW_DIR)/4_cts.odb,$(CP_FLOW_DIR),$(CP_SETTINGS))
+
+cp-route: cp-cts
+	$(call cp_stage,route,flow/route.tcl,$(CP_FLOW_DIR)/4_cts.odb,$(CP_FLOW_DIR)/5_route.odb,$(CP_FLOW_DIR),$(CP_SETTINGS))
+
+cp-finish: cp-route
+	$(call cp_stage,finish,flow/finish.tcl,$(CP_FLOW_DIR)/5_route.odb, \
+	  $(CP_FLOW_DIR)/6_final.odb $(CP_FLOW_DIR)/6_final.def $(CP_FLOW_DIR)/6_final.v,$(CP_FLOW_DIR),$(CP_SETTINGS))
+
+cp-recover: cp-finish
+	$(call cp_stage,recover,flow/recover.tcl,$(CP_FLOW_DIR)/6_final.odb, \
+	  $(CP_FLOW_DIR)/6_recover.odb $(CP_FLOW_DIR)/6_recover.def $(CP_FLOW_DIR)/6_recover.v,$(CP_FLOW_DIR),$(CP_SETTINGS))
+
+# The derivative's stages time the port budgets as the sign-off does, so its
+# ECO repairs hold to a small target without a pad for a difference.
+CP_ECO_SETTINGS    := $(CP_FLOW_DIR)/eco_settings.txt
+CP_ECO_HOLD_TARGET ?= 2
+CP_PICTURE         := $(CP_FLOW_DIR)/$(TOP)_compact_layout.png
+
+cp-eco: cp-recover
+	@mkdir -p $(CP_FLOW_DIR) && echo "ECO_HOLD_TARGET=$(CP_ECO_HOLD_TARGET)" > $(CP_ECO_SETTINGS)
+	$(call cp_stage,eco,flow/eco.tcl,$(CP_FLOW_DIR)/6_recover.odb $(CP_FLOW_DIR)/6_recover.def $(CP_ECO_SETTINGS), \
+	  $(CP_FLOW_DIR)/7_eco.odb $(CP_FLOW_DIR)/7_eco.def $(CP_FLOW_DIR)/7_eco.v,$(CP_FLOW_DIR),$(CP_SETTINGS), \
+	  ECO_START=6_recover ECO_HOLD_TARGET=$(CP_ECO_HOLD_TARGET))
+	$(call gds_stage,7_eco,$(CP_FLOW_DIR))
+
+# Equivalence with release 2.1's RTL, of the final netlist and in CI of the
+# placed one
+cp-equiv: cp-eco
+	$(call lp_equiv,cp-equiv,compact,$(CP_FLOW_DIR)/7_eco.v)
+
+cp-placed-equiv: cp-place
+	$(call lp_equiv,cp-placed-equiv,compact_placed,$(CP_FLOW_DIR)/3_place.v)
+
+cp-early: cp-place
+	$(SIGNOFF_CP) --early $(CP_FLOW_DIR)/3_place.def --out build/signoff/ci_compact_early
+
+CP_CHECK_ENV := export NETLIST=$(LP_NETLIST) GRADE_SETTINGS=$(CP_SETTINGS);
+
+cp-plan: cp-place
+	@[ -n "$(PLAN_CHECK)" ] || { echo "cp-plan: no scripts/check_plan.* script"; exit 1; }
+	$(CP_CHECK_ENV) $(call run_script,$(PLAN_CHECK),$(CP_FLOW_DIR)/3_place.def)
+
+cp-picture: cp-eco
+	$(call run_keyed,cp-picture,$(CP_FLOW_DIR)/picture.key, \
+	  flow/grade_picture.py $(CP_FLOW_DIR)/7_eco.def, \
+	  $(CP_PICTURE), \
+	  klayout -zz -rd def_path=$(CP_FLOW_DIR)/7_eco.def -rd lef_dir=$(PLATFORM_DIR)/lef \
+	    -rd png=$(CP_PICTURE) -rd gated=1 -r flow/grade_picture.py > $(CP_FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(CP_FLOW_DIR)/picture.log; exit 1; })
+	cp $(CP_PICTURE) doc/$(TOP)_compact_layout.png
+
+checks-cp: cp-eco
+	$(call own_checks,7_eco,$(CP_DESIGN),signoff/hlb_compact.toml,$(CHECKS_DIR)/compact,$(CP_FLOW_DIR),$(CP_CHECK_ENV))
+
+# The derivative's hand-off views, in a folder of their own. Its abstract and
+# pin order are its own, committed in views/compact/ by make cp-views, and
+# the sign-off holds the built ones equal to them.
+CP_VIEWS_DIR      := $(CP_DIR)/handoff
+CP_VIEWS_OUTPUTS   = $(subst $(VIEWS_DIR)/,$(CP_VIEWS_DIR)/,$(VIEWS_OUTPUTS))
+CP_VIEWS_COMMITTED := views/compact/$(TOP).lef views/compact/$(TOP)_pin_order.txt
+
+handoff-cp: cp-eco
+	$(call run_keyed,handoff-cp,$(CP_VIEWS_DIR)/handoff.key, \
+	  $(VIEWS_SCRIPTS) $(FLOW_HELPERS) $(CP_SETTINGS_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl \
+	  $(CP_FLOW_DIR)/7_eco.odb $(CP_FLOW_DIR)/7_eco.def $(CP_FLOW_DIR)/7_eco.gds, \
+	  $(CP_VIEWS_OUTPUTS), \
+	  rm -rf $(CP_VIEWS_DIR) && mkdir -p $(CP_VIEWS_DIR) && \
+	  cp $(CP_FLOW_DIR)/7_eco.gds $(CP_VIEWS_DIR)/$(TOP).gds && \
+	  export VIEWS_STAGE=7_eco VIEWS_DIR=$(CP_VIEWS_DIR) BUILD_DIR=$(CP_FLOW_DIR) NETLIST=$(LP_NETLIST) \
+	         SDC_FLOW=$(GRADE_SDC_FLOW) GRADE_SETTINGS=$(CP_SETTINGS); \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit views/parasitics.tcl \
+	    > $(CP_VIEWS_DIR)/parasitics.log 2>&1 || { tail -30 $(CP_VIEWS_DIR)/parasitics.log; exit 1; }; \
+	  $(call cp_view_step,views/abstract.tcl,abstract); \
+	  for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner $(call cp_view_step,views/constraints.tcl,constraints_$${mode}_$$corner); \
+	  done; done; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    CORNER=$$corner $(call cp_view_step,flow/handoff.tcl,handoff_$$corner); \
+	  done)
+	@for file in $(CP_VIEWS_COMMITTED); do \
+	  cmp -s $$file $(CP_VIEWS_DIR)/$$(basename $$file) \
+	    || echo "handoff-cp: $(CP_VIEWS_DIR)/$$(basename $$file) differs from the committed $$file"; \
+	done
+
+cp_view_step = $(call pnr_script,$(1),$(CP_VIEWS_DIR)/$(2).log) > /dev/null 2>&1 \
+  || { tail -30 $(CP_VIEWS_DIR)/$(2).log; exit 1; }
+
+# Copies the built abstract and pin order into views/compact/, to commit
+# with a new layout
+cp-views: handoff-cp
+	@mkdir -p views/compact
+	cp $(CP_VIEWS_DIR)/$(TOP).lef $(CP_VIEWS_DIR)/$(TOP)_pin_order.txt views/compact/
+
+# The bench is release 2.1's, on its sources, with the derivative's own runs
+# added.
+CP_EXTRA_RUNS = $(LP_EXTRA_RUNS)
+
+bench-cp: lp-src
+	$(call bench_runs,$(CP_DESIGN),$(LP_BENCH_FILES),$(BENCH_DIR)/compact,$(CP_EXTRA_RUNS),$(GRADE_PERIOD))
+
+bench-seeds-cp: lp-src
+	@mkdir -p $(BENCH_DIR)/compact
+	@printf '%s\n' $(LP_BENCH_FILES) "-v $(CELL_MODELS)" > $(BENCH_DIR)/compact/seeds.f
+	@$(call sim_test,$(BENCH_DIR)/compact/seeds.f,$(BENCH_TOP),+test=seeds +first_seed=33 +last_seed=96 $(GRADE_PERIOD)) \
+	  > $(BENCH_DIR)/compact/seeds_33_96.log 2>&1; status=$$?; \
+	grep -E '^(seed|FIGURE)' $(BENCH_DIR)/compact/seeds_33_96.log; exit $$status
+
+bench-wrap-cp: lp-src
+	$(call bench_wrap,$(LP_RTL_FILES) $(addprefix $(LP_SRC)/,$(SIM_MODELS) $(WRAP_FILES) $(BENCH_BINDS)),$(BENCH_DIR)/compact,$(GRADE_PERIOD))
 
 # ----------------------------------------------------------------------------
 # Hand-off views

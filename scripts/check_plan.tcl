@@ -183,6 +183,10 @@ proc setting {name} {
   return [$::settings_interp eval [list set $name]]
 }
 
+proc has_setting {name} {
+  return [$::settings_interp eval [list info exists $name]]
+}
+
 set dbu  [$block getDbUnitsPerMicron]
 set tech [[$block getDataBase] getTech]
 set die  [$block getDieArea]
@@ -239,10 +243,37 @@ run_check utilization {
   set sizes [format "netlist cells %.0f um2, taps %.0f um2, macros %.0f um2, core %.0f um2" \
     $synthesized_area $tap_area $macro_area $core_area]
 
+  # The compact derivative has an outline of its own, bounded by a die area
+  # and an aspect range, long side east-west. Its utilization is recorded.
+  set compact_outline [expr {[has_setting compact_outline] && [setting compact_outline]}]
+
   # A speed grade keeps release 1.0's outline, so its utilization is what
   # that outline gives. It is recorded, and the core must be the frozen one.
   set fixed_outline [$::settings_interp eval {expr {[info exists grade_outline_fixed] && $grade_outline_fixed}}]
-  if {$fixed_outline} {
+  if {$compact_outline} {
+    set area_limit [setting compact_die_area]
+    set aspect_range [setting compact_die_aspect_range]
+    lassign $aspect_range aspect_low aspect_high
+    if {![string is double -strict $area_limit] || $area_limit <= 0} {
+      error "compact_die_area is $area_limit"
+    }
+    if {[llength $aspect_range] != 2 || ![string is double -strict $aspect_low]
+        || ![string is double -strict $aspect_high] || $aspect_low > $aspect_high} {
+      error "compact_die_aspect_range is {$aspect_range}"
+    }
+    set die_width [microns [$die dx]]
+    set die_height [microns [$die dy]]
+    if {$die_height <= 0} {
+      error "the die has no area"
+    }
+    set die_area [expr {$die_width * $die_height}]
+    set aspect [expr {$die_width / $die_height}]
+    set passed [expr {$die_area <= $area_limit && $die_width > $die_height
+                      && $aspect >= $aspect_low && $aspect <= $aspect_high}]
+    report utilization $passed \
+      [format "%.1f%% at synthesis size, %.1f%% as placed, recorded (%s; die %.2f x %.2f um, %.0f um2 of at most %.0f um2, width over height %.3f, range %.2f to %.2f)" \
+        $outline $placed $sizes $die_width $die_height $die_area $area_limit $aspect $aspect_low $aspect_high]
+  } elseif {$fixed_outline} {
     lassign [setting core_frozen] frozen_width frozen_height
     set passed [expr {abs([microns [$core dx]] - $frozen_width) < 0.001
                       && abs([microns [$core dy]] - $frozen_height) < 0.001}]
@@ -396,6 +427,7 @@ run_check keepouts {
 # ----------------------------------------------------------------------------
 
 set edge_pins {N {} S {} W {} E {}}
+set pin_places [dict create]
 
 run_check pin_sides {
   set problems {}
@@ -444,6 +476,9 @@ run_check pin_sides {
       } elseif {[$box xMax] >= [$die xMax]} {
         set side E
         set position [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {$side ne ""} {
+        dict lappend pin_places $name [list $side $layer $position]
       }
       if {$side eq ""} {
         lappend problems "$name off the die edge"
@@ -507,9 +542,173 @@ run_check pin_order {
   if {$ports == 0} {
     error "no placed pin to order"
   }
+  set figure "$ports ports grouped on their edges, core ports in index order west to east"
 
-  verdict pin_order $problems \
-    "$ports ports grouped on their edges, core ports in index order west to east"
+  # Edges, layers and ranks of a committed pin order
+  if {[has_setting plan_pin_order]} {
+    set reference_file [setting plan_pin_order]
+    if {[catch {open $reference_file} handle]} {
+      error "reference pin order: $handle"
+    }
+    set lines [split [read $handle] \n]
+    close $handle
+
+    set reference [dict create]
+    set reference_edges {N {} S {} W {} E {}}
+    set line_number 0
+    foreach line $lines {
+      incr line_number
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      set fields [regexp -all -inline {\S+} $line]
+      lassign $fields edge rank name layer x y
+      if {[llength $fields] != 6 || $edge ni {north south west east}
+          || ![string is integer -strict $rank] || ![string is double -strict $x]
+          || ![string is double -strict $y]} {
+        error "$reference_file line $line_number does not parse: $line"
+      }
+      if {[dict exists $reference $name]} {
+        error "$reference_file line $line_number repeats $name"
+      }
+      set side [string toupper [string index $edge 0]]
+      dict set reference $name [list $side $layer $rank]
+      dict lappend reference_edges $side [list $rank $name]
+    }
+    if {[dict size $reference] == 0} {
+      error "$reference_file holds no pin"
+    }
+    dict for {side entries} $reference_edges {
+      set ranks [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 0}]
+      for {set index 0} {$index < [llength $ranks]} {incr index} {
+        if {[lindex $ranks $index] != $index} {
+          error "$reference_file ranks on edge $side do not run 0 to [expr {[llength $ranks] - 1}]"
+        }
+      }
+    }
+
+    # Edge and layer of each pin
+    set along {N {} S {} W {} E {}}
+    dict for {name places} $pin_places {
+      if {![dict exists $reference $name]} {
+        lappend problems "$name not in the reference pin order"
+        continue
+      }
+      if {[llength $places] != 1} {
+        lappend problems "$name has [llength $places] shapes on the edges"
+        continue
+      }
+      lassign [lindex $places 0] side layer position
+      lassign [dict get $reference $name] reference_side reference_layer
+      if {$side ne $reference_side} {
+        lappend problems "$name on edge $side, reference $reference_side"
+        continue
+      }
+      if {$layer ne $reference_layer} {
+        lappend problems "$name on $layer at edge $side, reference $reference_layer"
+      }
+      dict lappend along $side [list $position $name]
+    }
+    dict for {name entry} $reference {
+      if {![dict exists $pin_places $name]} {
+        lappend problems "$name of the reference not placed on an edge"
+      }
+    }
+
+    # Order of the pins that share an edge with the reference
+    dict for {side pins} $along {
+      set placed [lsort -integer -index 0 $pins]
+      set names [lmap pin $placed {lindex $pin 1}]
+      set expected {}
+      foreach entry [lsort -integer -index 0 [dict get $reference_edges $side]] {
+        if {[lindex $entry 1] in $names} {
+          lappend expected [lindex $entry 1]
+        }
+      }
+      for {set index 0} {$index < [llength $names]} {incr index} {
+        set name [lindex $names $index]
+        if {$index > 0 && [lindex $placed $index 0] == [lindex $placed $index-1 0]} {
+          lappend problems "[lindex $names $index-1] and $name at one position on edge $side"
+        }
+        if {$name ne [lindex $expected $index]} {
+          lappend problems "$name out of order on edge $side, rank $index, reference rank [lindex [dict get $reference $name] 2]"
+        }
+      }
+    }
+    append figure ", [dict size $reference] pins on the edges and layers and in the order of $reference_file"
+  }
+
+  verdict pin_order $problems $figure
+}
+
+# ----------------------------------------------------------------------------
+# Pin pitch per edge and layer
+# ----------------------------------------------------------------------------
+
+# Only a level that sets the pitch is held to it. Release 1.2's west and east
+# pins, which releases 1.0 to 2.1 keep, are 0.256 um apart on M6.
+if {[has_setting plan_pin_pitch]} {
+  run_check pin_pitch {
+    set limit [setting plan_pin_pitch]
+    if {![string is double -strict $limit] || $limit <= 0} {
+      error "plan_pin_pitch is $limit"
+    }
+    set limit_dbu [expr {round($limit * $dbu)}]
+
+    set layer_pins [dict create]
+    dict for {name places} $pin_places {
+      foreach place $places {
+        lassign $place side layer position
+        dict lappend layer_pins "$side $layer" $position
+      }
+    }
+    if {[dict size $layer_pins] == 0} {
+      error "no placed pin"
+    }
+
+    # The limit holds for the mean pitch along each edge and layer. Pins sit
+    # on routing tracks, so two neighbours may stand closer by up to one
+    # track, but never closer than the limit rounded down to the track pitch.
+    set passed 1
+    set figures {}
+    foreach side {N S W E} {
+      foreach key [lsort [dict keys $layer_pins "$side *"]] {
+        set positions [lsort -integer [dict get $layer_pins $key]]
+        if {[llength $positions] < 2} {
+          continue
+        }
+        set layer [$tech findLayer [lindex $key 1]]
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          error "layer [lindex $key 1] has no track grid"
+        }
+        if {$side in {N S}} {
+          lassign [$grid getGridPatternX 0] origin count step
+        } else {
+          lassign [$grid getGridPatternY 0] origin count step
+        }
+        set floor_dbu [expr {int($limit_dbu / $step) * $step}]
+        set gap [expr {[lindex $positions 1] - [lindex $positions 0]}]
+        foreach previous [lrange $positions 0 end-1] next [lrange $positions 1 end] {
+          set gap [expr {min($gap, $next - $previous)}]
+        }
+        set mean [expr {double([lindex $positions end] - [lindex $positions 0]) / ([llength $positions] - 1)}]
+        set figure [format "%s mean %.3f smallest %.3f" $key [microns $mean] [microns $gap]]
+        if {$mean < $limit_dbu} {
+          set passed 0
+          append figure " (mean below)"
+        }
+        if {$gap < $floor_dbu} {
+          set passed 0
+          append figure [format " (below %.3f)" [microns $floor_dbu]]
+        }
+        lappend figures $figure
+      }
+    }
+
+    report pin_pitch $passed \
+      "pitch per edge and layer in um [join $figures {, }], limit $limit um"
+  }
 }
 
 # ----------------------------------------------------------------------------

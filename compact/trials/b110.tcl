@@ -1,0 +1,11 @@
+# ============================================================================
+# b110.tcl : trial floorplan, aspect 1.10 with 10 um channels
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. settings.tcl]
+
+set compact_die_aspect 1.10
+set bank_channel       10.0
+set next_ticket_site   north_west
+set now_serving_site   south_centre
+set stream_pin_gap     0.0

@@ -1,0 +1,11 @@
+# ============================================================================
+# c105.tcl : trial floorplan, aspect 1.05 with 9 um channels
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. settings.tcl]
+
+set compact_die_aspect 1.05
+set bank_channel       9.0
+set next_ticket_site   north_west
+set now_serving_site   south_centre
+set stream_pin_gap     0.0
