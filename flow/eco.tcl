@@ -28,8 +28,10 @@ read_db $build_dir/$start_stage.odb
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
 set ::clock_tree_built 1
-read_constraints $sdc_flow
-set_propagated_clock [all_clocks]
+if {!$port_timing_parasitics_first} {
+  read_constraints $sdc_flow
+  set_propagated_clock [all_clocks]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -68,6 +70,18 @@ proc extract_and_count {def spef} {
   }
   foreach corner [dict keys $::corners] {
     read_spef -corner $corner $spef
+  }
+
+  # As in the sign-off, the constraints follow each SPEF, so that the port
+  # budgets take their reference register on the extracted tree. A second
+  # read replaces that register. The SPEF is read once more, because a load
+  # set after the first arrival query reaches the timer only through it.
+  if {$::port_timing_parasitics_first} {
+    read_constraints $::sdc_flow
+    set_propagated_clock [all_clocks]
+    foreach corner [dict keys $::corners] {
+      read_spef -corner $corner $spef
+    }
   }
   set ::setup_slack [worst_slack -max]
   set ::hold_slack  [worst_slack -min]

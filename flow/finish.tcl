@@ -10,8 +10,10 @@ read_db $build_dir/5_route.odb
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
 set ::clock_tree_built 1
-read_constraints $sdc_flow
-set_propagated_clock [all_clocks]
+if {!$port_timing_parasitics_first} {
+  read_constraints $sdc_flow
+  set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -37,6 +39,15 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/6_f
 # ----------------------------------------------------------------------------
 
 extract_parasitics {*}$extract_timing_options -ext_model_file $platform_dir/rcx_patterns.rules
+
+# The constraints follow the extraction, as in the sign-off, so that the
+# port budgets take their reference register on the extracted tree. The
+# extraction runs again for the loads that they set.
+if {$port_timing_parasitics_first} {
+  read_constraints $sdc_flow
+  set_propagated_clock [all_clocks]
+  extract_parasitics {*}$extract_timing_options -ext_model_file $platform_dir/rcx_patterns.rules
+}
 puts "setup at ss, hold at ss and ff, extracted:"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -10,8 +10,10 @@ read_db $build_dir/6_final.odb
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
 set ::clock_tree_built 1
-read_constraints $sdc_flow
-set_propagated_clock [all_clocks]
+if {!$port_timing_parasitics_first} {
+  read_constraints $sdc_flow
+  set_propagated_clock [all_clocks]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -49,6 +51,17 @@ proc extract {def spef} {
   foreach corner [dict keys $::corners] {
     read_spef -corner $corner $spef
   }
+
+  # The constraints follow the SPEF, so that the port budgets take their
+  # reference register on the extracted tree, and the SPEF is read once
+  # more for the loads that they set.
+  if {$::port_timing_parasitics_first} {
+    read_constraints $::sdc_flow
+    set_propagated_clock [all_clocks]
+    foreach corner [dict keys $::corners] {
+      read_spef -corner $corner $spef
+    }
+  }
 }
 
 # Share of SLVT among the standard cells, fill, decap and taps left out
@@ -77,6 +90,87 @@ proc report_figures {label} {
   puts [format "recover: %-6s setup ss %6.1f ps, hold ss %6.1f ps, hold ff %6.1f ps, SLVT %.2f%%, %d limit faults" \
     $label [worst_slack -max -scene ss] [worst_slack -min -scene ss] [worst_slack -min -scene ff] \
     [slvt_share] [llength [limit_violations]]]
+}
+
+# ----------------------------------------------------------------------------
+# Timer figures
+# ----------------------------------------------------------------------------
+
+# With recover_public_commands the stage reads each figure from a report
+# command and calls no internal function of the timer. At 0 it keeps the
+# internal functions that release 2.1 was built with, so that the release
+# rebuilds the same database. Each gives the same figure as its report:
+#   sta::sta_to_db_inst, the database instance of a timer cell, which the
+#   database also finds by the cell's full name.
+#   sta::instance_power at the command scene, which is the setup corner. The
+#   report prints 17 digits, which give back the same double.
+#   sta::find_equiv_cells, after sta::make_equiv_cells, the cells of one
+#   function by area and then by name. The report leaves out restricted
+#   cells and lists by leakage, so its names are sorted again. Of a
+#   restricted master it lists only the master, but the layout holds none.
+#   sta::max_slew_check_slack_limit and max_capacitance_check_slack_limit,
+#   the worst ratio of slack to limit. The report prints that pin's slack
+#   and limit in full, and their ratio is the same double.
+proc db_instance {cell} {
+  if {$::recover_public_commands} {
+    return [[ord::get_db_block] findInst [get_full_name $cell]]
+  }
+  sta::sta_to_db_inst $cell
+}
+
+# Total power of each cell in turn, in W. A report takes about 3 ms, so the
+# cells share one. It escapes the brackets inside a name, and the JSON
+# doubles each backslash, so names are compared without them.
+proc cell_powers {cells} {
+  if {!$::recover_public_commands} {
+    return [lmap cell $cells {lindex [sta::instance_power $cell [sta::cmd_scene]] 3}]
+  }
+  tee -quiet -variable text [list report_power -instances $cells -scene [lindex [dict keys $::corners] 0] \
+    -digits 16 -format json]
+  set totals [dict create]
+  foreach {match name total} [regexp -all -inline {"name": "([^"]+)",[^\}]*"total": ([-+.e0-9]+)} $text] {
+    dict set totals [string map {\\ {}} $name] $total
+  }
+  lmap cell $cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {![dict exists $totals $name]} {
+      error "report_power gave no total for $name"
+    }
+    dict get $totals $name
+  }
+}
+
+# Names of the cells of the same function as a master, itself included
+proc equivalent_cells {master} {
+  if {!$::recover_public_commands} {
+    return [lmap cell [sta::find_equiv_cells [lindex [get_lib_cells */$master] 0]] {$cell name}]
+  }
+  if {![dict exists $::equivalents $master]} {
+    tee -quiet -variable text [list report_equiv_cells $master]
+    if {![regexp {The following (\d+) cells are equivalent to} $text -> count]} {
+      error "report_equiv_cells gave no list for $master"
+    }
+    set names [regexp -all -inline -line {^\S+_ASAP7_75t_\S+(?=\s+[0-9.]+\s)} $text]
+    if {[llength $names] != $count} {
+      error "report_equiv_cells listed $count cells for $master and [llength $names] were read"
+    }
+    dict set ::equivalents $master [lsort $names]
+  }
+  dict get $::equivalents $master
+}
+set equivalents [dict create]
+
+# Worst ratio of slack to limit over all pins, for max_slew or
+# max_capacitance
+proc limit_share {kind} {
+  if {!$::recover_public_commands} {
+    return [sta::${kind}_check_slack_limit]
+  }
+  tee -quiet -variable text [list report_check_types -$kind -digits 20 -no_line_splits]
+  if {![regexp -line {^\S+\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)$} $text -> limit slack]} {
+    error "report_check_types gave no worst $kind pin: $text"
+  }
+  expr {$slack / $limit}
 }
 
 extract $build_dir/6_final.def $build_dir/6_recover_before.spef
@@ -248,7 +342,7 @@ proc restore_hold_paths {floor} {
         if {[llength $cell] == 0} {
           continue
         }
-        set inst [sta::sta_to_db_inst $cell]
+        set inst [db_instance $cell]
         if {$inst eq "NULL"} {
           continue
         }
@@ -304,8 +398,7 @@ proc smaller_cells {master} {
   set width [[$::db findMaster $master] getWidth]
   set rank  [threshold_rank $master]
   set choices {}
-  foreach equivalent [sta::find_equiv_cells [lindex [get_lib_cells */$master] 0]] {
-    set name [$equivalent name]
+  foreach name [equivalent_cells $master] {
     set other [$::db findMaster $name]
     if {$name eq $master || $other eq "NULL" || [restricted $name]
         || ![regexp {_ASAP7_75t_(R|L|SL)$} $name]} {
@@ -345,21 +438,24 @@ proc pin_figures {inst} {
 }
 
 if {$recover_swap} {
-  sta::make_equiv_cells [get_libs *]
+  if {!$recover_public_commands} {
+    sta::make_equiv_cells [get_libs *]
+  }
   set slew_ceiling [expr {(1.0 - $recover_slew_margin / 100.0) * $recover_slew_limit}]
   set setup_goal [expr {min($recover_setup_margin, [worst_slack -max])}]
   set hold_goal  [expr {min($recover_hold_margin, $hold_before)}]
-  set slew_goal        [expr {min($recover_slew_margin / 100.0, [sta::max_slew_check_slack_limit])}]
-  set capacitance_goal [expr {min($recover_slew_margin / 100.0, [sta::max_capacitance_check_slack_limit])}]
-  set candidates {}
+  set slew_goal        [expr {min($recover_slew_margin / 100.0, [limit_share max_slew])}]
+  set capacitance_goal [expr {min($recover_slew_margin / 100.0, [limit_share max_capacitance])}]
+  set free {}
   foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
-    if {[[sta::sta_to_db_inst $inst] isDoNotTouch] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master]
+    if {[[db_instance $inst] isDoNotTouch] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master]
         || [regexp {^(FILL|DECAP|TAP)} $master]} {
       continue
     }
-    lappend candidates [list [lindex [sta::instance_power $inst [sta::cmd_scene]] 3] $inst $master]
+    lappend free $inst
   }
+  set candidates [lmap inst $free power [cell_powers $free] {list $power $inst [get_property $inst ref_name]}]
   set swaps 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate power inst master
@@ -374,9 +470,9 @@ if {$recover_swap} {
       lassign [pin_figures $inst] setup hold slew
       if {$setup >= $recover_setup_margin && $hold >= $hold_goal && $slew <= $slew_bound
           && [worst_slack -max] >= $setup_goal && [worst_slack -min] >= $hold_goal
-          && [sta::max_slew_check_slack_limit] >= $slew_goal
-          && [sta::max_capacitance_check_slack_limit] >= $capacitance_goal
-          && [lindex [sta::instance_power $inst [sta::cmd_scene]] 3] < $power} {
+          && [limit_share max_slew] >= $slew_goal
+          && [limit_share max_capacitance] >= $capacitance_goal
+          && [cell_powers [list $inst]] < $power} {
         set kept_master 0
         incr swaps
         break
@@ -404,7 +500,7 @@ if {$recovered} {
         continue
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set inst [db_instance [get_cells -of_objects $driver]]
         if {$inst ne "NULL"} {
           incr restored [restore $inst]
         }

@@ -52,6 +52,20 @@ proc check_overflow {stage} {
   }
 }
 
+# Parasitics of the global routes. The first global route is timed with the
+# constraints read above, on a tree without wires. With
+# port_timing_parasitics_first they are read again on each estimate, which
+# replaces the port budgets' reference register by one chosen on the routed
+# tree, and the estimate follows once more for the loads that they set.
+proc estimate_routes {} {
+  estimate_parasitics -global_routing
+  if {$::port_timing_parasitics_first} {
+    read_constraints $::sdc_flow
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -63,7 +77,7 @@ check_overflow placement
 # Timing repair on the global routes
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
+estimate_routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
@@ -81,13 +95,13 @@ check_overflow repair
 # Hold is therefore repaired again on the routes that detailed routing will
 # follow, which adds about 2,200 hold cells, and the design is routed
 # globally once more.
-estimate_parasitics -global_routing
+estimate_routes
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
 global_route -allow_congestion -congestion_report_file $build_dir/5_route_congestion.rpt
 check_overflow rerouted
-estimate_parasitics -global_routing
+estimate_routes
 puts "hold on the kept global routes, ss and ff:"
 report_worst_slack -min -digits 1
 

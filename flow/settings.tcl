@@ -206,6 +206,13 @@ set route_adjustments {M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 # a smaller one on each global route.
 set route_hold_margin 5
 
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the constraints are read. With 1 the routing, finish,
+# recovery and ECO stages read them on wired parasitics and then read the
+# parasitics again, as the sign-off does. With 0 the routed stages choose
+# that register on a clock tree without wires.
+set port_timing_parasitics_first 0
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
@@ -239,6 +246,10 @@ set recover_resize       1
 
 # The kit's Liberty gives every output a slew limit of 320 ps.
 set recover_slew_limit   320
+
+# With 1 the stage takes its cell power, equivalent cells and worst limit
+# figures from report commands instead of the timer's internal functions.
+set recover_public_commands 0
 
 # ----------------------------------------------------------------------------
 # Speed grade
