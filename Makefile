@@ -93,7 +93,7 @@ run_script = case $(1) in *.py) python3 $(1) $(2) ;; *.tcl) tclsh $(1) $(2) ;; *
 .PHONY: cells synth floorplan place cts route finish picture eco handoff model bench bench-wrap \
         equiv early plan ci ci-function ci-place ci-equiv ci-early ci-plan \
         ci-grade-place ci-grade-equiv ci-grade-early ci-grade-plan \
-        ci-lp-place ci-lp-equiv ci-lp-early ci-lp-plan \
+        ci-lp-place ci-lp-equiv ci-lp-early ci-lp-plan ci-cp-place ci-cp-equiv ci-cp-early ci-cp-plan \
         checks signoff clean versions
 
 # ----------------------------------------------------------------------------
@@ -897,12 +897,15 @@ cp-plan: cp-place
 	@[ -n "$(PLAN_CHECK)" ] || { echo "cp-plan: no scripts/check_plan.* script"; exit 1; }
 	$(CP_CHECK_ENV) $(call run_script,$(PLAN_CHECK),$(CP_FLOW_DIR)/3_place.def)
 
-cp-picture: cp-eco
+# The picture is drawn at the scale of release 2.1's, so that the two stand
+# side by side in the README.
+cp-picture: cp-eco lp-eco
 	$(call run_keyed,cp-picture,$(CP_FLOW_DIR)/picture.key, \
-	  flow/grade_picture.py $(CP_FLOW_DIR)/7_eco.def, \
+	  flow/grade_picture.py $(CP_FLOW_DIR)/7_eco.def $(LP_FLOW_DIR)/7_eco.def, \
 	  $(CP_PICTURE), \
 	  klayout -zz -rd def_path=$(CP_FLOW_DIR)/7_eco.def -rd lef_dir=$(PLATFORM_DIR)/lef \
-	    -rd png=$(CP_PICTURE) -rd gated=1 -r flow/grade_picture.py > $(CP_FLOW_DIR)/picture.log 2>&1 \
+	    -rd png=$(CP_PICTURE) -rd gated=1 -rd scale_def=$(LP_FLOW_DIR)/7_eco.def \
+	    -r flow/grade_picture.py > $(CP_FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(CP_FLOW_DIR)/picture.log; exit 1; })
 	cp $(CP_PICTURE) doc/$(TOP)_compact_layout.png
 
@@ -1147,10 +1150,13 @@ plan:
 # ----------------------------------------------------------------------------
 
 # Each check runs on its own, in this order. Those after place need the
-# placed design and fail without it, and those after grade-place need the
-# grade's placed design.
-CI_CHECKS := function place equiv early plan grade-place grade-equiv grade-early grade-plan \
-             lp-place lp-equiv lp-early lp-plan
+# placed design and fail without it, and those after lp-place and cp-place
+# need that level's placed design. The grade's flow (release 2.0) left CI
+# when the compact derivative joined it, to keep CI near 20 minutes: release
+# 2.1 takes the grade's settings and stages and adds its own, so its flow
+# covers the grade's, and make signoff still builds and judges the grade.
+CI_CHECKS := function place equiv early plan lp-place lp-equiv lp-early lp-plan \
+             cp-place cp-equiv cp-early cp-plan
 
 ci-function:
 	@status=0; \
@@ -1187,14 +1193,19 @@ ci-lp-place: lp-place
 ci-lp-equiv: lp-placed-equiv
 ci-lp-early: lp-early
 ci-lp-plan: lp-plan
+ci-cp-place: cp-place
+ci-cp-equiv: cp-placed-equiv
+ci-cp-early: cp-early
+ci-cp-plan: cp-plan
 
 ci:
-	@passed=0; failed=0; placed=1; grade_placed=1; lp_placed=1; \
+	@passed=0; failed=0; placed=1; grade_placed=1; lp_placed=1; cp_placed=1; \
 	for check in $(CI_CHECKS); do \
 	  case $$check in \
-	    function|place|grade-place|lp-place) ready=1 ;; \
+	    function|place|grade-place|lp-place|cp-place) ready=1 ;; \
 	    grade-*) ready=$$grade_placed ;; \
 	    lp-*) ready=$$lp_placed ;; \
+	    cp-*) ready=$$cp_placed ;; \
 	    *) ready=$$placed ;; \
 	  esac; \
 	  if [ $$ready = 0 ]; then \
@@ -1208,6 +1219,7 @@ ci:
 	    [ $$check = place ] && placed=0; \
 	    [ $$check = grade-place ] && grade_placed=0; \
 	    [ $$check = lp-place ] && lp_placed=0; \
+	    [ $$check = cp-place ] && cp_placed=0; \
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

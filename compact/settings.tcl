@@ -44,3 +44,19 @@ set stream_pin_gap      0.5
 # 48 spare clusters, 0.89% of the instances. A pitch of 16.2 um east-west
 # brings them to about 1%.
 set spare_pitch_x 16.2
+
+# ----------------------------------------------------------------------------
+# Routing, finish, recovery and ECO
+# ----------------------------------------------------------------------------
+
+# The stages after the clock tree time the port budgets as the sign-off
+# does, on the wired tree, and the recovery stage reads its figures through
+# report commands.
+set port_timing_parasitics_first 1
+set recover_public_commands      1
+
+# Resizing 10,153 cells routed 18,844 nets again, and at channel 2's south
+# mouth, where M6 is 85% used, the detailed route swung between 68 and 110
+# violations until the stage stopped. Threshold swaps alone move no pin and
+# route no net again.
+set recover_resize 0

@@ -279,3 +279,34 @@ if {$repair_needed} {
     puts [format "eco: hold %.1f ps stays under the target of %.1f ps" $hold_slack $hold_floor]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Port slacks
+# ----------------------------------------------------------------------------
+
+# With the sign-off's order the worst port paths of the final layout are
+# written as this session times them, to be set beside the sign-off's.
+if {$port_timing_parasitics_first} {
+  set handle [open $build_dir/7_eco_ports.txt w]
+  puts $handle [format "%-6s %-5s %-8s %10s  %s" corner check ports "slack ps" "worst path"]
+  foreach {corner check} {ss max ff min} {
+    foreach group {core* hdr_* pt_*} {
+      foreach direction {input output} {
+        set ports [get_ports -quiet $group -filter "direction == $direction"]
+        if {$direction eq "input"} {
+          set paths [find_timing_paths -from $ports -path_delay $check -corner $corner]
+        } else {
+          set paths [find_timing_paths -to $ports -path_delay $check -corner $corner]
+        }
+        if {![llength $paths]} {
+          error "no timed path at the $direction ports $group"
+        }
+        set path [lindex $paths 0]
+        puts $handle [format "%-6s %-5s %-8s %10.3f  %s -> %s" $corner $check "$group [string range $direction 0 end-3]" \
+          [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  close $handle
+}

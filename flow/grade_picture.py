@@ -2,7 +2,7 @@
 # grade_picture.py : placed cells coloured by unit, with macros
 # ============================================================================
 # Run as: klayout -zz -rd def_path=DEF -rd lef_dir=LEF_DIR -rd png=PNG
-#         [-rd gated=1] -r flow/grade_picture.py
+#         [-rd gated=1] [-rd scale_def=DEF] -r flow/grade_picture.py
 
 import glob
 import os
@@ -213,6 +213,26 @@ LEGEND_HEIGHT  = 26
 CAPTION_HEIGHT = 22
 HALO           = 3
 scale = (IMAGE_WIDTH - 2 * MARGIN) / die.width()
+
+# Drawn at the scale of another layout's picture, so that two outlines can be
+# compared side by side, the image is as much narrower as the die.
+scale_def = globals().get("scale_def", "")
+if scale_def:
+    if not os.path.isfile(scale_def):
+        fail(f"no DEF at {scale_def}")
+    units = None
+    area = None
+    with open(scale_def) as handle:
+        for line in handle:
+            if units is None:
+                units = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            area = re.match(r"\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if area:
+                break
+    if not units or not area:
+        fail(f"no UNITS or DIEAREA in {scale_def}")
+    reference_width = (int(area.group(3)) - int(area.group(1))) / float(units.group(1))
+    scale = (IMAGE_WIDTH - 2 * MARGIN) / reference_width
 pixel = 1.0 / scale
 
 layout = db.Layout()
@@ -383,7 +403,8 @@ if os.path.exists(png):
     os.remove(png)
 picture = db.DBox(die.left - MARGIN * pixel, caption_bottom - MARGIN * pixel,
                   die.right + MARGIN * pixel, die.top + MARGIN * pixel)
-view.save_image_with_options(png, IMAGE_WIDTH, round(picture.height() * scale), 0, 2, 0, picture, False)
+view.save_image_with_options(png, round(picture.width() * scale), round(picture.height() * scale), 0, 2, 0,
+                             picture, False)
 if not os.path.isfile(png):
     fail(f"no image written to {png}")
 
