@@ -798,3 +798,189 @@ form.
      - Text corrected to "the same stimulus". The sign-off power check
        simulates the release's own netlist.
      - Sign-off power check (run r15)
+
+4 Findings of the compact derivative
+====================================
+
+The plan of release 3.0 was reviewed before any floorplan was built, by a
+reviewer who had no part in it, from the requirements, the whole plan, the
+specification of releases 1.0 to 2.1 and release 2.1's closure records.
+That review gave C1 to C5. The text of the derivative (HLB Specification,
+section 18.1 to 18.5) was then reviewed from the requirements and that
+section alone, by another reviewer who had no part in it, before the
+derivative's final layout was routed. The cases worked through it were the
+track use against the measured demand, the strips and channels and their
+cells, pin access, the lock and write data paths with derates and the tree,
+the static drop at the new density, and the outline arithmetic, and the
+review gave D1 to D15. The following table gives each finding in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The band model of M4 and M6 gives 129% in release 2.1's south band,
+       which routes clean, because the router also uses M2 and the M6 over
+       the row, so it cannot show which outline fits.
+     - Serious
+     - The outline is chosen from the demand and usable tracks measured per
+       gcell column and layer on release 2.1's route and on each trial
+       floorplan (section 18.2 and 18.3).
+     - Runs r18 and r19; track use of the final layout in run r20
+   * - C2
+     - At 1.05 and 1.10 the end strips (6.8 to 15.2 um) cannot hold
+       release 2.1's west strip (24.7 um with the next-ticket macro).
+     - Serious
+     - The next-ticket macro moves to the north band west of channel 0 in
+       every trial, and the pass-through regions keep 12 um. At 1.25 the
+       strips are 16.04 um with 12 um channels.
+     - Strip track use and density in run r19; hold at FF of the sign-off
+   * - C3
+     - The squarer outlines do not shorten the crossbar, port and lock
+       paths while the cell density rises, and release 2.1 placed at
+       -109 ps.
+     - Serious
+     - No credit is taken. The lock and write data paths are budgeted on
+       each trial and on the chosen placement (sections 18.3 and 18.5).
+     - Placed timing by path class in runs r19 and r20
+   * - C4
+     - At 1.05 the 1,354 south pins stand 0.284 um apart per layer, under
+       the main product's 0.3 um.
+     - Minor
+     - The outline keeps a mean pitch of 0.3 um or more per layer on every
+       edge, which only the 1.25 trial does, and the plan check holds it.
+     - Plan check ``pin_pitch`` (CI, ``make cp-plan``); detailed route
+       without violations in run r20
+   * - C5
+     - The bands assume a centred row, but the row snaps to the 2.16 um
+       grid.
+     - Minor
+     - Bands are computed from the snapped row, and the taller band goes
+       north, where the measured demand is higher.
+     - Floorplan log and section 18.4; run r19
+   * - D1
+     - The placed slacks of the chosen outline differ between the trial
+       table (+11 ps lock stage, -91 ps write data) and the budget (+64
+       and -79 ps), so the lock path's gain is 120 or 173 ps.
+     - Serious
+     - Both are right for their placements: the trial ``a125w`` at 4
+       threads, the chosen layout built later with its final settings at
+       8 threads. Section 18.5 now says so and gives both gains.
+     - Placed timing by class in runs r19 and r20
+   * - D2
+     - The budget of section 18.5 leaves out OCV, the skew between the
+       die's corners after the tree, and hold, and a 5% derate on 866 ps
+       takes 43 ps.
+     - Serious
+     - The figures already carry the constraints' 5% derates. After the
+       tree and repair the stages time the whole design with propagated
+       clocks, and section 18.5 gives the lock path's slack there and the
+       sign-off's setup and hold.
+     - Setup at SS and hold at SS and FF of the stages and of the sign-off
+       (run r20)
+   * - D3
+     - The strip rows of the demand table read as vertical use, which
+       would need 125 to 157 tracks per um, against 64 per um of M3, M5
+       and M7.
+     - Serious
+     - The table gives each region's layers and the size that its wires
+       cross: the strips' 1,326 and 1,267 wires cross their 84 um height
+       on M2, M4 and M6, and their vertical layers peak at 27.9% and
+       17.7%.
+     - Run r18
+   * - D4
+     - The static drop is not bounded: the cells' area shrinks by a factor
+       of 1.33 around an unchanged grid, so release 2.1 must be at
+       9.5 mV or less for the 12.6 mV share.
+     - Serious
+     - Section 18.4 bounds it from release 2.1's 8.0 mV, scaled by 1.33
+       to 10.6 mV with the memory powers of the limits, and the sign-off
+       measures it.
+     - Sign-off ``ir_drop_mv`` (run r20)
+   * - D5
+     - 46% of release 2.1's core on the derivative's gives 54.8%, not
+       53.8%.
+     - Minor
+     - Release 2.1's utilization at synthesis size is 45.2%, not 46%, and
+       the text now says so. The derivative's 53.8% stands.
+     - Plan check ``utilization``
+   * - D6
+     - The requirements fix the outline at 46% utilization, and the
+       derivative reaches 53.8%.
+     - Minor
+     - The derivative's locked limits replace the fixed outline with an
+       area and aspect, and the implementation plan expects about 54%, so
+       the figure is recorded, not held to 46%. Section 18.1 says so.
+     - Plan check ``utilization``
+   * - D7
+     - A band holding a counter macro needs 47.8 um at full use, which the
+       1.05 outline's 49.9 um bands give.
+     - Minor
+     - The bound is restated at release 2.1's 84.5%, 51.8 um, which no
+       outline in the aspect range gives (50.96 um at 1.05).
+     - Run r18
+   * - D8
+     - 596 wires at 59 tracks per um would fill 9 and 10 um channels, yet
+       the trials give 85 and 86%, and two ranges of the text do not match
+       the table.
+     - Minor
+     - The share of channel 2 does not follow its width in the trials, so
+       the text keeps 12 um because narrower channels gained nothing, and
+       the ranges are corrected.
+     - Run r19
+   * - D9
+     - The trials' 80% comes from placement and release 2.1's 84.5% from
+       its clock-tree database, so they are not alike.
+     - Minor
+     - The chosen layout's clock-tree database was measured with the same
+       script: bands at 83.2 and 82.7%, under release 2.1's 84.5%, and no
+       gcell over capacity.
+     - Run r20
+   * - D10
+     - The release unit is placed in both bands.
+     - Minor
+     - The placer puts the release unit's cells at the east end of both
+       bands, as in release 2.1, and its pins lie on the east edge of the
+       south band. The text says so.
+     - Layout picture of the derivative
+   * - D11
+     - The write data path is called die-crossing but is 24 um long,
+       while port 0's pins are at least 115 um from channel 3.
+     - Minor
+     - Section 18.5 names the registers and their places: the placer puts
+       port 0's request registers for bank 6 beside channel 3, so the wire
+       from port 0's pins lies in the port's input budget.
+     - Placed timing by class (run r20); port budgets of the sign-off
+   * - D12
+     - The banks stand off the 2.16 um grid in x.
+     - Minor
+     - None. As in release 2.1 the grid holds in y, where it puts the
+       banks' M4 pins on their tracks, and x snaps to the 0.054 um sites.
+     - Plan check ``macros``; detailed route without violations (run r20)
+   * - D13
+     - Clusters on a 16.2 um grid over 20,760 um2 give about 1.9% spares.
+     - Minor
+     - The clusters keep clear of the macros and their pin strips, and
+       the placement holds 52 clusters, 624 cells, 0.96% of its 64,945
+       instances, which section 18.4 now gives.
+     - Placement log (run r20)
+   * - D14
+     - The clock period is not stated, and the requirements give 850 MHz.
+     - Minor
+     - Section 18.1 keeps release 2.1's 1,000 ps period, as its limits do.
+     - Sign-off setup at SS
+   * - D15
+     - Figures slip: 1,686 wires over 49.92 um at 48.4 per um is 69.8%,
+       not 74.3%; channel 2 needs 10.1 um; the west header pins keep
+       0.302 um with the 3 um gap.
+     - Minor
+     - The worst share and the most wires lie in different columns, which
+       the text now says, 10.1 um is corrected, and the text says that the
+       east header pins need the smaller gap.
+     - Runs r18 and r19

@@ -475,3 +475,78 @@ clocks, and are stitched again in the order of the clock tree's leaves:
 chains 0 to 14 hold 839 or 840 flops on ``clk`` and chain 15 holds 112 on
 ``reg_clk``, 12,710 flops in all. Which chains invert differs from release
 2.0, so the chip's scan patterns must be made for release 2.1's netlist.
+
+16 Release 3.0 compact derivative
+=================================
+
+16.1 Outline and pins
+---------------------
+
+Release 3.0 is release 2.1 in a smaller outline (HLB Specification, section
+18). It has the function, ports, registers, cycle counts and ID revision 5
+of release 2.1, the same clock period, port budgets, latencies and supply
+pins, and routes signals on M2 to M7 with the supplies on M9. The following
+table gives what changes for the chip level.
+
+=========================== ============================ ============================
+Item                        Release 2.1                  Release 3.0
+=========================== ============================ ============================
+Die                         235.44 x 190.08 um           218.16 x 172.80 um
+Area                        44,752 um2                   37,698 um2
+Aspect, width over height   1.2386                       1.2625
+Abstract and pin order      ``views/hlb.lef`` and        ``views/compact/hlb.lef`` and
+                            ``views/hlb_pin_order.txt``  ``views/compact/hlb_pin_order.txt``
+Power, workload at TT       88.5 mW                      90.3 mW
+Block's drop, worse rail    8.0 mV                       10.1 mV
+Scan chains                 Section 15.3                 Section 16.3
+=========================== ============================ ============================
+
+Every pin keeps its edge, its layer and its rank along the edge, so the
+chip level moves pins and changes no order. The north and south pins
+spread over the edge less 3.5 um at each corner, from x = 3.564 to
+214.5 um. The pass-through pins span the bank row, y = 43.26 to 127.12 um
+on both sides. The ingress header pins run from y = 127.79 to 169.21 um on
+the west edge, and the write-back pins from y = 3.56 to 42.64 um on the east
+edge. The mean pitch per layer is 0.303 um or more on every edge, and
+neighbours stand at least 0.256 um apart on M6 and M7 and 0.288 um on M4
+and M5, one routing track under the mean at most.
+
+16.2 Power and drop
+-------------------
+
+The following table gives the power by group on the bench's workload at
+TT, from the sign-off's power check (runs r17 and r20).
+
+=========================== ============ ============
+Group                       Release 2.1  Release 3.0
+=========================== ============ ============
+Macros, assumed             41.2 mW      41.2 mW
+Macros, Liberty             19.1 mW      19.1 mW
+Clock network               4.2 mW       5.0 mW
+Sequential                  10.7 mW      11.0 mW
+Combinational               13.2 mW      14.0 mW
+Total                       88.5 mW      90.3 mW
+=========================== ============ ============
+
+The cells sit a third closer together, so the block's own drop rises from
+8.0 to 10.1 mV at the worse rail, inside its 12.6 mV share of the 3%
+budget. The grid and its supply pins on M9 keep release 2.1's pitch. These
+figures rest on the typical-only views of the macros and are estimates
+(section 13).
+
+16.3 Views and scan
+-------------------
+
+The views of release 3.0 are built into ``build/compact/handoff/`` with the
+files of section 2, by ``make handoff-cp``. The abstract and pin order are
+the derivative's own, and its sign-off holds the built ones equal to the
+committed copies in ``views/compact/``. The Liberty models hold the same
+16,792 arcs as release 2.1's at each corner, and the values of nearly every
+arc move with the new layout. At SS, clock-to-output tables move by up to
+196 ps, setup and hold tables by up to 229 ps and output transition tables
+by up to 522 ps at their largest slew and load, and the clock tree's
+insertion to the registers rises by 12 ps. The chip level must time release
+3.0 with its own models. The chains keep their ports, clocks and lengths,
+839 or 840 flops on ``clk`` in chains 0 to 14 and 112 on ``reg_clk`` in
+chain 15, and are stitched by the new clock tree's leaves, so the chip's
+scan patterns must be made for release 3.0's netlist.

@@ -2374,3 +2374,306 @@ Both goals are met, 88.51 mW against 100.0 mW and 28.16 mW against
 32.0 mW. The static drop falls from 11.2 to 8.0 mV with the lower memory
 power. The memory saving is the plan's bound, because the model charges
 its clock energy at every edge, and it stays an estimate.
+
+18 Release 3.0 compact derivative
+=================================
+
+18.1 Release
+------------
+
+Release 3.0 is release 2.1 in a smaller outline, for a smaller slot in the
+cluster. It has the function, RTL, bench, registers, cycle counts and ID
+revision 5 of release 2.1. Its netlist is synthesized from release 2.1's
+patched sources and proved equal to that RTL, and only the layout changes.
+The outline goals are locked in ``signoff/hlb_compact.limits.toml``: a die
+of at most 38,000 um2, against release 2.1's 44,752 um2, and a width over
+height from 1.05 to 1.30, long side east-west. Every other limit of release
+2.1 stays, the 1,000 ps core clock period included. The outline goals
+replace release 2.1's fixed outline and with it the 46% utilization at
+which that outline was sized, so the derivative's utilization is what its
+outline gives, and it is recorded. The pins keep the edges, layers and order along each edge of
+release 1.2's pin order, so an integrator only moves them. The derivative
+has its own abstract and pin order, ``views/compact/hlb.lef`` and
+``views/compact/hlb_pin_order.txt``.
+
+18.2 Routing demand of release 2.1
+----------------------------------
+
+The crossbar, not the cell area, bounds the outline, so the outline is
+derived from the routing demand measured on release 2.1 (run r18). A global
+route of release 2.1's clock-tree database, with the routing stage's layers
+and adjustments, ends without overflow. For each region,
+``scripts/route_measure.tcl`` counts the wires that cross each gcell column
+on the horizontal layers M2, M4 and M6, or each gcell row on the vertical
+layers M3, M5 and M7, against the usable tracks: the gcell capacity less
+obstructions, straps, rails and adjustments. The following table gives the
+worst column or row of each region.
+
+=================== ========= ========== ============= ============ ============
+Region              Layers    Across     Wires, most   Usable       Worst share
+=================== ========= ========== ============= ============ ============
+North band          M2 M4 M6  49.92 um   1,686         48.4 per um  74.3%
+South band          M2 M4 M6  51.84 um   1,611         47.2 per um  84.5%
+Bank row            M6        84.00 um   818           11.5 per um  84.9%
+Channel 2           M3 M5 M7  12.00 um   596           59 per um    83.9%
+West strip          M2 M4 M6  84.00 um   1,326         43 per um    42.8%
+East strip          M2 M4 M6  84.00 um   1,267         49 per um    32.7%
+=================== ========= ========== ============= ============ ============
+
+Wires cross the region's height on the horizontal layers and its width on
+the vertical ones, and usable tracks are given per um of that size as a
+mean over the region. The most wires and the worst share can lie in
+different columns, since the usable tracks vary along a region. The band
+sizes count from the core edge to the bank row and include the macro halo.
+The strips' vertical layers peak at 27.9% (west) and 17.7% (east). M2 carries about a third of a band's usable east-west tracks, a
+third that a model of M4 and M6 alone leaves out, and M4 and M6 give 31.4
+tracks per um. The south band's worst column is that of the now-serving
+macro, which blocks M2 to M4 over 33.6 um of the band: 1,071 wires on 1,268
+usable tracks. Away from the macros the north band carries up to 1,686
+wires at 48.6 tracks per um, so it needs 34.7 um at full use and 41.1 um at
+the 84.5% that release 2.1 routed clean. A band that keeps a macro in the
+crossbar span needs 33.6 um for the macro and enough above it for the
+column's 1,071 wires, 51.8 um in all at 84.5%, more than any outline of
+38,000 um2 gives within the aspect range (50.96 um at 1.05), so both
+counter macros leave the span. Channel 2 is the busiest channel, with 596
+wires at its south mouth, 10.1 um of width at full use. The strips use less
+than half of their tracks in either direction, so they take the width that
+the row leaves them, provided it holds their cells (section 18.4).
+
+18.3 Candidate outlines
+-----------------------
+
+Three outlines were built to global placement, at aims of 1.25, 1.10 and
+1.05, each with channels of its own and with the now-serving macro at
+release 2.1's place in the middle of the south band or at its west end
+(run r19). The next-ticket macro sits in the north band over bank 0 in all
+of them. The following table gives the floorplans, with the pin pitch as the
+mean per layer on the south edge.
+
+======== ================== ====== ======== ======== ============= ===========
+Trial    Die                Aspect Channels Strips   Bands N / S   South pins
+======== ================== ====== ======== ======== ============= ===========
+a125w    218.16 x 172.80 um 1.2625 12.00 um 16.04 um 43.44 / 41.04 0.312 um
+b110w    205.20 x 183.60 um 1.1176 10.00 um 13.55 um 47.76 / 47.52 0.293 um
+c105w    200.88 x 187.92 um 1.0690 9.00 um  13.39 um 49.92 / 49.68 0.286 um
+======== ================== ====== ======== ======== ============= ===========
+
+The following table gives their routing demand on a global route of the
+placed database, and the worst functional setup slack at SS before timing
+repair by path class. The trials named without ``w`` keep the now-serving
+macro in the middle of the south band, and ``a125`` puts it at the east
+end, under bank 7.
+
+======== ======= ========== ========= ======= ======= ====== ======= ======== =======
+Trial    Over    Bands N/S  Row M6    Ch. 2   Strips  Lock   Write   Crossbar Ports
+                 worst      worst     worst   worst   stage  data    return   in/out
+======== ======= ========== ========= ======= ======= ====== ======= ======== =======
+a125w    0       80 / 80%   82%       84%     35%     +11    -91     -25      -5/+42
+a125c    18      84 / 101%  90%       83%     39%     -29    -210    -12      -2/+15
+a125     0       70 / 93%   83%       83%     44%     -125   -50     -43      -60/+20
+b110w    2       76 / 81%   73%       85%     66%     -42    -122    +16      -60/-21
+b110     8       78 / 92%   76%       85%     71%     +35    -67     -108     -76/-40
+c105w    0       75 / 67%   75%       86%     68%     +48    -113    -74      -4/-74
+c105     1       78 / 87%   74%       85%     76%     +16    -48     -231     -35/-35
+======== ======= ========== ========= ======= ======= ====== ======= ======== =======
+
+Slacks are in ps, with the constraints' 5% derates and ideal clocks. Lock
+stage is the worst path from a port's UNLOCK
+register into the lock unit's stage 2, write data the worst into a bank's
+write data register, and crossbar return the worst into a band's return
+register. Release 2.1 placed at -109, -61, +72 and -58/+41 ps on the same
+classes. The worst slacks before repair come mostly from select nets that
+the placement's design repair buffered with small cells, so they vary by
+tens of ps from one placement to the next. The layout of ``a125w`` is
+chosen for the following reasons.
+
+- Only an outline about 210 um wide or more keeps a mean pin pitch of
+  0.3 um per layer on the south edge, and only ``a125w`` does.
+- With both counter macros out of the crossbar span, its bands peak at 80%,
+  under release 2.1's 84.5%. In the middle of the south band the
+  now-serving macro overflows the band at 1.25 and reaches 87 to 92% at
+  1.05 and 1.10.
+- Its 16.04 um strips hold the 12 um pass-through regions with their
+  vertical tracks at 35% at most. The strips of 13.4 to 13.6 um of the
+  squarer outlines reach 66 to 76%.
+- Channel 2 peaks at 83 to 86% in every trial, with channels of 9, 10 or
+  12 um, so narrower channels gain no tracks and release 2.1's 12 um stay.
+- Its worst functional slack before repair, -91 ps, is the best of the
+  trials and within release 2.1's -109 ps. The lock path, release 2.1's
+  worst, gains 120 ps because the lock unit sits beside its macro.
+
+18.4 Floorplan
+--------------
+
+The floorplan script ``flow/compact_floorplan.tcl`` places everything by
+query from the outline and ``compact/settings.tcl``. The core sits on the
+2.16 um macro grid, 2.16 um inside the die. Its width follows from the area
+limit and the aspect aim of 1.25, and its height is the largest that keeps
+the die within the limit, which gives a die of 218.16 x 172.80 um,
+37,698 um2, at an aspect of 1.2625. The cells and taps of the synthesized
+netlist and the macros fill 53.8% of the core, against 45.2% in release
+2.1. The bank row keeps its size, so the cells lose more of their room than
+the core does: the bands and strips shrink from 27,665 to 20,760 um2.
+
+The following table gives the regions of the floorplan.
+
+================== ==================== ===================================================
+Region             Size                 Contents
+================== ==================== ===================================================
+Bank row           181.76 x 84.00 um    Banks 0 to 7 in four mirrored pairs, centred
+                                        east-west, 41.04 um above the core's south edge
+Channels           12.00 um wide        Bank registers, arbiters and write muxes of a pair
+North band         43.44 um             Ports 0 to 3, the dispatcher at the west end, the
+                                        next-ticket macro over bank 0 and part of the
+                                        release unit at the east end
+South band         41.04 um             Ports 4 to 7, the now-serving macro with the lock
+                                        unit and waiter table at the west end, the rest of
+                                        the release unit and the register block at the east
+                                        end
+West strip         16.04 um             Pass-through stage 1 in a 12 um region along its
+                                        pins
+East strip         16.04 um             Pass-through stage 2 in a 12 um region along its
+                                        pins
+================== ==================== ===================================================
+
+The row snaps to the grid, so the bands cannot be equal, and the taller one
+goes north, where release 2.1's demand is higher. The next-ticket macro
+stands in the north band with its west edge on bank 0's, 4.56 um above the
+row, pins facing west to the dispatcher. The now-serving macro stands at the
+south-west corner, mirrored so that its pins face east into the lock unit.
+Both lie west of channel 0, outside the span in which the bands' buses tap
+the channels. The M5 track over each counter macro's pin column is blocked,
+as in release 2.1.
+
+Each edge keeps the groups, layers and order of release 1.2. The north and
+south pins spread over the edge less 3.5 um at each corner. On the west and
+east edges the pass-through pins span the bank row, and the header streams
+run from 0.5 um past the row's edge to the corner. The release's 3 um gap
+would leave the east header pins 0.283 um apart in the lower south band,
+and no gap would put the last header pin and the first pass-through pin on
+M4 0.144 um apart. The following table gives the mean pitch
+per layer. Pins sit on routing tracks, 0.048 um apart on M4 and M5 and
+0.064 um on M6 and M7, so neighbours may stand up to a track closer than
+the mean.
+
+====== ============================ ========== ====== ====================
+Edge   Groups                       Pins       Layers Mean pitch per layer
+====== ============================ ========== ====== ====================
+North  Ports 0 to 3                 1,244      M5 M7  0.339 um
+South  Ports 4 to 7, clock, scan,   1,354      M5 M7  0.312 um
+       register port
+West   Pass-through in, header in   544, 259   M4 M6  0.309, 0.321 um
+East   Header out, pass-through out 259, 544   M4 M6  0.303, 0.309 um
+====== ============================ ========== ====== ====================
+
+The power grid is release 2.1's, with the same strap widths and pitches, so
+its strap density per um is unchanged: M5 straps of 0.12 um every 5.4 um,
+M6 of 0.416 um every 4.32 um, M7, M8 and M9 every 21.6 um, and M5 straps
+every 0.54 um over both counter macros. Spare clusters of twelve cells stand
+on a grid of 16.2 by 16.2 um over the bands and strips, clear of the macros
+and their pin strips: 52 clusters, 624 cells, 0.96% of the placed
+instances.
+
+The cells' current now flows through a quarter less area of the same grid,
+so the static drop in the bands rises by about 27,665 / 20,760 = 1.33 times
+for the same current. From release 2.1's 8.0 mV, with the memory powers of
+the limits, that bounds it near 10.6 mV, under the block's 12.6 mV. The
+sign-off measures it on the derivative's own layout. The scan chains are release 2.1's: fifteen balanced chains on
+``clk`` and one on ``reg_clk``, stitched by location after the first
+placement and reordered by clock-tree leaf.
+
+18.5 Lock cycle and bank write data
+-----------------------------------
+
+The lock cycle and the bank write data path are budgeted on the chosen
+layout's placement at SS, with the constraints' 5% derates, ideal clocks
+and before timing repair. The following table splits the worst path of
+each: port 3's UNLOCK register at (169.3, 158.2) um to the lock unit's
+stage 2 at (79.8, 13.8) um, 234 um apart, and port 0's request register for
+bank 6 at (154.6, 158.5) um to bank 6's write data register at
+(165.0, 140.4) um. The placer puts each port's per-bank request registers
+beside the channel that they serve, so the wire from port 0's pins lies in
+the port's input budget, and the write data path is short in wire but
+carries a select to 128 write multiplexers.
+
+============================== ============ ============================= ============
+Lock cycle                     Delay        Bank write data               Delay
+============================== ============ ============================= ============
+Clock to output                90 ps        Clock to output               88 ps
+Port logic, UNLOCK decode      195 ps       Request and grant logic       202 ps
+Wire and repeaters to the      225 ps       Select to 128 multiplexers,   501 ps
+lock unit                                   eight buffer levels
+Lock stage logic, compare      356 ps       Data multiplexer and wire     205 ps
+and match
+Setup and uncertainty          70 ps        Setup and uncertainty         83 ps
+Slack                          +64 ps       Slack                         -79 ps
+============================== ============ ============================= ============
+
+The lock cycle crosses the bank row and most of the die's width, because
+the lock unit sits at the south-west corner beside its macro, and still
+keeps 64 ps: in release 2.1 the unit was split between that corner and its
+macro in the middle of the south band, at -109 ps. The trial ``a125w`` of
+section 18.3, placed at 4 threads before the header gap and spare pitch
+were set, gave +11 and -91 ps on the same classes, so the gain on the lock
+path is 120 to 173 ps. The write data path's budget is the select's
+fan-out, which placement buffers with the smallest cells, and 79 ps is a
+sixth of that tree's delay, which timing repair sizes.
+
+18.6 Stages after the tree
+--------------------------
+
+The port budgets count from a reference register near the mean clock
+arrival. The sign-off reads its constraints after the parasitics, so it
+takes that register on the extracted tree. Release 2.1's stages read their
+constraints first and took it on a tree without wires, 6.4 ps later at FF
+than the sign-off's, so its ECO stage padded hold to 8 ps (run r17). The
+derivative sets ``port_timing_parasitics_first``: the routing stage reads
+its constraints again on each estimate of the global routes, and the
+finish, recovery and ECO stages read them after each extraction, with the
+parasitics read once more for the loads that they set. On release 2.1's
+layout the ECO stage's port input slack then agrees with the sign-off's
+order within 0.6 ps at SS and FF (run r20). The ECO stage repairs hold to a
+target of 2 ps.
+
+The recovery stage takes its figures from report commands
+(``recover_public_commands``) and swaps threshold only
+(``recover_resize`` at 0). Resizing moved the pins of 18,844 nets, and at
+channel 2's south mouth, where M6 is 85% used, their new detailed route
+swung between 68 and 110 violations until the stage stopped. A threshold
+swap keeps every pin, so no net is routed again.
+
+18.7 Sources and sign-off
+-------------------------
+
+Release 3.0 takes release 2.1's patched sources and netlist, and its layout
+stands in its own files. Releases 1.0 to 2.1 are unchanged, and every new
+step of the flow sits behind a setting that only ``compact/settings.tcl``
+sets. The following table gives the files of the release.
+
+=================================== ==================================================
+File                                Content
+=================================== ==================================================
+``compact/settings.tcl``            Layout settings, read after release 2.1's
+``compact/trials/*.tcl``            Trial floorplans of section 18.3
+``flow/compact_floorplan.tcl``      Floorplan of section 18.4
+``flow/track_profile.tcl``          Routing demand by region, layer and gcell column
+``scripts/route_measure.tcl``       Global route and demand of a database
+``scripts/congestion_map.py``       Congestion map from the demand's gcell file
+``scripts/path_classes.tcl``        Worst setup path by path class at placement
+``scripts/port_slack_order.tcl``    Port slacks in the stages' and the sign-off's order
+``signoff/hlb_compact.toml``        Sign-off configuration of the release
+``views/compact/hlb.lef``           Abstract, generated by ``make cp-views``
+``views/compact/hlb_pin_order.txt`` Pin order, generated by ``make cp-views``
+=================================== ==================================================
+
+``make cp-floorplan`` to ``make cp-eco`` run the stages in
+``build/compact/flow`` from release 2.1's netlist, ``make cp-tracks``
+measures the placed database's demand and paths, and ``make cp-trial
+TRIAL=NAME`` builds a trial to placement in ``build/compact/trials/NAME``.
+The sign-off configuration includes the locked limits of section 18.1 and
+every goal of release 2.1's configuration, and compares the built abstract
+and pin order with the committed ones. The plan check holds the outline to
+the area and aspect goals and the pins to release 1.2's pin order and to a
+mean pitch of 0.3 um per layer. The bench, the counter-wrap bench and the
+equivalence check are release 2.1's, run on its sources against the
+derivative's netlist.

@@ -28,6 +28,9 @@ r14  180d183  sign-off   +0.063    0         +0.009     0                    0  
 r15  27b47e7  ECO        +0.002    0         +0.001     0                    0      n/a              n/a     n/a
 r16  8f06a1e  release    +0.002    0         +0.001     0                    0      8,952            48.8    66,748
 r17  0c4e8bf  release    +0.002    0         +0.001     0                    0      8,952            48.8    66,748
+r18  166df9c  demand     n/a       n/a       n/a        0                    n/a    8,952            48.8    66,748
+r19  380e977  placement  -0.091    -11.9     n/a        0                    n/a    n/a              57.2    n/a
+r20  c985590  sign-off   +0.027    0         +0.010     0                    0      9,324            59.1    69,081
 ==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
 
 Runs r06 and r07 are the ECO of release 1.1 on the release 1.0 database,
@@ -44,7 +47,12 @@ grade's figures in its row). Runs r15 and r16 are release 2.1, signed off
 with ``signoff/hlb_1g_lp.toml``: r15 the closure trials, with the ECO
 stage's own figures on the extracted layout, r16 the release run, and r17
 the recorded figures, the release sign-off and all five configurations
-signed off in one clean clone (release 2.1's figures in its row).
+signed off in one clean clone (release 2.1's figures in its row). Runs r18
+to r20 are release 3.0, signed off with ``signoff/hlb_compact.toml``: r18
+measures the routing demand of release 2.1's layout (its figures in the
+row), r19 builds three trial outlines to placement (the chosen trial's
+functional placed slack in the row), and r20 is the derivative's closure
+and sign-off.
 
 The synthesis figure in parentheses is the estimate before buffering. Cell
 area counts standard cells without macros, and Cells counts synthesized
