@@ -2677,3 +2677,32 @@ the area and aspect goals and the pins to release 1.2's pin order and to a
 mean pitch of 0.3 um per layer. The bench, the counter-wrap bench and the
 equivalence check are release 2.1's, run on its sources against the
 derivative's netlist.
+
+18.8 Results against the plan
+-----------------------------
+
+The following table gives the derivative's sign-off figures (run r20)
+against the plan and release 2.1's (run r17).
+
+=========================== ================== ================ ==============
+Figure                      Plan               Release 3.0      Release 2.1
+=========================== ================== ================ ==============
+Die                         at most 38,000 um2 37,698 um2       44,752 um2
+Aspect                      1.05 to 1.30       1.2625           1.2386
+Utilization, synthesis size about 54%          53.8%            45.2%
+Placed setup before repair  -109 ps or better  -79 ps           -109 ps
+Setup at SS, func           met                +26.6 ps         +1.9 ps
+Hold at FF                  met                +9.8 ps          +1.1 ps
+Power, workload at TT       at most 100.0 mW   90.3 mW          88.5 mW
+Cell power                  at most 32.0 mW    30.0 mW          28.2 mW
+Static drop                 at most 12.6 mV    10.1 mV          8.0 mV
+Worst band column, tree     84.5% or less      83.2%            84.5%
+=========================== ================== ================ ==============
+
+Every limit and goal is met. The derivative keeps more setup than release
+2.1 and ends with more hold than it needs: the stages before the ECO repair
+hold to their own margins, with 8,847 hold buffers against release 2.1's
+6,226, and the ECO has nothing left to repair. Of the 1.9 mW of cell power
+that the derivative adds, 0.8 mW is in the clock network and 0.7 mW in
+combinational cells, the hold buffers among them. The static drop lands
+under the 10.6 mV bound of section 18.4.
