@@ -55,6 +55,14 @@ set spare_pitch_x 16.2
 set port_timing_parasitics_first 1
 set recover_public_commands      1
 
+# The hold repairs on the global routes padded ends that already had 5 to
+# 30 ps, of which the denser layout has five times as many as release 2.1,
+# and the layout signed off at +9.8 ps of hold with 8,847 hold buffers. Each
+# full global route moves the clock arrivals by about 9 ps, so only the ends
+# under a margin of 10 ps are repaired, and the ECO repairs the rest.
+set route_hold_missed_only 1
+set route_hold_margin      10
+
 # Resizing 10,153 cells routed 18,844 nets again, and at channel 2's south
 # mouth, where M6 is 85% used, the detailed route swung between 68 and 110
 # violations until the stage stopped. Threshold swaps alone move no pin and

@@ -77,10 +77,14 @@ check_overflow placement
 # Timing repair on the global routes
 # ----------------------------------------------------------------------------
 
+# With route_hold_missed_only the hold repairs leave alone the ends that
+# already meet the margin, which they otherwise pad as well.
+set route_hold_options [expr {$route_hold_missed_only ? $hold_repair_options : {}}]
+
 estimate_routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_options
 detailed_placement
 check_placement
 
@@ -96,7 +100,7 @@ check_overflow repair
 # follow, which adds about 2,200 hold cells, and the design is routed
 # globally once more.
 estimate_routes
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_options
 detailed_placement
 check_placement
 global_route -allow_congestion -congestion_report_file $build_dir/5_route_congestion.rpt

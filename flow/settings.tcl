@@ -206,6 +206,10 @@ set route_adjustments {M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 # a smaller one on each global route.
 set route_hold_margin 5
 
+# With 1 the hold repairs on the global routes change only the ends under
+# their margin.
+set route_hold_missed_only 0
+
 # The port budgets count from the register nearest the mean clock arrival,
 # chosen when the constraints are read. With 1 the routing, finish,
 # recovery and ECO stages read them on wired parasitics and then read the
