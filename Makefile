@@ -1278,13 +1278,14 @@ checks-metal: eco-metal
 # them.
 # With a change in eco/, the ECO's database, configuration, checks and
 # benches follow those of the release, and with one in eco/metal/, those of
-# the metal ECO follow. Those of the 1 GHz grade and of its low-power
-# release come last. Any of them failing fails the run.
+# the metal ECO follow. Those of the 1 GHz grade, of its low-power release
+# and of the compact derivative come last. Any of them failing fails the
+# run.
 SIGNOFF_ECO   := signoff run signoff/hlb_eco.toml
 SIGNOFF_METAL := signoff run signoff/hlb_metal.toml
 
 signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv) $(if $(METAL_PATCHES),eco-metal metal-equiv) \
-         grade-eco grade-equiv handoff-grade lp-eco lp-equiv handoff-lp
+         grade-eco grade-equiv handoff-grade lp-eco lp-equiv handoff-lp cp-eco cp-equiv handoff-cp
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/hlb || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -1310,6 +1311,10 @@ signoff: finish handoff $(if $(ECO_PATCHES),eco eco-equiv) $(if $(METAL_PATCHES)
 	$(MAKE) --no-print-directory checks-lp || status=1; \
 	$(MAKE) --no-print-directory bench-lp || status=1; \
 	$(MAKE) --no-print-directory bench-wrap-lp || status=1; \
+	$(SIGNOFF_CP) --out build/signoff/hlb_compact || status=1; \
+	$(MAKE) --no-print-directory checks-cp || status=1; \
+	$(MAKE) --no-print-directory bench-cp || status=1; \
+	$(MAKE) --no-print-directory bench-wrap-cp || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

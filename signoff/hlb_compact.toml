@@ -6,8 +6,8 @@ include = "signoff/hlb_compact.limits.toml"
 design  = "lowpower/design.json"
 
 # The timing audit behind the sdc, exceptions, clocks and constrained checks
-# took 31 to 38 minutes a configuration on the release machine (run r17)
-# against the 60-minute time-out. Every tool's time-out is tripled, so the
+# took 31 to 38 minutes a configuration on the release machine (run r17),
+# and 32 minutes on this layout (run r20), against the 60-minute time-out. Every tool's time-out is tripled, so the
 # verdict does not rest on the machine.
 patience = 3
 
