@@ -496,8 +496,8 @@ Area                        44,752 um2                   37,698 um2
 Aspect, width over height   1.2386                       1.2625
 Abstract and pin order      ``views/hlb.lef`` and        ``views/compact/hlb.lef`` and
                             ``views/hlb_pin_order.txt``  ``views/compact/hlb_pin_order.txt``
-Power, workload at TT       88.5 mW                      90.3 mW
-Block's drop, worse rail    8.0 mV                       10.1 mV
+Power, workload at TT       88.5 mW                      90.2 mW
+Block's drop, worse rail    8.0 mV                       10.2 mV
 Scan chains                 Section 15.3                 Section 16.3
 =========================== ============================ ============================
 
@@ -524,12 +524,12 @@ Macros, assumed             41.2 mW      41.2 mW
 Macros, Liberty             19.1 mW      19.1 mW
 Clock network               4.2 mW       5.0 mW
 Sequential                  10.7 mW      11.0 mW
-Combinational               13.2 mW      14.0 mW
-Total                       88.5 mW      90.3 mW
+Combinational               13.2 mW      13.9 mW
+Total                       88.5 mW      90.2 mW
 =========================== ============ ============
 
 The cells sit a third closer together, so the block's own drop rises from
-8.0 to 10.1 mV at the worse rail, inside its 12.6 mV share of the 3%
+8.0 to 10.2 mV at the worse rail, inside its 12.6 mV share of the 3%
 budget. The grid and its supply pins on M9 keep release 2.1's pitch. These
 figures rest on the typical-only views of the macros and are estimates
 (section 13).
@@ -543,9 +543,9 @@ the derivative's own, and its sign-off holds the built ones equal to the
 committed copies in ``views/compact/``. The Liberty models hold the same
 16,792 arcs as release 2.1's at each corner, and the values of nearly every
 arc move with the new layout. At SS, clock-to-output tables move by up to
-196 ps, setup and hold tables by up to 229 ps and output transition tables
+197 ps, setup and hold tables by up to 233 ps and output transition tables
 by up to 522 ps at their largest slew and load, and the clock tree's
-insertion to the registers rises by 12 ps. The chip level must time release
+insertion to the registers rises by 10 ps. The chip level must time release
 3.0 with its own models. The chains keep their ports, clocks and lengths,
 839 or 840 flops on ``clk`` in chains 0 to 14 and 112 on ``reg_clk`` in
 chain 15, and are stitched by the new clock tree's leaves, so the chip's

@@ -2632,8 +2632,17 @@ its constraints again on each estimate of the global routes, and the
 finish, recovery and ECO stages read them after each extraction, with the
 parasitics read once more for the loads that they set. On release 2.1's
 layout the ECO stage's port input slack then agrees with the sign-off's
-order within 0.6 ps at SS and FF (run r20). The ECO stage repairs hold to a
-target of 2 ps.
+order within 0.6 ps at SS and FF, and on the derivative's final layout
+within 0.3 ps at FF and 1.6 ps at SS, where the stage's one session for
+both corners takes one reference register for both (run r20). The ECO
+stage repairs hold to a target of 2 ps.
+
+The hold repairs on the global routes change only the ends under their
+margin of 10 ps (``route_hold_missed_only``). Left to pad the ends near the
+margin as well, they added 4,515 hold buffers, five times as many ends
+lying within 30 ps of it as in release 2.1, and the layout signed off with
+8,847 hold buffers at +9.8 ps of hold. With the option they add 1,001, the
+layout keeps 5,333, and the ECO finds hold at +2.8 ps.
 
 The recovery stage takes its figures from report commands
 (``recover_public_commands``) and swaps threshold only
@@ -2691,18 +2700,18 @@ Die                         at most 38,000 um2 37,698 um2       44,752 um2
 Aspect                      1.05 to 1.30       1.2625           1.2386
 Utilization, synthesis size about 54%          53.8%            45.2%
 Placed setup before repair  -109 ps or better  -79 ps           -109 ps
-Setup at SS, func           met                +26.6 ps         +1.9 ps
-Hold at FF                  met                +9.8 ps          +1.1 ps
-Power, workload at TT       at most 100.0 mW   90.3 mW          88.5 mW
-Cell power                  at most 32.0 mW    30.0 mW          28.2 mW
-Static drop                 at most 12.6 mV    10.1 mV          8.0 mV
+Setup at SS, func           met                +26.5 ps         +1.9 ps
+Hold at FF                  met                +2.6 ps          +1.1 ps
+Power, workload at TT       at most 100.0 mW   90.2 mW          88.5 mW
+Cell power                  at most 32.0 mW    29.9 mW          28.2 mW
+Static drop                 at most 12.6 mV    10.2 mV          8.0 mV
+Hold buffers                recorded           5,333            6,050 + 176
 Worst band column, tree     84.5% or less      83.2%            84.5%
 =========================== ================== ================ ==============
 
 Every limit and goal is met. The derivative keeps more setup than release
-2.1 and ends with more hold than it needs: the stages before the ECO repair
-hold to their own margins, with 8,847 hold buffers against release 2.1's
-6,226, and the ECO has nothing left to repair. Of the 1.9 mW of cell power
-that the derivative adds, 0.8 mW is in the clock network and 0.7 mW in
-combinational cells, the hold buffers among them. The static drop lands
-under the 10.6 mV bound of section 18.4.
+2.1, and its stages leave hold at +2.6 ps with fewer hold buffers, so the
+ECO has nothing to repair. Of the 1.8 mW of cell power that the derivative
+adds, 0.8 mW is in the clock network, whose tree has 1,190 buffers against
+797, and 0.7 mW in combinational cells. The static drop lands under the
+10.6 mV bound of section 18.4.

@@ -30,7 +30,7 @@ r16  8f06a1e  release    +0.002    0         +0.001     0                    0  
 r17  0c4e8bf  release    +0.002    0         +0.001     0                    0      8,952            48.8    66,748
 r18  166df9c  demand     n/a       n/a       n/a        0                    n/a    8,952            48.8    66,748
 r19  380e977  placement  -0.091    -11.9     n/a        0                    n/a    n/a              57.2    n/a
-r20  c985590  sign-off   +0.027    0         +0.010     0                    0      9,324            59.1    69,081
+r20  c689ff1  sign-off   +0.027    0         +0.003     0                    0      9,156            58.6    65,567
 ==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
 
 Runs r06 and r07 are the ECO of release 1.1 on the release 1.0 database,

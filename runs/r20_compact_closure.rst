@@ -34,28 +34,33 @@ The 69 violations left were M6 spacing faults at channel 2's south mouth
 17 passes the count swung between 68 and 110 without falling. The
 recovery's resizing moves pins and routes their nets again, which release
 2.1's wider die absorbed. The third build sets ``recover_resize`` to 0, so
-the stage swaps threshold only, moves no pin and routes no net again.
+the stage swaps threshold only, moves no pin and routes no net again. It
+signed off (below) with 8,847 hold buffers and +9.8 ps of hold at FF, so
+its stages repaired far more hold than the sign-off needs. The fourth
+build, the release's layout, repairs hold on the global routes only at the
+ends under the margin (section "Hold buffers").
 
 Figures
 =======
 
-The following table gives the third build's stages.
+The following table gives the stages of the third and fourth builds, which
+share their placement and clock tree.
 
-============================== =========================== =================================
-Stage                          Figure                      Release 2.1
-============================== =========================== =================================
-Placement, functional setup    -79.0 ps (TNS -35.9 ns)     -109.4 ps (TNS -24.8 ns)
-Spares                         52 clusters, 624 cells,     68 clusters, 816 cells, 1.23%
-                               0.96%
-Clock tree, setup after repair -10.4 ps, one end           n/a
-Global routes, three           0 gcells over capacity      0
-Detailed route                 0 violations, 0 antenna     0
-Final, extracted               setup +23.0 ps, hold +9.9   n/a
-Recovery                       5,642 threshold swaps,      resizing and swaps
-                               SLVT 2.71 to 1.95%
-ECO, target 2 ps               nothing to repair: setup    hold target 8 ps, 176 cells
-                               +26.5 ps, hold +9.7 ps
-============================== =========================== =================================
+============================== =========================== =========================== ============================
+Stage                          Third build                 Fourth build                Release 2.1
+============================== =========================== =========================== ============================
+Placement, functional setup    -79.0 ps (TNS -35.9 ns)     same                        -109.4 ps (TNS -24.8 ns)
+Spares                         52 clusters, 624 cells,     same                        68 clusters, 816 cells,
+                               0.96%                                                   1.23%
+Clock tree, setup after repair -10.4 ps, one end           same                        n/a
+Hold buffers of the route      4,515 in two repairs        1,001 in two repairs        2,314
+Global routes, three           0 gcells over capacity      0                           0
+Detailed route                 0 violations, 0 antenna     0 violations, 0 antenna     0
+Recovery                       5,642 threshold swaps,      5,680 threshold swaps,      resizing and swaps
+                               SLVT 2.71 to 1.95%          SLVT 2.04%
+ECO, target 2 ps               nothing to repair: setup    nothing to repair: setup    hold target 8 ps, 176 cells
+                               +26.5 ps, hold +9.7 ps      +28.1 ps, hold +2.8 ps
+============================== =========================== =========================== ============================
 
 The worst placed path is port 0's request for bank 6 into bank 6's write
 data register, a select tree to 128 multiplexers (HLB Specification,
@@ -81,30 +86,40 @@ Port timing
 
 The ECO stage writes the worst port paths of its final layout as its own
 two-corner session times them (``7_eco_ports.txt``). The following table
-sets them beside the sign-off's own timing of the same paths.
+sets them beside the sign-off's own timing of the same paths, for both
+builds that were signed off.
 
-========== ========== ============ ============ ==========
-Check      Ports      ECO stage    Sign-off     Difference
-========== ========== ============ ============ ==========
-Setup, SS  core in    26.519 ps    26.587 ps    -0.07 ps
-Setup, SS  hdr in     39.912 ps    40.039 ps    -0.13 ps
-Setup, SS  pt in      78.494 ps    78.553 ps    -0.06 ps
-Hold, FF   core in    11.986 ps    11.603 ps    +0.38 ps
-Hold, FF   hdr in     25.054 ps    24.744 ps    +0.31 ps
-Hold, FF   pt in      17.877 ps    17.523 ps    +0.35 ps
-Setup, SS  core out   40.866 ps    73.867 ps    -33.0 ps
-Hold, FF   core out   30.823 ps    51.792 ps    -21.0 ps
-========== ========== ============ ============ ==========
+========== ========== ============ ============ ============ ============ ============
+Check      Ports      Third build  Sign-off     Fourth build Sign-off     Difference
+                      ECO stage                 ECO stage                 (fourth)
+========== ========== ============ ============ ============ ============ ============
+Setup, SS  core in    26.519 ps    26.587 ps    28.080 ps    26.508 ps    +1.57 ps
+Setup, SS  hdr in     39.912 ps    40.039 ps    41.607 ps    40.023 ps    +1.58 ps
+Setup, SS  pt in      78.494 ps    78.553 ps    103.085 ps   101.501 ps   +1.58 ps
+Hold, FF   core in    11.986 ps    11.603 ps    4.028 ps     3.789 ps     +0.24 ps
+Hold, FF   hdr in     25.054 ps    24.744 ps    12.736 ps    12.499 ps    +0.24 ps
+Hold, FF   pt in      17.877 ps    17.523 ps    2.793 ps     2.614 ps     +0.18 ps
+Setup, SS  core out   40.866 ps    73.867 ps    40.676 ps    75.043 ps    -34.4 ps
+Hold, FF   core out   30.823 ps    51.792 ps    27.453 ps    48.035 ps    -20.6 ps
+========== ========== ============ ============ ============ ============ ============
 
-Every row names the same start and end in both. The inputs agree within
-0.4 ps. The outputs read 33 ps (SS) and 21 ps (FF) worse in the stage on
-every output group, because the router's timer counts an output budget
-from the reference register's early clock arrival with the common clock
-path credited, and the sign-off from its late arrival. The stage is
-pessimistic there and the outputs keep over 30 ps, so the ECO's hold target
-of 2 ps needs no pad. The one-corner sessions of
-``scripts/port_slack_order.tcl`` on the same layout read the inputs 2.6 ps
-(FF) to 12 ps (SS) worse in the stages' old order than in the sign-off's.
+Every row names the same start and end in the stage and the sign-off. At
+FF, where the ECO repairs hold, the inputs agree within 0.4 ps in both
+builds. At SS the third build agreed within 0.13 ps, and the fourth reads
+its inputs 1.6 ps better than the sign-off, outside the aim of 1 ps. The
+stage times both corners in one session, which takes one reference
+register for the port budgets of both, while the sign-off takes one for
+each corner (``u_ingress.s2_data[5]`` at 337.8 ps at SS). The same offset
+on all three input groups points to that register. Setup at the ports
+keeps 26.5 ps, so no repair depends on it, and a session a corner in the
+stage, as the sign-off has, is left open. The outputs read 33 to 34 ps (SS)
+and 21 ps (FF) worse in the stage on every output group, because the
+router's timer counts an output budget from the reference register's early
+clock arrival with the common clock path credited, and the sign-off from
+its late arrival. The stage is pessimistic there, and the outputs keep over
+27 ps. The one-corner sessions of ``scripts/port_slack_order.tcl`` on the
+third build read the inputs 2.6 ps (FF) to 12 ps (SS) worse in the stages'
+old order than in the sign-off's.
 
 Release 2.1's databases in the sign-off's order
 ===============================================
@@ -136,7 +151,8 @@ database, which the ECO then repaired. With both new settings at 0, release
 Sign-off
 ========
 
-``signoff run signoff/hlb_compact.toml`` on this layout (12:33 to 13:08)::
+``signoff run signoff/hlb_compact.toml`` on the third build (12:33 to
+13:08)::
 
     PASS  slack        36 of 36 items passed, 222 s
     PASS  ir           2 of 2 items passed, 626 s
@@ -146,27 +162,51 @@ Sign-off
             error run: runs/signoff.csv has no row for hlb_compact: run once with --record, and commit it
     SIGNOFF FAIL hlb_compact (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
 
-Every check but the record passed. Its figures: power 90.301 mW, cell
-power 30.021 mW, setup +0.026587 ns and hold +0.00979 ns, drop 10.121 mV,
-die 37,698 um2 at an aspect of 1.2625, clock slew 29.1 ps at TT, port
-register spread 21.1 ps, 0 removed cells, SLVT 2.0%, mutants 30 of 30 and
-19 of 20, coverage 100% and 100%, rates 4.000 and latencies 5 and 4. The
-slowest checks, the timing audit behind ``sdc``, ``exceptions``,
-``clocks`` and ``constrained``, ended 1,904 s (31.7 minutes) into the run,
-against a time-out of 60 minutes tripled by ``patience = 3``. A second
-whole run with ``--record`` (13:09 to 13:42) on the same layout wrote its
-28 figures to ``runs/signoff.csv`` and gave the same figures::
+A second whole run with ``--record`` (13:09 to 13:42) wrote the third
+build's 28 figures and gave SIGNOFF PASS with 29 checks, and a clean clone
+of fe8647d rebuilt the same final DEF (SHA-256 ``fdf6ee69...``) and views
+and gave SIGNOFF PASS with 30 checks under ``--release`` (13:44 to 14:20).
+The fourth build replaced that layout. Its whole run with ``--record``
+(14:23 to 14:58) rewrote the figures::
 
+    PASS  slack        36 of 36 items passed, 232 s
+    PASS  sdc          23 of 23 items passed, 2040 s
+    PASS  goals        18 of 18 items passed, 0 s
     N/A   record       28 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS hlb_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The own checks (``make checks-cp``) passed 4 of 4: no restricted cell,
-2.0% SLVT, the plan check with a mean pin pitch of 0.303 um or more per
-layer and release 1.2's pin order, the flush of all 16 chains and no
-unknown control output after reset. ``make bench-cp`` passed 36 of 36,
-the counter-wrap bench passed, ``make bench-seeds-cp`` gave 4.000 on all
-four rates for seeds 33 to 96, and ``make cp-equiv`` proved the final
-netlist equal to release 2.1's RTL.
+The following table gives both builds' figures.
+
+=========================== =============== =============== ===============
+Figure                      Third build     Fourth build    Release 2.1
+=========================== =============== =============== ===============
+Setup at SS, func           +26.6 ps        +26.5 ps        +1.9 ps
+Setup at SS, shift          +367 ps         +366 ps         +308 ps
+Hold at FF                  +9.8 ps         +2.6 ps         +1.1 ps
+Power, workload at TT       90.30 mW        90.23 mW        88.51 mW
+Cell power                  30.02 mW        29.95 mW        28.16 mW
+Static drop                 10.12 mV        10.21 mV        8.0 mV
+Clock slew at TT            29.1 ps         29.1 ps         32.0 ps
+Port register spread, SS    21.1 ps         20.7 ps         18.3 ps
+Standard cells              69,081          65,567          66,748
+Cell area                   9,324 um2       9,156 um2       8,952 um2
+SLVT share                  2.0%            2.0%            2.8%
+=========================== =============== =============== ===============
+
+In both, 0 removed cells, mutants 30 of 30 and 19 of 20, coverage 100% and
+100%, rates 4.000 and latencies 5 and 4. The slowest checks, the timing
+audit behind ``sdc``, ``exceptions``, ``clocks`` and ``constrained``, ended
+1,904 and 2,040 s (32 and 34 minutes) into the runs, against a time-out of
+60 minutes tripled by ``patience = 3``.
+
+On the fourth build the own checks (``make checks-cp``) passed 4 of 4: no
+restricted cell, 2.0% SLVT, the plan check with a mean pin pitch of
+0.303 um or more per layer and release 1.2's pin order, the flush of all
+16 chains and no unknown control output after reset. ``make cp-equiv``
+proved its final netlist equal to release 2.1's RTL. ``make bench-cp``
+passed 36 of 36, the counter-wrap bench passed, and ``make
+bench-seeds-cp`` gave 4.000 on all four rates for seeds 33 to 96; these
+run on the RTL, which the layout does not change.
 
 Hold buffers
 ============
@@ -174,19 +214,36 @@ Hold buffers
 The following table gives the hold buffers by the end of their chain, from
 ``scripts/power_breakdown.py`` on the sign-off's power check.
 
-=================== ============ ============
-Class               Release 2.1  Release 3.0
-=================== ============ ============
-Port inputs         2,526        3,737
-Macro inputs        1,658        1,471
-Flop D pins         1,237        2,817
-Scan hops           444          726
-Other               185          96
-Total               6,050        8,847
-=================== ============ ============
+=================== ============ ============ ============
+Class               Release 2.1  Third build  Fourth build
+=================== ============ ============ ============
+Port inputs         2,526        3,737        2,420
+Macro inputs        1,658        1,471        1,379
+Flop D pins         1,237        2,817        1,143
+Scan hops           444          726          334
+Other               185          96           57
+Total               6,050        8,847        5,333
+=================== ============ ============ ============
 
-Hold ends at +9.8 ps at FF, against +1.1 ps in release 2.1, so the stages
-before the ECO repair more than the sign-off needs.
+Replayed on copies of both layouts' clock-tree databases, the repairs
+reproduced the logs, and the third build's extra buffers came from the
+routing stage: its two hold repairs added 2,440 and 2,075 buffers where
+release 2.1's added 1,401 and 913. Before its second repair only 36 ends
+lay under the 5 ps margin, yet 1,113 flop D and 567 port input buffers
+went on ends that already had 5 to 30 ps, because the repair also pads
+ends near the margin. The denser layout has five times as many such ends
+(2,128 port ends under 20 ps before the first repair, against 434), since
+its later clock tree (335 to 354 ps of insertion at SS, against 307 to
+326 ps) leaves the port paths the early and late spread of more tree, and
+each full global route moves register arrivals by about 9 ps. Margins of
+0 and 10 ps and reading the constraints at other points changed the count
+by under 1,200 in the replays. With the repair limited to ends under the
+margin (``route_hold_missed_only``, the option that the ECO stage already
+uses) at 10 ps, the routing stage adds 1,001 buffers, the fourth build
+keeps 5,333 in all, and the ECO still finds nothing under its 2 ps target.
+The hold buffers' power falls from 1.21 to 0.83 mW, but the cell power
+only by 0.07 mW, and most of its rise over release 2.1 lies in the clock
+network (5.04 against 4.25 mW), whose tree has 1,190 buffers against 797.
 
 Mutant survivor of release 2.1
 ==============================
@@ -215,7 +272,6 @@ Not run
 =======
 
 The recovery with resizing was not tried with a narrower set of cells, and
-the hold margins of the stages before the ECO were not lowered for the
-level. The port output difference is the router's and is not mended. The
-release run, a clean clone with ``make signoff`` of all six configurations
-and the release bars, is not part of this run.
+the clock stage's hold margin was not lowered for the level. The port output difference is the router's and is not mended. The
+release run of the fourth build, a clean clone with ``make signoff`` of
+all six configurations and the release bars, is not part of this run.

@@ -86,21 +86,21 @@ hlb_compact,bench_seeds_worst_full_in_cycles_per_header,4
 hlb_compact,bench_seeds_worst_full_out_cycles_per_header,4
 hlb_compact,bench_seeds_worst_in_cycles_per_header,4
 hlb_compact,bench_seeds_worst_out_cycles_per_header,4
-hlb_compact,cell_area_um2,9323.57
-hlb_compact,cell_power_mw,30.0213
+hlb_compact,cell_area_um2,9155.86
+hlb_compact,cell_power_mw,29.9487
 hlb_compact,core_area_um2,36027.8
 hlb_compact,die_area_um2,37698
 hlb_compact,die_aspect,1.2625
 hlb_compact,excepted_endpoints,384
 hlb_compact,exceptions,12
-hlb_compact,hold_slack_ns,0.00979
+hlb_compact,hold_slack_ns,0.002614
 hlb_compact,max_delays_ns,1
 hlb_compact,period_ns,1
-hlb_compact,power_mw,90.3015
-hlb_compact,setup_slack_ns,0.026587
+hlb_compact,power_mw,90.2276
+hlb_compact,setup_slack_ns,0.026508
 hlb_compact,synth_cells,46496
 hlb_compact,timed_endpoints,57962
-hlb_compact,wire_length_um,1.04504e+06
+hlb_compact,wire_length_um,1.04172e+06
 hlb_eco,bench_full_in_cycles_per_header,4
 hlb_eco,bench_full_out_cycles_per_header,4
 hlb_eco,bench_heavy_in_cycles_per_header,5.644
