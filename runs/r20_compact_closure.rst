@@ -175,6 +175,17 @@ The fourth build replaced that layout. Its whole run with ``--record``
     N/A   record       28 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS hlb_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+A clean clone of 097bf25 rebuilt the fourth build's final DEF (SHA-256
+``f900798b...``) and its views unchanged, and its run under ``--release``
+took 33 minutes to the end of the timing audit::
+
+    PASS  sdc          23 of 23 items passed, 1966 s
+    SIGNOFF PASS hlb_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run``) on another clean clone of 097bf25 with an empty HOME passed
+13 checks and failed none in 1,106 s (18 minutes), with the release run
+beside it on the same machine.
+
 The following table gives both builds' figures.
 
 =========================== =============== =============== ===============
@@ -272,6 +283,6 @@ Not run
 =======
 
 The recovery with resizing was not tried with a narrower set of cells, and
-the clock stage's hold margin was not lowered for the level. The port output difference is the router's and is not mended. The
-release run of the fourth build, a clean clone with ``make signoff`` of
-all six configurations and the release bars, is not part of this run.
+the clock stage's hold margin was not lowered for the level. The port output difference is the router's and is not mended. ``make
+signoff`` of all six configurations in one clean clone, the rest of the
+release run, is not part of this run.
