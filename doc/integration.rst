@@ -151,7 +151,9 @@ A core reset empties the slot ring and clears all locks. The parser, the
 cores and the write-back receiver should therefore be reset with ``rst_n``.
 Core software must drop the slots and locks that it held and restart from
 FETCH. A DONE or UNLOCK left over from before the reset is dropped and
-counted by the block. A parser that is not reset may leave a partial frame,
+counted while its slot is not handed out again and its thread holds no lock
+of that bucket and ticket, so software must send none once it has
+restarted. A parser that is not reset may leave a partial frame,
 which the block discards and counts once.
 
 7 Scan
@@ -227,7 +229,8 @@ then holds from an empty ring on. From release 1.2, STATUS bit 14 reads 1
 while a finished header waits for the hold alone (HLB Interface, section
 3.6), so software can sample it to see how often the hold keeps headers
 back. Software reads the revision in bits 7:0 of the ID register: 1 for
-release 1.0, 2 for release 1.1, 3 for release 1.2 and 4 for release 2.0.
+release 1.0, 2 for release 1.1, 3 for release 1.2, 4 for release 2.0 and 5
+for releases 2.1 and 3.0.
 Releases 1.1 and 1.2 differ only in STATUS bit 14 and the revision, so
 software that reads bit 14 first checks that the revision is 3 or above.
 
@@ -484,9 +487,9 @@ chains 0 to 14 hold 839 or 840 flops on ``clk`` and chain 15 holds 112 on
 
 Release 3.0 is release 2.1 in a smaller outline (HLB Specification, section
 18). It has the function, ports, registers, cycle counts and ID revision 5
-of release 2.1, the same clock period, port budgets, latencies and supply
-pins, and routes signals on M2 to M7 with the supplies on M9. The following
-table gives what changes for the chip level.
+of release 2.1, the same clock period, port budgets and latencies, and
+routes signals on M2 to M7 with the supplies on M9. The following table
+gives what changes for the chip level.
 
 =========================== ============================ ============================
 Item                        Release 2.1                  Release 3.0
@@ -498,6 +501,7 @@ Abstract and pin order      ``views/hlb.lef`` and        ``views/compact/hlb.lef
                             ``views/hlb_pin_order.txt``  ``views/compact/hlb_pin_order.txt``
 Power, workload at TT       88.5 mW                      90.2 mW
 Block's drop, worse rail    8.0 mV                       10.2 mV
+Supply straps on M9         11 VDD and 11 VSS, section 5 10 VDD and 10 VSS
 Scan chains                 Section 15.3                 Section 16.3
 =========================== ============================ ============================
 
@@ -510,6 +514,11 @@ the west edge, and the write-back pins from y = 3.56 to 42.64 um on the east
 edge. The mean pitch per layer is 0.303 um or more on every edge, and
 neighbours stand at least 0.256 um apart on M6 and M7 and 0.288 um on M4
 and M5, one routing track under the mean at most.
+
+The supply pins are 10 VDD and 10 VSS straps on M9, 1.6 um wide and running
+north-south from y = 2.151 um to 170.649 um. VDD straps sit at
+x = 5.36 + n x 21.6 um and VSS straps at x = 8.56 + n x 21.6 um, for n = 0
+to 9. Section 5 gives release 2.1's 11 of each.
 
 16.2 Power and drop
 -------------------

@@ -14,7 +14,8 @@ crosses the block without a logical connection to the rest.
 This document defines what is seen at the ports and registers. All ports
 except the register port and ``reg_rst_n`` belong to the core clock ``clk``.
 The register port belongs to ``reg_clk``, which is asynchronous to ``clk``.
-Every output except ``scan_out`` is driven from a flop.
+Every output except ``scan_out`` and ``coreN_grant_retry``, a constant 0 from
+a tie cell, is driven from a flop.
 
 A transfer takes place at a rising clock edge at which valid (or
 ``reg_req``) and ready (or ``reg_ack``) are both high. Cycles are counted in
@@ -33,7 +34,7 @@ The following table lists the clock, reset and scan ports.
 =============== ===== ===== ========= =====================================================
 Port            Dir   Width Clock     Meaning
 =============== ===== ===== ========= =====================================================
-``clk``         in    1               Core clock, 850 MHz, 1 GHz in release 2.0
+``clk``         in    1               Core clock, 850 MHz, 1 GHz from release 2.0 on
 ``rst_n``       in    1     async     Core reset, active low
 ``reg_clk``     in    1               Register port clock, 100 MHz
 ``reg_rst_n``   in    1     async     Register domain reset, active low
@@ -178,12 +179,16 @@ stored as received.
 
 A well-formed frame has four beats, and ``hdr_in_last`` is set on beat 3 and
 on no other beat. When beat 3 is taken, the header is stored in the next slot
-of the ring, and a ticket is drawn for its bucket. Tickets of a bucket count
+of the ring (slot 0 after the core reset), and a ticket is drawn for its
+bucket. Tickets of a bucket count
 up from 0 by one per header, modulo 256.
 
 The block takes a frame only when a slot is free. It holds ``hdr_in_ready``
-low at the start of a frame while all 256 slots are occupied, during the core
-reset and the init sweep (section 6.1), and while CONTROL bit 0 is set.
+low at the start of a frame while all 256 slots are occupied, and at any beat
+during the core reset and the init sweep (section 6.1). CONTROL bit 0 pauses
+the ingress at once: ``hdr_in_ready`` is low from the second cycle after the
+write takes effect, inside a frame too, and the frame resumes when the bit is
+cleared.
 
 A malformed frame is discarded and counted once in FRAMES_DROPPED. It takes
 no slot and draws no ticket. The block accepts the beats of a discarded frame
@@ -450,11 +455,21 @@ table.
 A request reaches the head of its port in the cycle after it is accepted,
 or in the cycle after the request before it leaves the head, whichever is
 later. A request leaves the head when its bank or unit grants it (section
-4.1). Cycle p is the cycle in which the DONE is at the head. Cycle s is the
+4.1). A FETCH that finds a header takes it when the dispatcher grants it, and
+leaves the head when the bank of chunk 7 grants its read (section 4.2).
+Cycle p is the cycle in which the DONE is at the head. Cycle s is the
 ``clk`` cycle that ends at the first ``clk`` edge after the ``reg_clk`` edge
 at which ``reg_req`` is first sampled high, and cycle n the ``clk`` cycle
 that ends at the first ``clk`` edge after the instant two ``reg_clk``
 periods before the edge at which ``reg_ack`` rises.
+
+A register read whose value is taken at the ``clk`` edge that ends cycle
+t + 1 returns STATUS of cycle t (section 3.6) and the counters of cycle
+t + 1. A counter shows beat 3 taken on either stream, and the beat that
+makes an ingress frame malformed, from cycle a + 3, where a is the cycle in
+which that beat is taken. It shows op code 6 or 7 from cycle q + 3, and a
+dropped DONE, LOCK or UNLOCK from cycle q + 4, where q is the cycle in which
+the request leaves the head.
 
 The bounds follow from the pipelines of HLB Specification, sections 2, 6
 and 7.
@@ -532,10 +547,13 @@ acceptance order. A request is passed on to its bank or unit only after every
 earlier request of the same port has been granted by the bank or unit that
 serves it. The response and grant channels cannot be stalled. A response and a
 grant may be valid in the same cycle on one port. Fields that an operation
-does not use are ignored.
+does not use are ignored. A port takes a request only at an accepting edge,
+so ``coreN_req_valid`` may fall, and the request fields may change, before
+the request is taken.
 
-A slot is handed out by FETCH. It stays handed out until its header is
-written back (retired).
+A slot is handed out by FETCH. It stays handed out until it is retired, when
+its last chunk is read for write-back, at least four cycles before beat 3 of
+its frame is on ``hdr_out``.
 
 4.2 Operations
 --------------
@@ -562,7 +580,13 @@ WRITE is posted and replaces the whole chunk.
 
 FETCH hands out the oldest stored header that has not been handed out. A
 header becomes visible to FETCH only after its chunk 7, ticket included, has
-been written to its bank. FETCH carries no limit on its latency.
+been written to its bank. A FETCH at the head from the cycle in which the
+header is counted in the ring occupancy (section 3.7, a + 5 to a + 9 for
+beat 3 taken in cycle a) finds it, unless FETCHes of other ports take it
+first. A FETCH takes its header
+when the dispatcher grants it and then reads chunk 7 at its bank, so FETCHes
+of several ports can be answered in another order than the one in which
+they took their headers. FETCH carries no limit on its latency.
 
 The lock unit keeps one waiter entry for each port and thread (64 entries).
 An entry is free, waiting or holding, and a waiting or holding entry records
@@ -586,8 +610,9 @@ the waiter table are unchanged. This holds also when the ticket equals
 now-serving.
 
 DONE is held at the port until every WRITE that the port accepted before it
-has been granted by its bank. It then marks the slot done if the slot is
-handed out and not yet retired. Any other DONE is dropped and counted in
+has been granted by its bank. It is checked in the cycle after it reaches the
+head, and marks the slot done if the slot is then handed out and not yet
+retired. Any other DONE is dropped and counted in
 DONE_DROPPED. A second DONE of a slot that is already marked and not yet
 retired has no effect and is not counted.
 
@@ -670,8 +695,9 @@ of ``reg_req``, back-to-back transfers included.
 
 A read returns the register's value at one ``clk`` edge during the transfer,
 which section 3.7 bounds.
-A write takes effect at one ``clk`` edge (``reg_clk`` edge for SCRATCH)
-before ``reg_ack``. Reads have no side effects, so a repeated transfer is
+A write takes effect at the ``clk`` edge at which a read would take its value
+(section 3.7), before ``reg_ack``, and SCRATCH at a ``reg_clk`` edge before
+``reg_ack``. Reads have no side effects, so a repeated transfer is
 harmless.
 
 5.2 Register map
@@ -686,9 +712,10 @@ table gives the register map.
 Address  Name               Access Reset      Content
 ======== ================== ====== ========== ======================================================
 0x00     ID                 RO     0x484C4205 Block identifier, revision in bits 7:0
-0x01     STATUS             RO     0          Bit 0 init done, bit 1 ring full, bits 12:4 ring
-                                              occupancy (0 to 256), bit 13 ingress discarding,
-                                              bit 14 write-back held (section 3.6)
+0x01     STATUS             RO     0          Bit 0 init done, bit 1 ring full (occupancy 256),
+                                              bits 12:4 ring occupancy (0 to 256), bit 13
+                                              ingress discarding, bit 14 write-back held
+                                              (section 3.6)
 0x02     CONTROL            RW     0          Bit 0 ingress pause, bit 1 write-back pause
 0x03     HEADERS_IN         RO     0          Headers stored
 0x04     HEADERS_OUT        RO     0          Headers written back
@@ -708,8 +735,9 @@ The revision in the ID register is 1 for release 1.0 of the block, 2 for
 release 1.1, which adds WRITEBACK_HOLD, 3 for release 1.2, which adds
 STATUS bit 14, 4 for release 2.0, the 1 GHz grade, which has the function
 of release 1.2, and 5 for release 2.1, the grade with its power recovered,
-which has the function and cycle counts of release 2.0. The reset value in
-the table is that of release 2.1. Release 2.0 reads 0x484C4204 and release
+which has the function and cycle counts of release 2.0, and for release 3.0,
+release 2.1 in a smaller outline. The reset value in the table is that of
+releases 2.1 and 3.0. Release 2.0 reads 0x484C4204 and release
 1.2 reads 0x484C4203. STATUS, CONTROL, WRITEBACK_HOLD and
 the counters sit in the ``clk`` domain and are reset by ``rst_n``. SCRATCH sits in the ``reg_clk`` domain and is reset by
 ``reg_rst_n``. Unused STATUS, CONTROL and WRITEBACK_HOLD bits read 0. Ring occupancy counts
@@ -818,7 +846,9 @@ the bank or lock unit in the same cycle.
    * - FETCH from several ports in one cycle
      - Each FETCH takes the next header in arrival order, in an order among
        the ports that is free. No header is handed out twice. A FETCH that
-       finds no header left gets ``rsp_empty`` = 1.
+       finds no header left gets ``rsp_empty`` = 1. The responses can come in
+       another order than the hand-out, because each FETCH then reads chunk 7
+       at its bank (section 4.2).
    * - LOCK and UNLOCK of one bucket in back-to-back cycles
      - The result equals processing them one at a time in the order the lock
        unit takes them. A LOCK taken after an UNLOCK sees the advanced

@@ -105,8 +105,10 @@ start of a frame when 256 slots are occupied.
 
 The done marks are a bitmap of 256 flops. DONE sets a mark only for a slot
 between retire and dispatch, that is, handed out and not yet retired. This
-keeps a stale DONE, for example one sent before a core reset, from releasing a
-slot that holds an unprocessed header or from moving retire past dispatch.
+keeps a stale DONE from releasing a slot whose header has not been handed out
+or from moving retire past dispatch. A DONE sent before a core reset is
+dropped only while its slot is not handed out again (HLB Integration Notes,
+section 6).
 
 The dispatcher counts beats against ``hdr_in_last`` and discards malformed
 frames without allocating a slot or drawing a ticket. The same check
@@ -129,9 +131,10 @@ read of that chunk, which can only be granted after the DONE, so every WRITE
 accepted before a DONE of the same slot on the same port is in the write-back.
 
 A port answers a FETCH with empty by itself while no header waits for
-dispatch. The flag that it reads is one cycle old, so a FETCH can be answered
-empty for a header stored one or two cycles earlier, and the thread fetches
-again.
+dispatch. The flag that it reads is one cycle old. A FETCH at the head from
+the cycle in which a header is counted in the ring occupancy (HLB Interface,
+section 3.7) finds it, unless FETCHes of other ports take it first. An
+earlier FETCH can be answered empty, and the thread fetches again.
 
 2.4 Crossbar and bank arbitration
 ---------------------------------
@@ -468,7 +471,7 @@ E8      Output register, beat 0 visible in cycle 8
 The write-back rate is met when the DONE of every header reaches the head of
 its port at least eight cycles before the header's turn. A DONE that the port
 accepts while no earlier request of the port waits reaches the head in the
-next cycle, nine cycles before the first beat. A DONE that comes later holds
+next cycle, eight cycles before the first beat. A DONE that comes later holds
 the stream for the difference. The stream never runs faster than one beat per
 cycle, so the cycles are not made up and remain in the figure. When the
 stream resumes, its read of bank pair 0 can fall in the cycle in which the
@@ -541,9 +544,9 @@ READ to data, release to grant               5 / 4 cycles     5 / 4 cycles
 
 A HOLD_DEPTH above 128 is not supported at the full rate with a full ring,
 because a header may then have to wait for a freed slot to be stored again
-and counted. The bench records the ring-full write-back figure at
-HOLD_DEPTH = 255 (run r06). HOLD_DEPTH = 0 or HOLD_IDLE = 0 turns the hold
-off.
+and counted. At HOLD_DEPTH = 255 the write-back with a full ring takes 10.0
+cycles a header (``test=hold_full``, run r06). HOLD_DEPTH = 0 or
+HOLD_IDLE = 0 turns the hold off.
 
 The following table gives the workload and ring-full figures of release 1.1
 on the bench seeds. The in and out figures are those of section 6.4.
