@@ -1158,8 +1158,19 @@ plan:
 CI_CHECKS := function place equiv early plan lp-place lp-equiv lp-early lp-plan \
              cp-place cp-equiv cp-early cp-plan
 
+# Mutants and coverage run on release 1.0's RTL and on the RTL that release
+# 3.0 ships, release 2.1's patched sources. The run on the shipped RTL is
+# the longest and goes beside the others, so that CI stays near 20 minutes.
+# Every configuration sets patience = 3, which leaves each bench run three
+# times its time before a mutant counts as hung.
+CI_SHIPPED_LOG := build/signoff/ci_compact_function.log
+
 ci-function:
 	@status=0; \
+	$(MAKE) --no-print-directory lp-src || status=1; \
+	mkdir -p $(dir $(CI_SHIPPED_LOG)); \
+	$(SIGNOFF_CP) -v --only lock,design,bench,mutants,coverage --out build/signoff/ci_compact_function \
+	  > $(CI_SHIPPED_LOG) 2>&1 & shipped=$$!; \
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory bench-wrap || status=1; \
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function || status=1; \
@@ -1179,6 +1190,8 @@ ci-function:
 	$(MAKE) --no-print-directory bench-lp || status=1; \
 	$(MAKE) --no-print-directory bench-wrap-lp || status=1; \
 	$(SIGNOFF_LP) --only lock,design,bench --out build/signoff/ci_lp_function || status=1; \
+	wait $$shipped || status=1; \
+	cat $(CI_SHIPPED_LOG); \
 	exit $$status
 
 ci-place: place
