@@ -31,6 +31,7 @@ r17  0c4e8bf  release    +0.002    0         +0.001     0                    0  
 r18  166df9c  demand     n/a       n/a       n/a        0                    n/a    8,952            48.8    66,748
 r19  380e977  placement  -0.091    -11.9     n/a        0                    n/a    n/a              57.2    n/a
 r20  c689ff1  sign-off   +0.027    0         +0.003     0                    0      9,156            58.6    65,567
+r21  f694345  CI         n/a       n/a       n/a        n/a                  n/a    n/a              n/a     n/a
 ==== ======== ========== ========= ========= ========== ==================== ====== ================ ======= =======
 
 Runs r06 and r07 are the ECO of release 1.1 on the release 1.0 database,
@@ -52,7 +53,8 @@ to r20 are release 3.0, signed off with ``signoff/hlb_compact.toml``: r18
 measures the routing demand of release 2.1's layout (its figures in the
 row), r19 builds three trial outlines to placement (the chosen trial's
 functional placed slack in the row), and r20 is the derivative's closure
-and sign-off.
+and sign-off. Run r21 adds mutants and coverage of the shipped RTL to CI
+and times CI on a clean clone.
 
 The synthesis figure in parentheses is the estimate before buffering. Cell
 area counts standard cells without macros, and Cells counts synthesized
