@@ -743,7 +743,8 @@ the counters sit in the ``clk`` domain and are reset by ``rst_n``. SCRATCH sits 
 ``reg_rst_n``. Unused STATUS, CONTROL and WRITEBACK_HOLD bits read 0. Ring occupancy counts
 the slots that hold a stored header and have not been freed. HEADERS_IN
 counts when beat 3 of a well-formed frame is taken and HEADERS_OUT when beat 3
-of a write-back frame is taken. DONE_DROPPED and OP_DROPPED can advance by up
+of a write-back frame is taken. Section 3.7 gives the cycle from which a
+counter shows its event. DONE_DROPPED and OP_DROPPED can advance by up
 to eight in one cycle. The lock unit takes one request per cycle, so
 UNLOCK_DROPPED and LOCK_DROPPED together advance by at most one per cycle.
 
